@@ -1,0 +1,659 @@
+Andijan-LSU implementation plan
+===============================
+
+Andijan-LSU is the vector load/store unit of one vision DSP core. It accepts one
+decoded memory operation per cycle from the issue stage, serves it from a 16 KB
+two-way L1 data cache or from a small gather buffer, and returns 128-bit data
+with the destination tag of the vector register file. Misses are refilled from
+the cluster L2 over a blocking 128-bit port. Control and status registers are
+reached over AHB-Lite on the fabric clock. What you can see at the ports and
+registers is specified in the interface specification (:doc:`interface`). This
+document describes how the block is built to meet it: units, pipeline,
+memories, floorplan, budgets and test.
+
+Data flow
+---------
+
+A load enters the address generator, which splits the address into tag, set,
+bank and byte offset, and detects whether the 16 bytes cross a 64-byte line.
+The tag RAM is read in the next cycle, and the tag compare and way select
+follow in the same cycle as the bank address, so that each column bank reads
+only the hit way. A load within a line reads one or two adjacent 16-byte banks
+(256 bits), and the load align network selects the window and rotates it to
+128 bits. A load that crosses a line runs two passes. The first half waits in
+the line-crossing buffer and is merged with the second. This is the split line
+buffer of the split line buffer paper, section 3, which stores one line's part
+while the next line is read, at the cost of one extra cycle for a crossing.
+
+A store runs the mirror path. The store align network rotates data and byte
+enables into the 256-bit window of the two banks, and because the SRAMs have no
+write mask the bank read in TC is merged with the new bytes and written back at
+the end of DR.
+
+Gathers never touch the cache. The gather buffer is a flip-flop array of
+GATHER_ENTRIES 16-bit entries with eight read ports, addressed by a base and
+eight indices or by a stride. It is the packing buffer of the split line buffer
+paper, section 4, used as a separately addressed on-chip memory. Software fills
+it with GB_WRITE from the register file or with GB_FILL from the cache, so it
+needs no coherence with the cache.
+
+Units
+-----
+
+Every unit is one module in its own file under ``rtl/``. SRAMs, clock gates and
+synchronizers are reached only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 52 18
+
+   * - Module
+     - Instance
+     - Function
+     - Estimate (cells)
+   * - ``lsu_issue``
+     - ``u_issue``
+     - acceptance, store and crossing bubbles, response-slot reservation,
+       gather-after-fill interlock, squash and two-entry replay queue on a miss
+     - 600
+   * - ``lsu_agen``
+     - ``u_agen``
+     - tag, set, bank selects, rotate amount, byte enables, line-crossing
+       detection and second-line address, gather entry addresses
+     - 1,500
+   * - ``lsu_tags``
+     - ``u_tags``
+     - tag RAM, valid, dirty and LRU flip-flops, way compare, victim choice
+     - 2,500
+   * - ``lsu_data``
+     - ``u_data``
+     - four column banks of two 256x64 RAMs each, read enables for the needed
+       banks and the hit way, read-modify-write merge, refill and write-back
+     - 4,000
+   * - ``lsu_lcb``
+     - ``u_lcb``
+     - line-crossing buffer for the first half of a crossing load
+     - 300
+   * - ``lsu_load_align``
+     - ``u_load_align``
+     - bank window select (256 bits), byte rotate to 128 bits, crossing merge
+     - 4,000
+   * - ``lsu_store_align``
+     - ``u_store_align``
+     - rotate of store data and byte enables into the 256-bit window
+     - 4,000
+   * - ``lsu_gather_buf``
+     - ``u_gather_buf``
+     - entry storage, eight read ports, group write, one poison bit per group
+     - 14,000 at 128 entries
+   * - ``lsu_miss``
+     - ``u_miss``
+     - victim write-back, refill, tag write, replay, INVALIDATE_ALL and
+       CLEAN_ALL
+     - 1,000
+   * - ``lsu_l2_port``
+     - ``u_l2_port``
+     - L2 request and response channels, owed-beat count, stale-beat drop
+     - 1,500
+   * - ``lsu_ahb``
+     - ``u_ahb``
+     - AHB-Lite slave on ``hclk``, request and acknowledge handshake
+     - 1,000
+   * - ``lsu_csr``
+     - ``u_csr``
+     - ID, CTRL, STATUS, ERROR_ADDR and eight event counters on ``clk``
+     - 2,500
+   * - ``lsu_resp``
+     - ``u_resp``
+     - response select and output register
+     - 500
+
+The wrappers are ``lsu_sram_256x64`` and ``lsu_sram_128x64`` (one macro each,
+instance ``u_macro``), ``lsu_clock_gate`` (ICGx1 with SE on ``scan_en``),
+``lsu_sync`` (two flip-flops) and ``lsu_reset_sync``. The macros are
+``u_data/g_bank[k].u_lo/u_macro`` and ``u_data/g_bank[k].u_hi/u_macro``
+(fakeram_256x64, k = 0 to 3) and ``u_tags/u_tag_ram/u_macro``
+(fakeram7_128x64).
+
+The unit estimates add up to about 37,000 cells. Placement adds taps and
+endcaps (about 3,900), hold buffers (about five on each of the 665 SRAM
+inputs, or 3,300, and more on scan-shift paths), the clock tree and timing
+repair. That brings the placed count near the 48,000 of the requirements.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - pipeline, cache, gather buffer, L2 port, miss unit, CSRs, ``clk`` half
+       of the AHB handshake
+   * - ``hclk``
+     - 3.333 ns (300 MHz), asynchronous to ``clk``
+     - AHB-Lite slave
+
+The two domains meet only in the AHB handshake. A request and its acknowledge
+each cross through a two-flop ``lsu_sync``, and the address, write data and
+read data are held stable while the request is up, so that no data bit is
+synchronized. The constraints bound each crossing by a maximum delay of one
+``clk`` period.
+
+Each domain is reset alone, and the other keeps running.
+
+* ``rst_n`` passes through ``u_core_reset_sync`` to a synchronous active-high
+  reset of the core domain, asserted and released on ``clk`` edges. At the edge
+  where it asserts, ``req_ready``, ``resp_valid`` and ``l2_req_valid`` fall.
+  Valid, dirty and LRU bits, the poison bits, STATUS, ERROR_ADDR and the
+  counters are cleared in that cycle. Datapath registers, the tag RAM and the
+  gather-buffer entries are not reset.
+* ``hresetn`` is used directly as the synchronous reset of the AHB slave, so
+  the transfer in the first ``hclk`` cycle after its release is served.
+  ``u_fabric_reset_sync`` carries it to ``clk`` for the two groups of ``clk``
+  logic that must keep working through a core reset: the ``clk`` half of the
+  handshake, and the L2 port's owed-beat count. The count is cleared only while
+  both resets are asserted, as at power-up.
+
+No flip-flop has an asynchronous reset, so every one can become a scan flop.
+Clocks must run during a reset, as the interface specification requires.
+
+There are two modes. In ``func`` (``scan_en`` = 0) both clocks run at full
+speed. In ``shift`` (``scan_en`` = 1) both run at 100 MHz, every clock gate is
+forced open through its SE pin, and the chains shift. The constraints are
+``flow/sdc/func.sdc`` and ``flow/sdc/shift.sdc``.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the request is accepted, and the request is
+registered at its closing edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Load, store, GB_FILL
+     - Gather
+   * - 0
+     - REQ
+     - request registered
+     - request registered
+   * - 1
+     - AG
+     - address generation, tag RAM read launched
+     - entry addresses computed and registered, GB_WRITE writes its group
+   * - 2
+     - TC
+     - tag compare and way select, bank address for the hit way, bank read
+       launched
+     - eight read ports, registered
+   * - 3
+     - DR
+     - bank data out, window select to 256 bits, a store merges and writes the
+       banks at the end of the cycle
+     - response select, output register
+   * - 4
+     - RO
+     - byte rotate, crossing merge, GB_FILL writes its group
+     - ``resp_valid`` high
+   * - 5
+     - RS
+     - response select, output register
+     -
+   * - 6
+     -
+     - ``resp_valid`` high
+     -
+
+A hit load therefore answers in cycle 6 and a gather in cycle 4.
+
+Stores and crossing passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has one port, and a store reads it in TC and writes it at the end of
+DR. The next operation must not launch its bank read at that same edge, so
+``u_issue`` holds ``req_ready`` low for one cycle after a store. The next
+operation is accepted in cycle 2 at the earliest and reads the banks in
+cycle 4.
+
+A crossing access runs pass A on line A (bank 3) and pass B on line B
+(bank 0), one cycle apart, and takes two issue cycles. The line-crossing
+buffer holds the bytes of pass A until pass B reaches RO, and the load
+answers in cycle 7. A crossing store writes line B at the end of cycle 4, so
+it takes a third issue cycle for the same reason as a store within a line.
+
+Response-slot reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``resp_data`` carries one response per cycle. ``u_issue`` keeps a shift
+register of the next seven response cycles. An accepted load reserves cycle 6
+(or 7 when it crosses), and a gather needs cycle 4 free. When cycle 4 is taken,
+``req_ready`` is held low for a gather or strided gather only, which is the one
+case in which ``req_ready`` depends on ``req_op``. A gather is therefore never
+accepted two cycles after a load within a line or three cycles after a
+crossing load. A replayed load reserves its slot again when it re-enters.
+
+Gather-after-fill interlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+GB_WRITE writes its group at the end of cycle 1, and GB_FILL at the end of
+cycle 4. To keep the gather buffer written and read in request order, a gather,
+strided gather or GB_WRITE is held while a GB_FILL is in flight. For a GB_FILL
+that hits, this is the three cycles after it. For one that misses, the hold
+lasts until its replay has written. Loads and stores are accepted meanwhile.
+
+Miss and replay
+~~~~~~~~~~~~~~~
+
+The cache is blocking. A miss found in TC stops acceptance from the next
+cycle, and the sequence below follows. The example is a LOAD A accepted in
+cycle 0 that misses, with a LOAD B accepted in cycle 1 and a STORE C in
+cycle 2.
+
+#. Cycle 2: A misses in TC. B is in AG and C in REQ, and both are squashed into
+   the two-entry replay queue. A younger gather or GB_WRITE would instead
+   complete at its own latency, since it never uses the cache.
+#. From cycle 3, ``req_ready`` is low. Older operations drain, so no bank write
+   and no LRU update is pending when the miss unit starts.
+#. A valid and dirty victim is written to the L2 as four 16-byte writes, banks
+   0 to 3 in order.
+#. One read request for line A is sent. Its four beats are written into banks
+   0 to 3 of the victim way as they arrive.
+#. The tag word that A read is written back with the new tag in the victim
+   way. Valid is set and dirty is cleared.
+#. A re-enters through the issue stage in cycle R, B in cycle R+1 and C in
+   cycles R+2 and R+3. New requests are accepted from cycle R+4. A answers in
+   cycle R+6.
+
+Because the replays re-enter through the issue stage, they get their store
+and crossing bubbles, their response-slot reservations and a fresh tag read.
+A replay can never meet a stale tag word or a response cycle that another
+operation holds. A crossing access that misses in either line is replayed
+whole, and its two lines are always in different sets, so the second refill
+cannot evict the first.
+
+The same path serves INVALIDATE_ALL and CLEAN_ALL. The command waits until the
+pipeline has drained, holds ``req_ready`` low, and runs in ``u_miss``.
+
+Memories
+--------
+
+The cache holds 128 sets of two ways with 64-byte lines. An address splits as
+tag [31:13], set [12:6], bank [5:4] and byte [3:0].
+
+The tag RAM (fakeram7_128x64) holds one 64-bit word per set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 18:0
+     - way 0 tag (address bits 31:13)
+   * - 31:19
+     - unused, written as zero
+   * - 50:32
+     - way 1 tag
+   * - 63:51
+     - unused, written as zero
+
+The RAM has no write mask, so a tag write rewrites both ways from the word
+that was read in the missing operation's AG cycle. This is safe because only
+one miss is served at a time and the pipeline is drained. Valid (256), dirty
+(256) and LRU (128) bits are flip-flops, so a core reset invalidates the cache
+in one cycle.
+
+Column bank k holds bytes 16k to 16k+15 of every line at address
+{set, way}, which fills the 256 words. Each bank is two fakeram_256x64 side by
+side: ``u_lo`` holds bits 63:0 and ``u_hi`` bits 127:64, and both receive the
+same address, chip enable and write enable. A load within a line enables at
+most two adjacent banks, and only in the hit way.
+
+The rebank keeps the load latency because the two 256x64 macros behave as the
+withdrawn 256x128 did. Their clock-to-output (218 ps in the kit's Liberty, 240
+ps with the 10% SRAM derate) and their setup (50 ps, 55 ps derated) are the
+same, so a bank read launched in TC is still captured in DR. Each pair covers
+the same area as the withdrawn macro (16.72 x 84 um) at half its height
+(42 um), which suits the shallow strip. The cost is in wires and
+pins. The address and enables fan out to eight macros instead of four, which
+is the 200 ps address term of the TC budget, and the row has twice the halos
+and pin edges.
+
+The kit ships only one timing view of each macro, at a typical corner. Every
+figure in this document that depends on SRAM timing or power is an estimate
+for that reason. SRAM outputs are undefined in a cycle after the RAM was not
+enabled, so every use of ``rd_out`` is qualified by a registered read-valid.
+The project's own behavioural models of both RAMs are used in simulation,
+because the kit's models combine writes with an OR or are empty.
+
+The gather-buffer entries are flip-flops, clock-gated in groups of eight.
+
+L2 port
+-------
+
+A refill is one read request (``l2_req_write`` = 0) with the line address,
+answered by four beats in bank order. A write-back is four independent 16-byte
+write requests, so a write-back cut short by a core reset leaves only whole
+16-byte writes in the L2. The request and response registers sit in the south
+band next to the pins.
+
+``u_l2_port`` keeps the count of read beats still owed. It is three bits wide,
+rises by four when a read is accepted and falls by one for each beat accepted.
+It is reset only while both resets are asserted, so it survives a core reset.
+``u_miss`` sends no read while the count is not zero, so at most one read is
+outstanding. A beat that arrives while no refill is in progress, including
+beats owed to a refill that a core reset abandoned, is accepted and dropped.
+``l2_req_valid`` falls without a handshake only at the edge where the core
+reset asserts.
+
+A beat with ``l2_rsp_error`` set fails the refill. The remaining beats are
+still taken, the line is not allocated, and the operation completes without a
+second miss as the interface specification states.
+
+Floorplan
+---------
+
+The die has a 4:1 width-to-height ratio, with the vector datapath to the north
+and the cluster L2 to the south. The floorplan follows the data flow. The L2
+logic sits in a south band, the macros in one row above it, and the request,
+tag compare, align and response logic in a north band under the north pins.
+The gather buffer fills the east end at full height, and the AHB slave, CSRs
+and synchronizers fill the west end.
+
+Outline
+~~~~~~~
+
+The core area is the standard-cell area of the scan netlist plus the macro
+area, divided by the starting utilization of 47%. The macros take
+
+* eight fakeram_256x64 at 16.72 x 42.0 um, or 5,618 um2, and
+* one fakeram7_128x64 at 16.72 x 21.6 um, or 361 um2,
+
+so 5,979 um2 in all. With the estimate of 6,000 um2 of cells, the core is
+(6,000 + 5,979) / 0.47 = 25,490 um2. At 4:1 its height is the square root of
+25,490 / 4, or 79.8 um, and its width 319 um. The die adds the margin for pins
+and endcaps on each side. The height is rounded to whole rows (0.27 um) and
+the width to the placement grid. The outline is set from the first synthesis
+and fixed at RTL freeze.
+
+Macro row
+~~~~~~~~~
+
+The row runs west to east: bank 0, bank 1, tag RAM, bank 2, bank 3. In each
+bank the ``lo`` RAM is mirrored (MY) and the ``hi`` RAM is not. The macros'
+pins are on their west edge, so both pin edges face one shared channel of
+10 um. The channel holds the bank's read-modify-write merge, its hold buffers
+and its read select. Every macro has a 2 um halo.
+
+The row's width is four banks of 16.72 + 10 + 16.72 = 43.44 um, the tag RAM's
+16.72 um, four 4 um gaps between macros of neighbouring banks, and the 2 um
+halos at its ends, or about 210 um. Its height is 42 um plus the two halos,
+46 um. With the tag RAM in the middle, the tag-to-bank address paths are equal
+in length and under about 110 um. The tag RAM is aligned to the north side of
+the row, close to the tag compare in the north band, and standard cells use
+the space under it.
+
+Bands
+~~~~~
+
+The core height is the south band, the macro row (46 um) and the north band.
+The south band is sized from its content and the north band takes the rest.
+
+* The south band holds the L2 port, the miss unit and the refill and
+  write-back registers, about 330 um2 of cells. At 47% over the row's 210 um
+  they need 3.3 um. The band is made about 6 um (22 rows) to leave room for the
+  two 128-bit buses that run along it to the four bank channels.
+* The north band holds the request registers, address generator, tag compare,
+  store align, load align and response registers, about 2,000 um2 of cells
+  after hold buffers and repair. At 47% over 210 um they need 20 um. The align
+  networks are placed above the middle of the row.
+
+The north band is then 79.8 - 6 - 46 = 27.8 um at the estimate. It stays above
+20 um as long as the core is at least 72 um high, which is as long as the cells
+take more than 0.47 x 4 x 72 x 72 - 5,979 = 3,770 um2. If a smaller
+GATHER_ENTRIES brings the cells under that, the north-band logic that does not
+fit is placed beside the macro row at its ends, and this document says so.
+The bands are recomputed whenever GATHER_ENTRIES changes.
+
+The ends of the core take the rest of the width, about 110 um at the estimate.
+The gather buffer (14,000 cells, about 1,900 um2 at the average of 0.136 um2
+per cell) needs about 50 um at 47%, and the west end (3,500 cells) about
+13 um. The space left over goes to the gather buffer's read crossbars, which
+are bound by wiring.
+
+Taps are checked at the first floorplan on every short row: the rows in the
+bank channels, in the gaps between banks, and under the tag RAM. Every cell
+must lie within 30 um of a tap along both wells. If the short rows of the
+south band get no taps, the macros are placed flush with the south core edge
+instead, and the L2 logic moves into the bank channels and the north band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - north
+     - ``req_*`` and ``resp_*``
+     - 379
+   * - south
+     - ``l2_*``
+     - 290
+   * - west
+     - ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``
+     - 109
+
+The north data pins follow the register file's bit order. ``req_wdata[i]``
+sits beside ``resp_data[i]``, bit 0 at the west end, over the width of the
+macro row. The other north pins sit beside them. ``req_op`` and ``req_ready``
+are placed next to each other because of the path between them (see
+`Timing budgets`_). The east edge has no pins.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails along the rows, M5
+and M6 straps across the core and over the macros, where M5 meets the macros'
+M4 supply stripes, and M8 and M9 straps. The block's supply pins are on M9.
+M7 is left to signals, and the grid crosses it only with via stacks from M6
+to M8.
+
+The static IR drop is judged at the typical corner (0.7 V), where 3% per rail
+is 21 mV. The current is estimated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 0.7 V
+   * - eight 256x64 RAMs at 4 mW
+     - 32 mW
+     - 46 mA
+   * - tag RAM
+     - 3 mW
+     - 4 mA
+   * - logic (estimate)
+     - 15 mW
+     - 21 mA
+   * - total
+     - 50 mW
+     - 71 mA
+
+The logic figure is a rough estimate, not a tool result. About 3,500 of the
+roughly 5,500 flip-flops are clocked every cycle at about 1 fJ each, and the
+clock tree and data switching take about as much again. The power check on
+the final netlist, with the workload's activity, replaces it.
+
+Seventy percent of the current is drawn by the macro row, in 210 x 46 um. The
+budget of 21 mV per rail is therefore shared so that the macros, which take
+their supply from M5 and never from the rails, get most of it on the upper
+layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the grid
+     - Share of the drop
+   * - M9 and M8 straps, from the block pins
+     - 6 mV
+   * - M7 via stacks and M6 and M5 straps, down to the macro pins and the
+       rails
+     - 8 mV
+   * - M2 and M1 rails, to the cell pins
+     - 7 mV
+
+A macro therefore sees at most 14 mV and a standard cell at most 21 mV. This
+3% is the block's own share. The chip grid's drop down to the M9 pins adds to
+it, and the chip's budget must leave room for both.
+
+Figures from the first synthesis and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis and floorplan have not been run when this plan is
+written, and their measured figures will be entered in this table when they
+are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan estimate
+     - First synthesis and floorplan
+   * - standard-cell area of the scan netlist
+     - 6,000 um2
+     - not yet measured
+   * - core (width x height)
+     - 319 x 79.8 um
+     - not yet measured
+   * - south band height
+     - 6 um
+     - not yet measured
+   * - north band height
+     - 27.8 um
+     - not yet measured
+   * - GATHER_ENTRIES
+     - 128
+     - not yet chosen
+
+Timing budgets
+--------------
+
+Budgets are taken at the slow corner (SS, 0.63 V, 100 C) with a period of
+1,111 ps and a setup uncertainty of 30 ps, which leaves 1,081 ps. The SRAM
+figures carry a 10% derate (clock-to-output 240 ps, setup 55 ps). A scan flop
+(SDFHx1) takes about 110 ps from clock to output and 35 ps of setup. Every path
+into an SRAM input carries 135 ps for its hold buffers, which is five buffers
+at their slow-corner delay of 122 to 149 ps (design review finding R12, see
+:doc:`design_review`). The buffers are needed because the 50 ps hold time of
+the RAMs is not met at the fast corner without them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - Path
+     - Parts (ps)
+     - Total with uncertainty
+     - Left of 1,111 ps
+   * - TC
+     - tag RAM out 240, compare and way select 150, address to eight RAMs
+       200, hold buffers 135, RAM setup 55
+     - 810
+     - 301
+   * - DR
+     - bank out 240, window select and wire 250, setup 35
+     - 555
+     - 556
+   * - store merge
+     - bank out 240, merge 100, wire 150, hold buffers 135, RAM setup 55
+     - 710
+     - 401
+   * - refill write
+     - beat register 110, beat select 100, wire 150, hold buffers 135, RAM
+       setup 55
+     - 580
+     - 531
+   * - RO
+     - register 110, 16:1 byte rotate and crossing merge 200, wire to lanes
+       200, setup 35
+     - 575
+     - 536
+   * - gather read
+     - register 110, decode 80, 128:1 mux 200, wire 150, setup 35
+     - 605
+     - 506
+
+TC is the critical path. It starts at the tag RAM, ends at eight RAMs that are
+up to 110 um away, and carries the hold buffers, so its 301 ps of slack must
+cover the 5% derate on its logic and wires (about 25 ps) and the clock skew
+between the tag RAM and the banks. Before routing starts, the placed timing
+at SS, with scan flops, clock gates, derates and uncertainty, must be no worse
+than -55 ps (5% of the period).
+
+The ports are budgeted against their own clocks in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside
+   * - ``req_*`` in, ``resp_*`` out
+     - 390 ps
+     - 691 ps to the first register, or from the last
+   * - ``req_op`` to ``req_ready``
+     - 390 ps in, 390 ps out
+     - 301 ps through the block
+   * - ``l2_*``
+     - 555 ps
+     - 526 ps
+   * - ``ahb_*``
+     - 1,500 ps of 3,333 ps
+     - 1,803 ps
+
+The path from ``req_op`` to ``req_ready`` is the only one through the block.
+It compares the operation with one bit of the response-slot register and
+gates the ready, which fits in 301 ps when the pins are adjacent.
+
+SLVT cells are limited to 25% of the cell count and go first to the TC and
+store-merge paths. LVT and RVT cells are unrestricted.
+
+Test
+----
+
+Full scan is inserted by the project's own OpenROAD script after synthesis,
+because ``scan_replace`` fails on ASAP7. Every flip-flop becomes an SDFHx1,
+which has only a QN output, so each chain inverts data at every stage. The
+flops are stitched by placement into eight chains on ``clk`` and one on
+``hclk``, with ``scan_in[i]`` and ``scan_out[i]`` on the west edge. At about
+5,500 flip-flops, a ``clk`` chain is about 680 long. The reset-synchronizer
+flops stay off the chains, and no chain ends on the first stage of a
+synchronizer.
+
+Every clock gate is an ICGx1 whose SE pin is tied to ``scan_en``, so all
+gated flops shift. The scan ports stand in the RTL with ``scan_out`` tied low
+until the chains are stitched. A scan shift simulation through every chain is
+run on the stitched netlist.
+
+Gather-buffer size
+------------------
+
+GATHER_ENTRIES in ``lsu_pkg`` may take any multiple of 8 from 64 to 128, and
+it is the only parameter that moves the area much. Each group of eight entries
+costs about 900 cells, most of them in the eight read multiplexers. The value
+is chosen once, at the first synthesis. The gather buffer is synthesized at 64
+and at 128 entries, its count is taken as linear between the two, and the
+placed standard-cell count (taps and fill aside) is predicted from the rest of
+the synthesized design plus the buffers that placement adds. The value whose
+prediction is nearest to 48,000 is taken. When 128 entries still give fewer
+than 48,000, the value stays at 128. The ID register reports it, and the
+floorplan bands are recomputed from it.
