@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and were given only the requirements and the plan. Each worked concrete
+cases through it step by step, one looking at ordinary operation, one at
+limits, errors and mode changes, and one at area, pin and timing budgets. Only
+faults that could be shown with a failing case were reported. The plan was
+then fixed, and :doc:`plan` and :doc:`interface` describe the fixed design.
+No requirement was eased.
+
+The table lists each finding with its failing case, its severity, the fix, and
+the testbench run, protocol model or layout run that covers it. Bench runs are
+named by their plusargs. The protocol models are run by ``make model`` and
+described in :doc:`protocol_models`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A LOAD misses on a dirty victim and a GATHER accepted in the next cycle
+       is frozen behind it, so the gather answers after cycle 14 instead of
+       cycle 4.
+     - serious
+     - Younger gathers and GB_WRITEs complete under a miss. The frozen
+       latencies apply to accesses accepted with no older miss or command in
+       progress. A replayed access counts its latency from the replay, and
+       the bench reports its whole delay separately.
+     - ``+test=hazards`` (gather and hit load right behind a dirty miss),
+       ``+test=workload`` (``hit_latency_cycles``,
+       ``gather_latency_cycles``)
+   * - R2
+     - A STORE misses and a LOAD of the same bank, frozen in REQ, reads bank 0
+       at the edge at which the replayed store writes it. Two misses in one
+       set rewrite the tag word from a stale copy.
+     - serious
+     - Younger cache operations are squashed into a two-entry replay queue
+       and re-enter through the issue stage, with their bubbles, tag reads
+       and response reservations applied again.
+     - ``model/pipeline.m``, ``+test=hazards``
+   * - R3
+     - A LOAD replayed straight into AG in cycle R answers in cycle R+5, and a
+       GATHER accepted in cycle R+1 answers in the same cycle, so one response
+       is lost.
+     - serious
+     - Replays re-enter through the issue stage and reserve their response
+       cycle (as for R2).
+     - ``model/pipeline.m`` (at most one response per cycle),
+       ``+test=hazards`` and the bench's check of the response port
+   * - R4
+     - A GB_FILL of group 2 followed by a GB_WRITE of group 2 lets the older
+       fill overwrite the younger write, or both write in one cycle.
+     - serious
+     - GB_WRITE writes at the end of cycle 1, and gathers and GB_WRITEs are
+       held while a GB_FILL is in flight.
+     - ``+test=gather`` (fill, write and gather on one group, and write then
+       gather back to back)
+   * - R5
+     - A STORE at 0x3C writes bank 0 in pass B at the end of cycle 4, and a
+       LOAD of 0x40 accepted in cycle 2 reads bank 0 at the same edge.
+     - serious
+     - A crossing store takes three issue cycles. ``store_cycles`` measures
+       stores within a line.
+     - ``+test=hazards`` (crossing store followed at once by a load of its
+       bytes)
+   * - R6
+     - ``rst_n`` falls in mid-cycle while ``l2_req_valid`` is high, and
+       forcing the L2 handshake low at once gives the L2 a runt pulse.
+     - serious
+     - Reset synchronizers assert and release on clock edges. Each port
+       closes at the edge at which its logic enters reset, and clocks run
+       during a reset.
+     - ``+test=core_reset`` (core reset in mid write-back and mid refill, with
+       the L2 model checking that valid falls only on a clock edge)
+   * - R7
+     - ``hresetn`` is released after edge E0, and the address phase at E1 falls
+       inside the synchronizer delay. The transfer is lost and answered OKAY.
+     - serious
+     - The AHB-facing registers use ``hresetn`` directly as a synchronous
+       reset, and ``ahb_hreadyout`` is high during the reset.
+     - ``+test=fabric_reset`` (AHB write and read in the first cycle after
+       ``hresetn`` is released)
+   * - R8
+     - A CTRL write in flight when ``rst_n`` pulses is executed and answered
+       ERROR, or the fabric hangs during a long core reset.
+     - serious
+     - The ``clk`` half of the handshake is reset by the fabric reset, and
+       while the core domain is in reset it acknowledges every request with
+       an error bit.
+     - ``+test=ahb`` (core reset during an AHB write, and a long core reset
+       with repeated accesses, each answered within 16 ``hclk`` cycles)
+   * - R9
+     - A load of X misses, the core is reset, and X is loaded again. The old
+       refill's beats enter the new refill with data from before another
+       agent's write.
+     - serious
+     - An owed-beat count survives a core reset. Beats that arrive with no
+       refill in progress are dropped, and no read is sent while beats are
+       owed. ``l2_rsp_addr`` was removed.
+     - ``model/l2_port.m`` (core reset at every point), ``+test=l2`` (core
+       reset during a delayed refill, then the same line after its L2 data
+       changed)
+   * - R10
+     - A GB_FILL of group 2 gets an L2 error beat, and the next gather of
+       group 2 either hangs or returns old entries with no error.
+     - serious
+     - Each group of eight entries has a poison bit, and a gather that reads
+       a poisoned entry returns ``resp_error`` = 1.
+     - ``+test=l2`` (error on a GB_FILL, then gathers of that group and of
+       another)
+   * - R11
+     - The band stack of 14 + 2 + 42 + 2 + 20 um needs at least 6,053 um2 of
+       cells at 47% and 4:1. At GATHER_ENTRIES = 64 the core is about
+       305 x 76 um and the north band only 16 um. The 14 um south band came
+       from a tap rule of another kit.
+     - serious
+     - The south band is sized from its content (about 6 um) and the north
+       band takes the rest. The tap rule on the short rows is checked at the
+       first floorplan, and the macros go flush south if it fails.
+     - the first floorplan run record (tap check, layout picture, and the
+       band heights entered in :doc:`plan`)
+   * - R12
+     - The hold buffers on SRAM inputs were budgeted at their fast-corner
+       delay of 50 ps. At SS the five buffers take 122 to 149 ps.
+     - minor
+     - The TC budget is about 810 ps, and every path into an SRAM input
+       carries 135 ps for hold buffers.
+     - the first placement run record (placed timing of the TC and store-merge
+       paths at SS)
+
+The random runs (``+test=random`` with ``+seed=1`` to ``+seed=3``) mix every
+operation in a small address window with random L2 delays, errors and resets.
+They meet many of the cases above by chance, but no finding relies on them.
+
+A later change to the architecture gets the same kind of review, and its
+findings are added to this table.
