@@ -8,17 +8,16 @@ with the destination tag of the vector register file. Misses are refilled from
 the cluster L2 over a blocking 128-bit port. Control and status registers are
 reached over AHB-Lite on the fabric clock. What you can see at the ports and
 registers is specified in the interface specification (:doc:`interface`). This
-document describes how the block is built to meet it: units, pipeline,
-memories, floorplan, budgets and test.
+document describes how the block is built to meet it.
 
 Data flow
 ---------
 
 A load enters the address generator, which splits the address into tag, set,
 bank and byte offset, and detects whether the 16 bytes cross a 64-byte line.
-The tag RAM is read in the next cycle, and the tag compare and way select
-follow in the same cycle as the bank address, so that each column bank reads
-only the hit way. A load within a line reads one or two adjacent 16-byte banks
+The tag RAM read is launched in that cycle. The tag compare, the way select
+and the bank address all fall in the next cycle, so that each column bank
+reads only the hit way. A load within a line reads one or two adjacent 16-byte banks
 (256 bits), and the load align network selects the window and rotates it to
 128 bits. A load that crosses a line runs two passes. The first half waits in
 the line-crossing buffer and is merged with the second. This is the split line
@@ -33,9 +32,9 @@ the end of DR.
 Gathers never touch the cache. The gather buffer is a flip-flop array of
 GATHER_ENTRIES 16-bit entries with eight read ports, addressed by a base and
 eight indices or by a stride. It is the packing buffer of the split line buffer
-paper, section 4, used as a separately addressed on-chip memory. Software fills
-it with GB_WRITE from the register file or with GB_FILL from the cache, so it
-needs no coherence with the cache.
+paper, section 4, used as an on-chip memory with its own address space, so it
+needs no coherence with the cache. Software fills it with GB_WRITE from the
+register file or with GB_FILL from the cache.
 
 Units
 -----
@@ -303,7 +302,7 @@ The tag RAM (fakeram7_128x64) holds one 64-bit word per set:
      - unused, written as zero
 
 The RAM has no write mask, so a tag write rewrites both ways from the word
-that was read in the missing operation's AG cycle. This is safe because only
+that the missing operation read. This is safe because only
 one miss is served at a time and the pipeline is drained. Valid (256), dirty
 (256) and LRU (128) bits are flip-flops, so a core reset invalidates the cache
 in one cycle.
@@ -319,8 +318,8 @@ withdrawn 256x128 did. Their clock-to-output (218 ps in the kit's Liberty, 240
 ps with the 10% SRAM derate) and their setup (50 ps, 55 ps derated) are the
 same, so a bank read launched in TC is still captured in DR. Each pair covers
 the same area as the withdrawn macro (16.72 x 84 um) at half its height
-(42 um), which suits the shallow strip. The cost is in wires and
-pins. The address and enables fan out to eight macros instead of four, which
+(42 um), which suits the shallow strip. The cost is in wires and pins. The
+address and enables fan out to eight macros instead of four, which
 is the 200 ps address term of the TC budget, and the row has twice the halos
 and pin edges.
 
@@ -384,10 +383,10 @@ and fixed at RTL freeze.
 Macro row
 ~~~~~~~~~
 
-The row runs west to east: bank 0, bank 1, tag RAM, bank 2, bank 3. In each
-bank the ``lo`` RAM is mirrored (MY) and the ``hi`` RAM is not. The macros'
-pins are on their west edge, so both pin edges face one shared channel of
-10 um. The channel holds the bank's read-modify-write merge, its hold buffers
+The row runs west to east: bank 0, bank 1, tag RAM, bank 2, bank 3. The
+macros have their pins on the west edge. In each bank the ``lo`` RAM is placed
+west of the ``hi`` RAM and mirrored (MY), and the ``hi`` RAM is not, so both pin
+edges face one shared channel of 10 um. The channel holds the bank's read-modify-write merge, its hold buffers
 and its read select. Every macro has a 2 um halo.
 
 The row's width is four banks of 16.72 + 10 + 16.72 = 43.44 um, the tag RAM's
@@ -428,8 +427,8 @@ are bound by wiring.
 
 Taps are checked at the first floorplan on every short row: the rows in the
 bank channels, in the gaps between banks, and under the tag RAM. Every cell
-must lie within 30 um of a tap along both wells. If the short rows of the
-south band get no taps, the macros are placed flush with the south core edge
+must lie within 30 um of a tap along both wells. If the rows of the south
+band beside the macros get no taps, the macros are placed flush with the south core edge
 instead, and the L2 logic moves into the bank channels and the north band.
 
 Pins
