@@ -386,8 +386,9 @@ Macro row
 The row runs west to east: bank 0, bank 1, tag RAM, bank 2, bank 3. The
 macros have their pins on the west edge. In each bank the ``lo`` RAM is placed
 west of the ``hi`` RAM and mirrored (MY), and the ``hi`` RAM is not, so both pin
-edges face one shared channel of 10 um. The channel holds the bank's read-modify-write merge, its hold buffers
-and its read select. Every macro has a 2 um halo.
+edges face one common channel of 10 um. The channel holds the bank's
+read-modify-write merge, its hold buffers and its read select. Every macro has
+a 2 um halo.
 
 The row's width is four banks of 16.72 + 10 + 16.72 = 43.44 um, the tag RAM's
 16.72 um, four 4 um gaps between macros of neighbouring banks, and the 2 um
@@ -493,7 +494,7 @@ clock tree and data switching take about as much again. The power check on
 the final netlist, with the workload's activity, replaces it.
 
 Seventy percent of the current is drawn by the macro row, in 210 x 46 um. The
-budget of 21 mV per rail is therefore shared so that the macros, which take
+budget of 21 mV per rail is therefore divided so that the macros, which take
 their supply from M5 and never from the rails, get most of it on the upper
 layers.
 
