@@ -95,12 +95,12 @@ AHB-Lite window
 ---------------
 
 The slave decodes a 4 KB window (``ahb_haddr[11:0]``), selected by the fabric
-decoder through ``ahb_hsel``. Only 32-bit accesses to the registers listed in the interface
-specification are answered OKAY. Other sizes, unaligned addresses and unmapped
-words get an ERROR response. Each access crosses to ``clk`` and takes wait
-states, at most 16 ``hclk`` cycles while both clocks run at speed. HBURST,
-HPROT and HMASTLOCK are not ports, so leave them unconnected at the block.
-While the core domain is in reset every access is answered ERROR.
+decoder through ``ahb_hsel``. Only 32-bit accesses to the registers listed in
+the interface specification are answered OKAY. Other sizes, unaligned addresses
+and unmapped words get an ERROR response. Each access crosses to ``clk`` and
+takes wait states, at most 16 ``hclk`` cycles while both clocks run at speed.
+HBURST, HPROT and HMASTLOCK are not ports, so leave them unconnected at the
+block. While the core domain is in reset every access is answered ERROR.
 
 L2 port rules
 -------------

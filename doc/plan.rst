@@ -15,12 +15,12 @@ Data flow
 
 A load enters the address generator, which splits the address into tag, set,
 bank and byte offset, and detects whether the 16 bytes cross a 64-byte line.
-The tag RAM read is launched in that cycle. The tag compare, the way select
-and the bank address all fall in the next cycle, so that each column bank
-reads only the hit way. A load within a line reads one or two adjacent 16-byte banks
-(256 bits), and the load align network selects the window and rotates it to
-128 bits. A load that crosses a line runs two passes. The first half waits in
-the line-crossing buffer and is merged with the second. This is the split line
+The tag RAM read is launched in that cycle. The tag compare, the way select and
+the bank address all fall in the next cycle, so that each column bank reads
+only the hit way. A load within a line reads one or two adjacent 16-byte banks
+(256 bits), and the load align network selects the window and rotates it to 128
+bits. A load that crosses a line runs two passes. The first half waits in the
+line-crossing buffer and is merged with the second. This is the split line
 buffer of the split line buffer paper, section 3, which stores one line's part
 while the next line is read, at the cost of one extra cycle for a crossing.
 
@@ -428,9 +428,9 @@ are bound by wiring.
 
 Taps are checked at the first floorplan on every short row: the rows in the
 bank channels, in the gaps between banks, and under the tag RAM. Every cell
-must lie within 30 um of a tap along both wells. If the rows of the south
-band beside the macros get no taps, the macros are placed flush with the south core edge
-instead, and the L2 logic moves into the bank channels and the north band.
+must lie within 30 um of a tap along both wells. If the rows of the south band
+beside the macros get no taps, the macros are placed flush with the south core
+edge instead, and the L2 logic moves into the bank channels and the north band.
 
 Pins
 ~~~~
