@@ -308,6 +308,9 @@ counted as crossing by its address alone, whatever its byte enables.
 
 A source may hold ``req_valid`` high with any request and change the request
 while ``req_ready`` is low. Only the request in the accepting cycle counts.
+Because ``req_ready`` can depend on ``req_op`` in the same cycle, the source
+must not make ``req_valid`` or ``req_op`` depend on ``req_ready`` in that
+cycle.
 
 Response order
 ~~~~~~~~~~~~~~
@@ -366,7 +369,8 @@ address splits as tag [31:13], set [12:6], bank [5:4] and byte [3:0]. The cache
 is write-back and write-allocate. Each way is replaced by a least recently
 used choice, with an invalid way taken first (way 0 when both are invalid).
 A reset of the core domain invalidates every line at once. Dirty data is then
-lost.
+lost. The cache has no snoop port and is not kept coherent with other agents of
+the L2. Software cleans or invalidates it with the CSR commands.
 
 A STORE hit reads the two banks in its window and writes back the merged
 bytes, so a STORE whose byte enables are all zero still marks its line dirty.
@@ -394,12 +398,14 @@ L2 errors
 ~~~~~~~~~
 
 A read beat with ``l2_rsp_error`` high fails the refill. The four beats are
-still taken. The line is not allocated, and the tag and data are unchanged.
-The failing operation is then completed without a second miss:
+still taken. The line is not allocated, and the victim way is left invalid,
+because beats may already have overwritten its data. The failing operation is
+then completed without a second miss:
 
 - a LOAD returns ``resp_error`` = 1 with ``resp_data`` zero, in its place
   among loads;
-- a STORE is dropped;
+- a STORE is dropped, except that a crossing STORE whose second line failed
+  keeps the bytes that it wrote into its first line;
 - a GB_FILL writes nothing and sets the poison bit of its group.
 
 In each case STATUS.L2_ERR is set and ERROR_ADDR takes the operation's
