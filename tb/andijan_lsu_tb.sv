@@ -1,0 +1,2140 @@
+// Andijan-LSU top-level testbench
+
+module andijan_lsu_tb;
+  import lsu_ref_pkg::*;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic req_valid;
+  logic req_ready;
+  logic [2:0] req_op;
+  logic [31:0] req_addr;
+  logic [15:0] req_wstrb;
+  logic [127:0] req_wdata;
+  logic [55:0] req_index;
+  logic [5:0] req_tag;
+  logic resp_valid;
+  logic [5:0] resp_tag;
+  logic [127:0] resp_data;
+  logic resp_error;
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic l2_req_write;
+  logic [27:0] l2_req_addr;
+  logic [127:0] l2_req_data;
+  logic l2_rsp_valid;
+  logic l2_rsp_ready;
+  logic [127:0] l2_rsp_data;
+  logic l2_rsp_error;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+  logic scan_en;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  andijan_lsu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_op(req_op),
+    .req_addr(req_addr),
+    .req_wstrb(req_wstrb),
+    .req_wdata(req_wdata),
+    .req_index(req_index),
+    .req_tag(req_tag),
+    .resp_valid(resp_valid),
+    .resp_tag(resp_tag),
+    .resp_data(resp_data),
+    .resp_error(resp_error),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_write(l2_req_write),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_data(l2_req_data),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_data(l2_rsp_data),
+    .l2_rsp_error(l2_rsp_error),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // L2 model
+  logic checks_on;
+  logic core_rst_q;
+  logic core_rst_qq;
+  logic both_resets;
+
+  lsu_l2_model u_l2 (
+    .clk(clk),
+    .checks_on(checks_on),
+    .core_rst_q(core_rst_q),
+    .core_rst_qq(core_rst_qq),
+    .both_resets(both_resets),
+    .l2_req_valid(l2_req_valid),
+    .l2_req_ready(l2_req_ready),
+    .l2_req_write(l2_req_write),
+    .l2_req_addr(l2_req_addr),
+    .l2_req_data(l2_req_data),
+    .l2_rsp_valid(l2_rsp_valid),
+    .l2_rsp_ready(l2_rsp_ready),
+    .l2_rsp_data(l2_rsp_data),
+    .l2_rsp_error(l2_rsp_error)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real hclk_offset_ns;
+  lsu_ref_model model;
+  bit [31:0] random_state;
+
+  // ---------------------------------------------------------------------------
+  // failure and randomness
+
+  bit failed;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $time);
+      $fatal(1, "%s", reason);
+    end
+  endfunction
+
+  function automatic bit [31:0] rnd();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit [127:0] rnd128();
+    return {rnd(), rnd(), rnd(), rnd()};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // clocks
+
+  initial begin : clock_setup
+    period_ns = 1.111;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns, hclk period %0.3f ns", period_ns, 3.0 * period_ns);
+    hclk_offset_ns = 0.3 * period_ns;
+    clk = 0;
+    hclk = 0;
+  end
+
+  // Round each half period to a picosecond, so the period stays within 1%.
+  always begin : clk_gen
+    #(real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0) clk = 1;
+    #(period_ns - real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0) clk = 0;
+  end
+
+  // Offset hclk so that its edges never meet a clk edge.
+  initial begin : hclk_gen
+    #(hclk_offset_ns);
+    forever begin
+      #(real'(longint'(period_ns * 1500.0 + 0.5)) / 1000.0) hclk = 1;
+      #(3.0 * period_ns - real'(longint'(period_ns * 1500.0 + 0.5)) / 1000.0) hclk = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // core side state
+
+  int cycle;
+  bit sync1;
+  bit sync2;
+  bit core_rst;
+  int core_reset_epoch;
+  realtime core_enter_time;
+  realtime core_exit_time;
+  int rst_high_edges;
+  int hresetn_high_edges;
+  bit just_left_reset;
+
+  // request driver
+  lsu_request drive_q[$];
+  int gap_q[$];
+  lsu_request current;
+  bit swap_requests;
+  bit next_valid;
+  bit [2:0] next_op;
+  bit [31:0] next_addr;
+  bit [15:0] next_wstrb;
+  bit [127:0] next_wdata;
+  bit [55:0] next_index;
+  bit [5:0] next_tag;
+  bit [5:0] tag_pointer;
+
+  // expected responses
+  typedef struct {
+    bit [5:0] tag;
+    bit [2:0] op;
+    bit [31:0] addr;
+    bit [127:0] data;
+    bit [127:0] mask;
+    bit error;
+    int accept;
+    int latency;
+    bit clean;
+  } expect_t;
+  expect_t load_q[$];
+  expect_t gather_q[$];
+
+  // issue rules
+  int occupied_until;
+  int gather_blocked_at[2];
+  int fill_hold_until;
+  int last_refill_done;
+  int reads_completed;
+  bit cmd_window;
+  int nonclean_outstanding;
+
+  // L2 reads in flight, for refill completion
+  int read_beats_left[$];
+  bit read_abandoned[$];
+
+  // gather-buffer groups written since the pipeline last drained
+  int group_writes[$];
+  int last_accept;
+
+  // measurements
+  int accepts;
+  int stream_accept[$];
+  bit stream_on;
+  int hit_latency_max;
+  int gather_latency_max;
+  int replay_delay_max;
+  int clean_loads;
+  int clean_crossing_loads;
+  int gathers_seen;
+  int responses;
+  int l2_requests;
+  int core_resets;
+
+  initial begin : core_state_init
+    failed = 0;
+    cycle = 0;
+    sync1 = 0;
+    sync2 = 0;
+    core_rst = 1;
+    core_rst_q = 1;
+    core_rst_qq = 1;
+    both_resets = 1;
+    core_reset_epoch = 0;
+    core_enter_time = 0;
+    core_exit_time = 0;
+    rst_high_edges = 0;
+    hresetn_high_edges = 0;
+    just_left_reset = 0;
+    checks_on = 0;
+    current = null;
+    swap_requests = 0;
+    next_valid = 0;
+    next_op = '0;
+    next_addr = '0;
+    next_wstrb = '0;
+    next_wdata = '0;
+    next_index = '0;
+    next_tag = '0;
+    tag_pointer = '0;
+    occupied_until = 0;
+    gather_blocked_at[0] = -1;
+    gather_blocked_at[1] = -1;
+    fill_hold_until = -1;
+    last_refill_done = -1000;
+    reads_completed = 0;
+    cmd_window = 0;
+    nonclean_outstanding = 0;
+    last_accept = 0;
+    accepts = 0;
+    stream_on = 0;
+    hit_latency_max = 0;
+    gather_latency_max = 0;
+    replay_delay_max = 0;
+    clean_loads = 0;
+    clean_crossing_loads = 0;
+    gathers_seen = 0;
+    responses = 0;
+    l2_requests = 0;
+    core_resets = 0;
+    rst_n = 0;
+    req_valid = 0;
+    req_op = '0;
+    req_addr = '0;
+    req_wstrb = '0;
+    req_wdata = '0;
+    req_index = '0;
+    req_tag = '0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  function automatic bit tag_in_use(bit [5:0] tag);
+    foreach (load_q[i])
+      if (load_q[i].tag == tag)
+        return 1;
+    foreach (gather_q[i])
+      if (gather_q[i].tag == tag)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit has_response(bit [2:0] op);
+    return op == OP_LOAD || op == OP_GATHER || op == OP_GATHER_STRIDE;
+  endfunction
+
+  function automatic bit gather_op(bit [2:0] op);
+    return op == OP_GATHER || op == OP_GATHER_STRIDE;
+  endfunction
+
+  // Tell whether the specification lets req_ready fall for this request now
+  function automatic bit ready_may_fall(bit [2:0] op);
+    if (cycle < occupied_until)
+      return 1;
+    if (gather_op(op) && (cycle == gather_blocked_at[0] || cycle == gather_blocked_at[1]))
+      return 1;
+    if ((gather_op(op) || op == OP_GB_WRITE) && cycle <= fill_hold_until)
+      return 1;
+    if (model.reads_predicted != reads_completed || cycle - last_refill_done < 24)
+      return 1;
+    if (cmd_window || nonclean_outstanding != 0)
+      return 1;
+    return 0;
+  endfunction
+
+  // Accept one request into the model and the scoreboard
+  task automatic accept_request(lsu_request request);
+    lsu_outcome outcome;
+    expect_t entry;
+    bit clean;
+    bit crossing;
+
+    // check the issue cycles of the older requests
+    if (cycle < occupied_until)
+      fail($sformatf("%s accepted in a cycle that the previous STORE or crossing LOAD occupies",
+                     request.describe()));
+    if (gather_op(request.op) && (cycle == gather_blocked_at[0] || cycle == gather_blocked_at[1]))
+      fail($sformatf("%s accepted although its response meets a LOAD response", request.describe()));
+    if ((gather_op(request.op) || request.op == OP_GB_WRITE) && cycle <= fill_hold_until)
+      fail($sformatf("%s accepted before the older GB_FILL has written", request.describe()));
+
+    clean = model.reads_predicted == reads_completed && !cmd_window;
+    outcome = model.execute(request);
+    if (outcome.refills != 0)
+      clean = 0;
+    crossing = outcome.crossing;
+    accepts++;
+    last_accept = cycle;
+    if (stream_on)
+      stream_accept.push_back(cycle);
+
+    // set the issue rules for younger requests
+    if (request.op == OP_STORE)
+      occupied_until = cycle + (crossing ? 3 : 2);
+    if (request.op == OP_LOAD && crossing)
+      occupied_until = cycle + 2;
+    if (request.op == OP_LOAD) begin
+      gather_blocked_at[0] = gather_blocked_at[1];
+      gather_blocked_at[1] = cycle + (crossing ? 3 : 2);
+    end
+    if (request.op == OP_GB_FILL)
+      fill_hold_until = cycle + 3;
+    if (request.op == OP_GB_WRITE || request.op == OP_GB_FILL)
+      group_writes.push_back(int'(request.index[6:3]));
+
+    if (outcome.has_response) begin
+      entry.tag = request.tag;
+      entry.op = request.op;
+      entry.addr = request.addr;
+      entry.data = outcome.data;
+      entry.mask = outcome.mask;
+      entry.error = outcome.error;
+      entry.accept = cycle;
+      entry.latency = outcome.latency;
+      entry.clean = clean;
+      if (!clean && !outcome.is_gather)
+        nonclean_outstanding++;
+      if (outcome.is_gather)
+        gather_q.push_back(entry);
+      else
+        load_q.push_back(entry);
+    end
+  endtask
+
+  // Check one response against the oldest expected load or gather
+  task automatic check_response();
+    expect_t entry;
+    int latency;
+    if (load_q.size() != 0 && load_q[0].tag == resp_tag)
+      entry = load_q.pop_front();
+    else if (gather_q.size() != 0 && gather_q[0].tag == resp_tag)
+      entry = gather_q.pop_front();
+    else begin
+      fail($sformatf("response with tag %0d, expected tag %0s or %0s", resp_tag,
+                     load_q.size() != 0 ? $sformatf("%0d", load_q[0].tag) : "none",
+                     gather_q.size() != 0 ? $sformatf("%0d", gather_q[0].tag) : "none"));
+      return;
+    end
+    responses++;
+    latency = cycle - entry.accept;
+    if (resp_error != entry.error)
+      fail($sformatf("%s addr=%08h tag=%0d: resp_error %0d, expected %0d", op_name(entry.op), entry.addr,
+                     entry.tag, resp_error, entry.error));
+    if (((resp_data ^ entry.data) & entry.mask) != '0)
+      fail($sformatf("%s addr=%08h tag=%0d: data %032h, expected %032h (mask %032h)", op_name(entry.op),
+                     entry.addr, entry.tag, resp_data, entry.data, entry.mask));
+    if (entry.op == OP_LOAD) begin
+      if (entry.clean) begin
+        if (latency != entry.latency)
+          fail($sformatf("LOAD addr=%08h tag=%0d: latency %0d, expected %0d", entry.addr, entry.tag,
+                         latency, entry.latency));
+        if (!is_crossing(entry.addr) && latency > hit_latency_max)
+          hit_latency_max = latency;
+        if (is_crossing(entry.addr))
+          clean_crossing_loads++;
+        else
+          clean_loads++;
+      end else begin
+        nonclean_outstanding--;
+        if (latency < entry.latency)
+          fail($sformatf("replayed LOAD addr=%08h tag=%0d answered after %0d cycles", entry.addr, entry.tag,
+                         latency));
+        if (latency > replay_delay_max)
+          replay_delay_max = latency;
+      end
+    end else begin
+      gathers_seen++;
+      if (latency != entry.latency)
+        fail($sformatf("%s base=%08h tag=%0d: latency %0d, expected %0d", op_name(entry.op), entry.addr,
+                       entry.tag, latency, entry.latency));
+      if (latency > gather_latency_max)
+        gather_latency_max = latency;
+    end
+  endtask
+
+  // Apply a core reset to the bench state at the edge where the core enters it
+  task automatic enter_core_reset();
+    core_resets++;
+    core_reset_epoch++;
+    core_enter_time = $realtime;
+    load_q.delete();
+    gather_q.delete();
+    nonclean_outstanding = 0;
+    model.core_reset();
+    model.mem = u_l2.mem;
+    model.reads_predicted = 0;
+    reads_completed = 0;
+    foreach (read_abandoned[i])
+      read_abandoned[i] = 1;
+    foreach (group_writes[i])
+      for (int k = 0; k < 8; k++)
+        model.entry_known[8*group_writes[i] + k] = 0;
+    group_writes.delete();
+    occupied_until = 0;
+    fill_hold_until = -1;
+    gather_blocked_at[0] = -1;
+    gather_blocked_at[1] = -1;
+  endtask
+
+  always @(posedge clk) begin : core_side
+    bit core_rst_prev;
+    bit handshake;
+    bit [2:0] presented_op;
+    lsu_request swap;
+    string problem;
+
+    cycle++;
+
+    // follow the two-flop reset synchronizer
+    core_rst_prev = core_rst;
+    sync2 = sync1;
+    sync1 = rst_n;
+    core_rst = !sync2;
+    core_rst_qq <= core_rst_q;
+    core_rst_q <= core_rst;
+    rst_high_edges = rst_n ? rst_high_edges + 1 : 0;
+    hresetn_high_edges = hresetn ? hresetn_high_edges + 1 : 0;
+    both_resets <= !rst_n && !hresetn;
+    if (!checks_on && core_rst_prev && core_rst && cycle > 3)
+      checks_on <= 1;
+
+    if (checks_on) begin
+      // check outputs while the core is in reset
+      if (core_rst_prev && (req_ready || resp_valid || l2_req_valid))
+        fail($sformatf("core in reset but req_ready=%0d resp_valid=%0d l2_req_valid=%0d", req_ready, resp_valid,
+                       l2_req_valid));
+
+      // check idle values of every output
+      if (!resp_valid && (resp_tag != '0 || resp_data != '0 || resp_error))
+        fail("resp_tag, resp_data or resp_error not zero while resp_valid is low");
+      if (!l2_req_valid && (l2_req_write || l2_req_addr != '0 || l2_req_data != '0))
+        fail("l2_req_write, l2_req_addr or l2_req_data not zero while l2_req_valid is low");
+      if (l2_req_valid && !l2_req_write && (l2_req_data != '0 || l2_req_addr[1:0] != 2'b00))
+        fail($sformatf("read request addr=%07h with nonzero data or bank bits", l2_req_addr));
+      if (!l2_rsp_ready && (rst_high_edges >= 4 || hresetn_high_edges >= 4))
+        fail("l2_rsp_ready low while a reset is released");
+
+      // check the first cycle after the core leaves reset
+      if (just_left_reset && req_valid && !req_ready)
+        fail("request not accepted in the first cycle after the core domain left reset");
+    end
+    just_left_reset = core_rst_prev && !core_rst;
+    if (just_left_reset)
+      core_exit_time = $realtime;
+
+    if (checks_on && !core_rst_prev) begin
+      // score responses
+      if (resp_valid)
+        check_response();
+
+      // score L2 requests
+      if (l2_req_valid && l2_req_ready) begin
+        l2_requests++;
+        problem = model.check_l2(l2_req_write, l2_req_addr, l2_req_data);
+        if (problem != "")
+          fail(problem);
+        if (!l2_req_write) begin
+          read_beats_left.push_back(4);
+          read_abandoned.push_back(0);
+        end
+      end
+
+      // score requests
+      handshake = req_valid && req_ready && current != null;
+      if (req_valid && !req_ready && current != null) begin
+        model.counter[CNT_STALL_CYCLES]++;
+        if (!ready_may_fall(current.op))
+          fail($sformatf("req_ready low for %s with no reason in the specification", current.describe()));
+      end
+      if (handshake) begin
+        accept_request(current);
+        current = null;
+      end
+    end
+
+    // follow refill beats
+    if (l2_rsp_valid && l2_rsp_ready && read_beats_left.size() != 0) begin
+      read_beats_left[0]--;
+      if (read_beats_left[0] == 0) begin
+        if (!read_abandoned[0]) begin
+          reads_completed++;
+          last_refill_done = cycle;
+        end
+        void'(read_beats_left.pop_front());
+        void'(read_abandoned.pop_front());
+      end
+    end
+    if (!rst_n && !hresetn) begin
+      read_beats_left.delete();
+      read_abandoned.delete();
+    end
+
+    if (core_rst && !core_rst_prev)
+      enter_core_reset();
+
+    // forget gather-buffer writes once the pipeline has drained
+    if (load_q.size() == 0 && gather_q.size() == 0 && model.l2_expect.size() == 0
+        && cycle - last_accept > 12 && model.reads_predicted == reads_completed)
+      group_writes.delete();
+
+    // time out lost responses
+    if (load_q.size() != 0 && cycle - load_q[0].accept > 4000)
+      fail($sformatf("no response for LOAD addr=%08h tag=%0d", load_q[0].addr, load_q[0].tag));
+    if (gather_q.size() != 0 && cycle - gather_q[0].accept > 4000)
+      fail($sformatf("no response for gather tag=%0d", gather_q[0].tag));
+
+    // swap in another request while this one waits, which the source may do
+    if (swap_requests && current != null && drive_q.size() != 0 && gap_q[0] == 0 && rnd() % 8 == 0
+        && !has_response(current.op) && !has_response(drive_q[0].op)) begin
+      swap = drive_q[0];
+      drive_q[0] = current;
+      current = swap;
+    end
+
+    // present the next request
+    if (current == null && drive_q.size() != 0) begin
+      if (gap_q[0] > 0)
+        gap_q[0]--;
+      else begin
+        current = drive_q.pop_front();
+        void'(gap_q.pop_front());
+        if (has_response(current.op)) begin
+          while (tag_in_use(tag_pointer))
+            tag_pointer++;
+          current.tag = tag_pointer;
+          tag_pointer++;
+        end
+      end
+    end
+    if (current != null) begin
+      next_valid = 1;
+      next_op = current.op;
+      next_addr = current.addr;
+      next_wstrb = current.wstrb;
+      next_wdata = current.wdata;
+      next_index = current.index;
+      next_tag = current.tag;
+    end else begin
+      next_valid = 0;
+      next_op = 3'(rnd());
+      next_addr = rnd();
+      next_wstrb = 16'(rnd());
+      next_wdata = rnd128();
+      next_index = {rnd(), rnd()};
+      next_tag = 6'(rnd());
+    end
+  end
+
+  // drive request inputs half a cycle after the edge
+  always @(negedge clk) begin : core_drive
+    req_valid = next_valid;
+    req_op = next_op;
+    req_addr = next_addr;
+    req_wstrb = next_wstrb;
+    req_wdata = next_wdata;
+    req_index = next_index;
+    req_tag = next_tag;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  typedef struct {
+    bit sel;
+    bit [1:0] trans;
+    bit write;
+    bit [11:0] addr;
+    bit [2:0] size;
+    bit [31:0] wdata;
+    int id;
+  } ahb_item_t;
+
+  typedef struct {
+    bit done;
+    bit abandoned;
+    bit error;
+    bit [31:0] rdata;
+    int start;
+    int finish;
+    realtime start_time;
+    realtime finish_time;
+    int epoch_start;
+    bit core_rst_start;
+  } ahb_result_t;
+
+  ahb_item_t ahb_q[$];
+  ahb_result_t ahb_results[int];
+  int ahb_next_id;
+  int hcycle;
+  bit addr_busy;
+  ahb_item_t addr_item;
+  bit data_busy;
+  ahb_item_t data_item;
+  int data_start;
+  bit error_first;
+  bit hresetn_prev;
+  int fabric_reset_left;
+  int fabric_resets;
+  bit ahb_checks_on;
+  int ahb_accesses;
+
+  initial begin : ahb_init
+    ahb_next_id = 0;
+    hcycle = 0;
+    addr_busy = 0;
+    data_busy = 0;
+    data_start = 0;
+    error_first = 0;
+    hresetn_prev = 0;
+    fabric_reset_left = 0;
+    fabric_resets = 0;
+    ahb_checks_on = 0;
+    ahb_accesses = 0;
+    hresetn = 0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = '0;
+    ahb_hwdata = '0;
+  end
+
+  function automatic bit real_transfer(ahb_item_t item);
+    return item.sel && item.trans[1];
+  endfunction
+
+  // Check an access that ended against the core reset it met
+  task automatic finish_access(ahb_item_t item, bit error, bit [31:0] rdata);
+    ahb_result_t result;
+    bit legal;
+    bit inside_reset;
+    bit outside_reset;
+    result = ahb_results[item.id];
+    result.done = 1;
+    result.error = error;
+    result.rdata = rdata;
+    result.finish = hcycle;
+    result.finish_time = $realtime;
+    ahb_results[item.id] = result;
+    if (!real_transfer(item)) begin
+      if (error)
+        fail($sformatf("IDLE or BUSY transfer at %03h answered ERROR", item.addr));
+      return;
+    end
+    ahb_accesses++;
+    legal = item.size == 3'd2 && model.is_mapped(item.addr);
+    inside_reset = result.core_rst_start && core_rst && result.epoch_start == core_reset_epoch;
+    outside_reset = !result.core_rst_start && !core_rst && result.epoch_start == core_reset_epoch;
+    if (!legal && !error)
+      fail($sformatf("AHB %s at %03h size %0d answered OKAY, expected ERROR", item.write ? "write" : "read",
+                     item.addr, item.size));
+    if (legal && inside_reset && !error)
+      fail($sformatf("AHB %s at %03h answered OKAY while the core domain is in reset",
+                     item.write ? "write" : "read", item.addr));
+    if (legal && outside_reset && error)
+      fail($sformatf("AHB %s at %03h answered ERROR", item.write ? "write" : "read", item.addr));
+  endtask
+
+  always @(posedge hclk) begin : ahb_side
+    bit ready;
+    bit resp;
+    bit [31:0] rdata;
+    bit in_reset;
+    ahb_result_t result;
+
+    hcycle++;
+    ready = ahb_hreadyout;
+    resp = ahb_hresp;
+    rdata = ahb_hrdata;
+    in_reset = !hresetn;
+
+    // check outputs during the fabric reset
+    if (ahb_checks_on && hresetn_prev == 0 && in_reset && (!ready || resp || rdata != '0))
+      fail("ahb_hreadyout low, ahb_hresp high or ahb_hrdata nonzero during the fabric reset");
+    if (!ahb_checks_on && in_reset && hresetn_prev == 0 && hcycle > 2)
+      ahb_checks_on = 1;
+    hresetn_prev = hresetn;
+
+    if (in_reset) begin
+      // abandon the access in flight
+      if (data_busy && real_transfer(data_item))
+        ahb_results[data_item.id].abandoned = 1;
+      if (addr_busy)
+        ahb_q.push_front(addr_item);
+      data_busy = 0;
+      addr_busy = 0;
+      error_first = 0;
+    end else if (ahb_checks_on) begin
+      // check the data phase
+      if (error_first && !(resp && ready))
+        fail("ERROR response not held for a second cycle with ahb_hreadyout high");
+      if (resp && ready && !error_first)
+        fail("ERROR response without its first cycle");
+      if (resp && !data_busy)
+        fail("ahb_hresp high with no access in its data phase");
+      if (!ready && !(data_busy && real_transfer(data_item)))
+        fail("wait state with no access in its data phase");
+      if (rdata != '0 && !(data_busy && real_transfer(data_item) && !data_item.write && ready && !resp))
+        fail($sformatf("ahb_hrdata %08h outside the last cycle of an OKAY read", rdata));
+      if (data_busy && real_transfer(data_item) && hcycle - data_start > 16)
+        fail($sformatf("AHB access at %03h took more than 16 hclk cycles", data_item.addr));
+      error_first = resp && !ready;
+      if (ready && data_busy) begin
+        finish_access(data_item, resp, rdata);
+        data_busy = 0;
+      end
+
+      // move the address phase into the data phase
+      if (ready && addr_busy) begin
+        data_busy = 1;
+        data_item = addr_item;
+        data_start = hcycle;
+        addr_busy = 0;
+        result.done = 0;
+        result.abandoned = 0;
+        result.error = 0;
+        result.rdata = '0;
+        result.start = hcycle;
+        result.finish = 0;
+        result.start_time = $realtime;
+        result.finish_time = 0;
+        result.epoch_start = core_reset_epoch;
+        result.core_rst_start = core_rst;
+        ahb_results[data_item.id] = result;
+      end
+    end
+
+    // run a requested fabric reset, presenting the next access at the release edge
+    if (fabric_reset_left > 0) begin
+      fabric_reset_left--;
+      hresetn <= fabric_reset_left == 0;
+      if (fabric_reset_left == 0)
+        fabric_resets++;
+    end
+
+    // present the next address phase
+    if (fabric_reset_left == 0 && !addr_busy && (ready || in_reset) && ahb_q.size() != 0) begin
+      addr_item = ahb_q.pop_front();
+      addr_busy = 1;
+    end
+    if (addr_busy) begin
+      ahb_hsel <= addr_item.sel;
+      ahb_htrans <= addr_item.trans;
+      ahb_haddr <= addr_item.addr;
+      ahb_hwrite <= addr_item.write;
+      ahb_hsize <= addr_item.size;
+    end else begin
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+      ahb_haddr <= 12'(rnd());
+      ahb_hwrite <= 1'(rnd());
+      ahb_hsize <= 3'(rnd());
+    end
+    if (data_busy && data_item.write)
+      ahb_hwdata <= data_item.wdata;
+    else
+      ahb_hwdata <= rnd();
+  end
+
+  // Queue one AHB transfer and return its id
+  function automatic int ahb_post(bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size = 3'd2,
+                                  bit [1:0] trans = 2'b10, bit sel = 1);
+    ahb_item_t item;
+    item.sel = sel;
+    item.trans = trans;
+    item.write = write;
+    item.addr = addr;
+    item.size = size;
+    item.wdata = wdata;
+    item.id = ahb_next_id;
+    ahb_next_id++;
+    ahb_results[item.id].done = 0;
+    ahb_results[item.id].abandoned = 0;
+    ahb_q.push_back(item);
+    return item.id;
+  endfunction
+
+  task automatic ahb_wait(int id);
+    int waited;
+    waited = 0;
+    while (!ahb_results[id].done && !ahb_results[id].abandoned) begin
+      @(negedge hclk);
+      waited++;
+      if (waited > 2000)
+        fail("AHB access never completed");
+    end
+  endtask
+
+  task automatic ahb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit error,
+                            output bit [31:0] rdata, input bit [2:0] size = 3'd2);
+    int id;
+    id = ahb_post(write, addr, wdata, size);
+    ahb_wait(id);
+    error = ahb_results[id].error;
+    rdata = ahb_results[id].rdata;
+  endtask
+
+  task automatic ahb_read(bit [11:0] addr, output bit [31:0] rdata);
+    bit error;
+    ahb_access(0, addr, '0, error, rdata);
+    if (error)
+      fail($sformatf("AHB read at %03h answered ERROR", addr));
+  endtask
+
+  task automatic ahb_write(bit [11:0] addr, bit [31:0] wdata);
+    bit error;
+    bit [31:0] rdata;
+    ahb_access(1, addr, wdata, error, rdata);
+    if (error)
+      fail($sformatf("AHB write at %03h answered ERROR", addr));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sequence helpers
+
+  function automatic bit [31:0] line_address(int tag, int set);
+    return {19'(tag), 7'(set), 6'd0};
+  endfunction
+
+  function automatic lsu_request make(bit [2:0] op, bit [31:0] addr);
+    lsu_request request;
+    request = new();
+    request.op = op;
+    request.addr = addr;
+    request.wstrb = 16'(rnd());
+    request.wdata = rnd128();
+    request.index = {rnd(), rnd()};
+    request.tag = 6'(rnd());
+    return request;
+  endfunction
+
+  function automatic void push(lsu_request request, int gap = 0);
+    drive_q.push_back(request);
+    gap_q.push_back(gap);
+  endfunction
+
+  function automatic void load(bit [31:0] addr, int gap = 0);
+    push(make(OP_LOAD, addr), gap);
+  endfunction
+
+  function automatic void store(bit [31:0] addr, bit [15:0] wstrb = 16'hFFFF, int gap = 0);
+    lsu_request request;
+    request = make(OP_STORE, addr);
+    request.wstrb = wstrb;
+    push(request, gap);
+  endfunction
+
+  function automatic void gather(bit [31:0] base, bit [55:0] index, int gap = 0);
+    lsu_request request;
+    request = make(OP_GATHER, base);
+    request.index = index;
+    push(request, gap);
+  endfunction
+
+  function automatic void gather_stride(bit [31:0] base, bit [6:0] stride, int gap = 0);
+    lsu_request request;
+    request = make(OP_GATHER_STRIDE, base);
+    request.index[6:0] = stride;
+    push(request, gap);
+  endfunction
+
+  function automatic void gb_write(int group, bit [127:0] data, int gap = 0);
+    lsu_request request;
+    request = make(OP_GB_WRITE, rnd());
+    request.index[6:0] = 7'(8 * group + pick(0, 7));
+    request.wdata = data;
+    push(request, gap);
+  endfunction
+
+  function automatic void gb_fill(int group, bit [31:0] addr, int gap = 0);
+    lsu_request request;
+    request = make(OP_GB_FILL, addr);
+    request.index[6:0] = 7'(8 * group + pick(0, 7));
+    push(request, gap);
+  endfunction
+
+  function automatic void reserved(int gap = 0);
+    push(make(3'(6 + pick(0, 1)), rnd()), gap);
+  endfunction
+
+  function automatic bit [55:0] random_index();
+    return {rnd(), rnd()};
+  endfunction
+
+  function automatic bit l2_idle();
+    return !l2_req_valid && u_l2.owed_beats == 0 && model.l2_expect.size() == 0;
+  endfunction
+
+  // Wait until every request is issued, answered and its L2 traffic done
+  task automatic drain(int limit = 6000);
+    int waited;
+    waited = 0;
+    while (drive_q.size() != 0 || current != null || load_q.size() != 0 || gather_q.size() != 0
+           || !l2_idle() || model.reads_predicted != reads_completed) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("pipeline did not drain: %0d queued, %0d loads and %0d gathers unanswered, next L2 request %s",
+                       drive_q.size() + (current != null), load_q.size(), gather_q.size(),
+                       model.l2_expect.size() != 0 ? model.l2_expect[0].head() : "none"));
+    end
+    repeat (8) @(negedge clk);
+  endtask
+
+  // Wait until the driver has presented everything queued
+  task automatic wait_issued(int limit = 6000);
+    int waited;
+    waited = 0;
+    while (drive_q.size() != 0 || current != null) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail("requests were not accepted");
+    end
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Compare every register with the model while the core is idle
+  task automatic check_registers(string where);
+    bit [31:0] value;
+    for (int offset = 0; offset <= 'h2C; offset += 4) begin
+      ahb_read(12'(offset), value);
+      if (value != model.register_value(12'(offset), 0))
+        fail($sformatf("%s: register %03h reads %08h, expected %08h", where, offset, value,
+                       model.register_value(12'(offset), 0)));
+    end
+  endtask
+
+  // Write a register while the core is idle, and follow it in the model
+  task automatic write_register(bit [11:0] offset, bit [31:0] value);
+    ahb_write(offset, value);
+    void'(model.register_write(offset, value));
+  endtask
+
+  // Run a CSR command and wait for STATUS.BUSY to clear
+  task automatic run_command(bit [1:0] bits);
+    bit [31:0] status;
+    int polls;
+    cmd_window = 1;
+    ahb_write(12'h004, {30'd0, bits});
+    void'(model.register_write(12'h004, {30'd0, bits}));
+    polls = 0;
+    do begin
+      ahb_read(12'h008, status);
+      polls++;
+      if (polls > 400)
+        fail("STATUS.BUSY never cleared");
+    end while (status[0]);
+    drain();
+    cmd_window = 0;
+  endtask
+
+  // Assert the core reset for a number of cycles, changing rst_n between edges
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    while (core_rst || !rst_n)
+      @(negedge clk);
+    repeat (2) @(negedge clk);
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles);
+    @(negedge hclk);
+    fabric_reset_left = cycles;
+    hresetn = 0;
+    while (fabric_reset_left != 0)
+      @(negedge hclk);
+  endtask
+
+  // Make a line resident and dirty, or resident and clean
+  function automatic void own_line(bit [31:0] addr, bit make_dirty);
+    if (make_dirty)
+      store(addr + 32'(pick(0, 3) * 16), 16'(rnd()));
+    else
+      load(addr + 32'(pick(0, 3) * 16));
+  endfunction
+
+  function automatic void fill_gather_buffer();
+    for (int g = 0; g < GROUPS; g++)
+      gb_write(g, rnd128());
+  endfunction
+
+  function automatic void set_l2(int ready_percent, int first_min, int first_max, int gap_max);
+    u_l2.ready_percent = ready_percent;
+    u_l2.first_beat_min = first_min;
+    u_l2.first_beat_max = first_max;
+    u_l2.beat_gap_max = gap_max;
+  endfunction
+
+  // Mark a line as answering with an L2 error, in the L2 and in the model
+  function automatic void set_bad_line(bit [31:0] addr, bit bad);
+    if (bad) begin
+      u_l2.bad_line[addr[31:6]] = 1;
+      model.bad_line[addr[31:6]] = 1;
+    end else begin
+      u_l2.bad_line.delete(addr[31:6]);
+      model.bad_line.delete(addr[31:6]);
+    end
+  endfunction
+
+  // Change a 16-byte block in the L2 as another agent would
+  function automatic void l2_change(bit [27:0] block, bit [127:0] value);
+    u_l2.mem[block] = value;
+    model.mem_write(block, value);
+  endfunction
+
+  task automatic expect_count(string what, int seen, int least);
+    if (seen < least)
+      fail($sformatf("%s: only %0d seen, expected at least %0d", what, seen, least));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tests
+
+  // Measure issue cycles of a stream, failing on any gap the specification does not allow
+  function automatic int stream_cycles(string what, int spacing, int occupancy, output int count);
+    int first;
+    int last;
+    count = stream_accept.size();
+    if (count < 2) begin
+      fail($sformatf("%s stream: only %0d requests accepted", what, count));
+      return 0;
+    end
+    first = stream_accept[0];
+    last = stream_accept[count - 1];
+    for (int i = 1; i < count; i++)
+      if (stream_accept[i] - stream_accept[i - 1] != spacing)
+        fail($sformatf("%s stream: requests %0d and %0d accepted %0d cycles apart, expected %0d", what, i - 1, i,
+                       stream_accept[i] - stream_accept[i - 1], spacing));
+    return last - first + occupancy;
+  endfunction
+
+  task automatic start_stream();
+    idle(30);
+    stream_accept.delete();
+    stream_on = 1;
+  endtask
+
+  task automatic end_stream();
+    wait_issued();
+    stream_on = 0;
+    drain();
+  endtask
+
+  // Load a region of lines into both ways: tag_base in way 0, tag_base + 1 in way 1 (dirty)
+  task automatic warm_region(int tag_base, int first_set, int sets);
+    for (int set = first_set; set < first_set + sets; set++)
+      load(line_address(tag_base, set) + 32'(pick(0, 48)));
+    for (int set = first_set; set < first_set + sets; set++)
+      store(line_address(tag_base + 1, set) + 32'(16 * pick(0, 3)), 16'hFFFF);
+    drain();
+  endtask
+
+  function automatic bit [31:0] resident_address(int tag_base, int first_set, int sets, bit crossing);
+    bit [31:0] addr;
+    addr = line_address(tag_base + pick(0, 1), pick(first_set, first_set + sets - (crossing ? 2 : 1)));
+    return addr + 32'(crossing ? pick(49, 63) : pick(0, 48));
+  endfunction
+
+  task automatic test_workload();
+    int count;
+    int cycles;
+    real load_gbps;
+    real gathers_per_cycle;
+    int store_cycles;
+    int crossing_load_cycles;
+    bit [15:0] strobe;
+
+    $display("phase: warm the cache and the gather buffer");
+    fill_gather_buffer();
+    warm_region(16, 0, 32);
+
+    $display("phase: back-to-back hit loads");
+    start_stream();
+    for (int i = 0; i < 96; i++)
+      load(resident_address(16, 0, 32, 0));
+    end_stream();
+    cycles = stream_cycles("hit load", 1, 1, count);
+    load_gbps = 16.0 * count / cycles * 0.9;
+
+    $display("phase: back-to-back gathers");
+    start_stream();
+    for (int i = 0; i < 96; i++)
+      if (i % 3 == 2)
+        gather_stride(rnd(), 7'(rnd()));
+      else
+        gather(rnd(), random_index());
+    end_stream();
+    cycles = stream_cycles("gather", 1, 1, count);
+    gathers_per_cycle = real'(count) / cycles;
+
+    $display("phase: back-to-back hit stores");
+    start_stream();
+    for (int i = 0; i < 48; i++)
+      store(resident_address(16, 0, 32, 0), 16'(rnd()));
+    end_stream();
+    cycles = stream_cycles("hit store", 2, 2, count);
+    store_cycles = (cycles + count - 1) / count;
+
+    $display("phase: back-to-back crossing loads");
+    start_stream();
+    for (int i = 0; i < 48; i++)
+      load(resident_address(16, 0, 32, 1));
+    end_stream();
+    cycles = stream_cycles("crossing load", 2, 2, count);
+    crossing_load_cycles = (cycles + count - 1) / count;
+
+    $display("phase: mixed traffic with misses");
+    for (int i = 0; i < 700; i++) begin
+      case (pick(0, 15))
+        0, 1, 2, 3, 4, 5: load(resident_address(16, 0, 32, 0));
+        6: load(resident_address(16, 0, 32, 1));
+        7, 8: begin
+          strobe = 16'(rnd());
+          store(resident_address(16, 0, 32, pick(0, 3) == 0), strobe);
+        end
+        9, 10: gather(rnd(), random_index());
+        11: gather_stride(rnd(), 7'(rnd()));
+        12: gb_write(pick(0, GROUPS - 1), rnd128());
+        13: gb_fill(pick(0, GROUPS - 1), resident_address(16, 0, 32, 0));
+        14: load(line_address(pick(18, 21), pick(0, 31)) + 32'(pick(0, 63)));
+        default: store(line_address(pick(18, 21), pick(0, 31)) + 32'(pick(0, 48)), 16'(rnd()));
+      endcase
+    end
+    drain();
+    check_registers("after the workload");
+
+    expect_count("clean hit loads", clean_loads, 100);
+    expect_count("gathers", gathers_seen, 100);
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE gather_latency_cycles %0d", gather_latency_max);
+    $display("FIGURE load_gbps %0.3f", load_gbps);
+    $display("FIGURE gathers_per_cycle %0.3f", gathers_per_cycle);
+    $display("FIGURE store_cycles %0d", store_cycles);
+    $display("FIGURE crossing_load_cycles %0d", crossing_load_cycles);
+    $display("FIGURE replay_delay_max_cycles %0d", replay_delay_max);
+  endtask
+
+  task automatic test_latency();
+    bit [31:0] base;
+    $display("phase: warm");
+    fill_gather_buffer();
+    warm_region(40, 10, 8);
+    idle(30);
+
+    $display("phase: aligned hit loads");
+    for (int bank = 0; bank < 4; bank++)
+      for (int set = 10; set < 18; set++)
+        load(line_address(40 + set % 2, set) + 32'(16 * bank), pick(0, 3));
+    drain();
+    idle(30);
+
+    $display("phase: unaligned hit loads within a line");
+    for (int offset = 1; offset <= 48; offset++)
+      load(line_address(40 + offset % 2, 10 + offset % 8) + 32'(offset), pick(0, 2));
+    drain();
+    idle(30);
+
+    $display("phase: crossing hit loads");
+    for (int offset = 49; offset <= 63; offset++)
+      load(line_address(40 + offset % 2, 10 + offset % 7) + 32'(offset), pick(0, 2));
+    drain();
+    idle(30);
+
+    $display("phase: gathers and strided gathers");
+    for (int i = 0; i < 24; i++)
+      gather(rnd(), random_index(), pick(0, 2));
+    for (int stride = 0; stride < 24; stride++)
+      gather_stride(rnd(), 7'(stride * 5), pick(0, 2));
+    drain();
+    idle(30);
+
+    $display("phase: loads and gathers interleaved");
+    for (int i = 0; i < 60; i++)
+      case (pick(0, 3))
+        0: load(resident_address(40, 10, 8, 0));
+        1: load(resident_address(40, 10, 8, 1));
+        2: gather(rnd(), random_index());
+        default: gather_stride(rnd(), 7'(rnd()));
+      endcase
+    drain();
+
+    expect_count("clean hit loads", clean_loads, 80);
+    expect_count("clean crossing loads", clean_crossing_loads, 15);
+    expect_count("gathers", gathers_seen, 48);
+    $display("largest hit latency %0d, gather latency %0d", hit_latency_max, gather_latency_max);
+  endtask
+
+  task automatic test_hazards();
+    bit [31:0] victim_a;
+    bit [31:0] victim_b;
+    bit [31:0] other;
+    bit [31:0] addr;
+    int reads_before;
+
+    fill_gather_buffer();
+    warm_region(60, 20, 8);
+
+    $display("phase: R1 gather and hit load behind a dirty miss");
+    for (int round = 0; round < 4; round++) begin
+      store(line_address(70, 40 + round), 16'hFFFF);
+      store(line_address(71, 40 + round) + 16, 16'h00F0);
+      drain();
+      idle(30);
+      load(line_address(72, 40 + round) + 32'(pick(0, 48)));
+      if (round % 2 == 0)
+        gather(rnd(), random_index());
+      else
+        gather_stride(rnd(), 7'(rnd()));
+      load(resident_address(60, 20, 8, 0));
+      gather(rnd(), random_index());
+      load(resident_address(60, 20, 8, round == 3));
+      drain();
+    end
+
+    $display("phase: R2 store miss then a load of the same bank");
+    for (int round = 0; round < 4; round++) begin
+      addr = line_address(80 + round, 50 + round) + 32'(16 * round + pick(0, 8));
+      store(addr, 16'(rnd()));
+      load(addr);
+      load(addr + 32'(pick(0, 8)));
+      drain();
+    end
+
+    $display("phase: R2 two misses in one set");
+    for (int round = 0; round < 4; round++) begin
+      store(line_address(90, 60 + round), 16'hFFFF);
+      store(line_address(91, 60 + round), 16'hFFFF);
+      drain();
+      load(line_address(92, 60 + round) + 32'(pick(0, 48)));
+      if (round % 2 == 0)
+        store(line_address(93, 60 + round) + 32'(pick(0, 48)), 16'(rnd()));
+      else
+        load(line_address(93, 60 + round) + 32'(pick(0, 48)));
+      load(line_address(92, 60 + round) + 32'(pick(0, 48)));
+      load(line_address(93, 60 + round) + 32'(pick(0, 48)), 2);
+      drain();
+    end
+
+    $display("phase: R3 replayed load against a stream of gathers");
+    for (int round = 0; round < 6; round++) begin
+      load(line_address(100 + round, 70) + 32'(pick(0, 63)));
+      for (int i = 0; i < 16; i++)
+        if (i % 2 == 0)
+          gather(rnd(), random_index());
+        else
+          gather_stride(rnd(), 7'(rnd()));
+      if (round >= 3)
+        load(line_address(100 + round, 70) + 32'(pick(0, 63)), 1);
+      drain();
+    end
+
+    $display("phase: R5 crossing store then a load of its bytes");
+    for (int round = 0; round < 8; round++) begin
+      addr = line_address(60, 20 + round % 6) + 32'(pick(49, 63));
+      store(addr, 16'(rnd()));
+      case (round % 4)
+        0: load({addr[31:6] + 26'd1, 6'd0});
+        1: load(addr);
+        2: load({addr[31:6] + 26'd1, 6'd0} - 32'd8);
+        default: gb_fill(pick(0, GROUPS - 1), {addr[31:6] + 26'd1, 6'd0});
+      endcase
+      load(addr + 32'd4);
+      drain();
+    end
+
+    $display("phase: load after store at distances 1 to 6");
+    for (int distance = 1; distance <= 6; distance++)
+      for (int round = 0; round < 4; round++) begin
+        addr = resident_address(60, 20, 8, round == 3);
+        store(addr, 16'(rnd()));
+        load(addr + 32'(pick(0, 15)) - 32'd8, distance - 1);
+        drain(2000);
+      end
+
+    $display("phase: store after load at distances 1 to 6");
+    for (int distance = 1; distance <= 6; distance++)
+      for (int round = 0; round < 4; round++) begin
+        addr = resident_address(60, 20, 8, round == 3);
+        load(addr);
+        store(addr + 32'(pick(0, 15)) - 32'd8, 16'(rnd()), distance - 1);
+        load(addr, pick(0, 3));
+        drain(2000);
+      end
+
+    $display("phase: store after store and fill after store");
+    for (int round = 0; round < 8; round++) begin
+      addr = resident_address(60, 20, 8, round % 3 == 0);
+      store(addr, 16'(rnd()));
+      store(addr + 32'(pick(0, 7)), 16'(rnd()));
+      gb_fill(round, addr);
+      gather(32'(16 * round), {8{7'd0}} + 56'h0, 0);
+      load(addr);
+      drain();
+    end
+
+    $display("phase: protocol model case 1, read held back while beats are owed");
+    addr = line_address(120, 90) + 32'd20;
+    set_l2(100, 30, 40, 3);
+    reads_before = u_l2.reads_accepted;
+    load(addr);
+    while (u_l2.reads_accepted == reads_before)
+      @(negedge clk);
+    core_reset_pulse(4);
+    wait_core_out_of_reset();
+    load(addr);
+    drain();
+
+    $display("phase: protocol model case 2, L2 data changed between the two reads");
+    addr = line_address(121, 91) + 32'd36;
+    reads_before = u_l2.reads_accepted;
+    load(addr);
+    while (u_l2.reads_accepted == reads_before)
+      @(negedge clk);
+    core_reset_pulse(4);
+    wait_core_out_of_reset();
+    for (int bank = 0; bank < 4; bank++)
+      l2_change({addr[31:6], 2'(bank)}, rnd128());
+    load(addr);
+    drain();
+    set_l2(100, 2, 2, 0);
+  endtask
+
+  task automatic test_gather();
+    bit [31:0] addr;
+    fill_gather_buffer();
+    warm_region(130, 0, 8);
+
+    $display("phase: gathers with random indices");
+    for (int i = 0; i < 40; i++)
+      gather(rnd(), random_index(), pick(0, 1));
+    drain();
+
+    $display("phase: strided gathers, stride 0, 1, 7 and wrapping");
+    gather_stride(32'h0000_0010, 7'd0);
+    gather_stride(32'h0000_00FE, 7'd0);
+    gather_stride(32'h0000_0000, 7'd1);
+    gather_stride(32'h0000_00F0, 7'd1);
+    gather_stride(32'h0000_0022, 7'd7);
+    gather_stride(32'h0000_00E0, 7'd7);
+    gather_stride(32'h0000_00FE, 7'd127);
+    gather_stride(32'h0000_0080, 7'd64);
+    gather_stride(32'hFFFF_FFF0, 7'd19);
+    gather(32'h0000_00FE, {7'd127, 7'd100, 7'd64, 7'd33, 7'd16, 7'd8, 7'd1, 7'd0});
+    drain();
+
+    $display("phase: GB_WRITE then gather back to back");
+    for (int round = 0; round < 8; round++) begin
+      gb_write(round * 2, rnd128());
+      gather(32'(32 * round), {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+      gather_stride(32'(32 * round), 7'd1);
+    end
+    drain();
+
+    $display("phase: R4 fill, write and gather on one group");
+    for (int round = 0; round < 6; round++) begin
+      addr = resident_address(130, 0, 8, 0);
+      gb_fill(2, addr);
+      gb_write(2, rnd128());
+      gather(32'h0000_0020, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+      gb_write(3, rnd128());
+      gb_fill(3, resident_address(130, 0, 8, 0));
+      gather_stride(32'h0000_0030, 7'd1);
+      drain();
+    end
+
+    $display("phase: gathers held behind a fill");
+    for (int round = 0; round < 6; round++) begin
+      if (round < 3)
+        addr = resident_address(130, 0, 8, 0);
+      else
+        addr = line_address(140 + round, 20) + 32'(pick(0, 63));
+      gb_fill(round + 4, addr);
+      gather(32'(16 * (round + 4)), {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+      load(resident_address(130, 0, 8, 0));
+      gather_stride(32'(16 * (round + 4)), 7'd1);
+      gb_write(round + 4, rnd128());
+      gather(32'(16 * (round + 4)), random_index());
+      drain();
+    end
+
+    $display("phase: fills and writes mixed with loads");
+    for (int i = 0; i < 200; i++)
+      case (pick(0, 7))
+        0: gb_fill(pick(0, GROUPS - 1), resident_address(130, 0, 8, 0));
+        1: gb_write(pick(0, GROUPS - 1), rnd128());
+        2, 3: gather(rnd(), random_index());
+        4: gather_stride(rnd(), 7'(rnd()));
+        5: load(resident_address(130, 0, 8, pick(0, 1)));
+        6: store(resident_address(130, 0, 8, 0), 16'(rnd()));
+        default: gb_fill(pick(0, GROUPS - 1), line_address(150 + pick(0, 3), pick(30, 33)));
+      endcase
+    drain();
+  endtask
+
+  task automatic test_l2();
+    bit [31:0] addr;
+    bit [31:0] bad;
+    int reads_before;
+
+    fill_gather_buffer();
+    $display("phase: back-pressure and long beat delays with write-backs");
+    set_l2(20, 20, 60, 8);
+    for (int i = 0; i < 24; i++)
+      store(line_address(200 + i % 4, 10 + i % 3) + 32'(pick(0, 63)), 16'(rnd()));
+    for (int i = 0; i < 24; i++)
+      load(line_address(200 + i % 5, 10 + i % 3) + 32'(pick(0, 63)));
+    drain(20000);
+    set_l2(60, 0, 6, 2);
+    for (int i = 0; i < 60; i++)
+      if (pick(0, 1))
+        store(line_address(204 + pick(0, 3), 10 + pick(0, 3)) + 32'(pick(0, 63)), 16'(rnd()));
+      else
+        load(line_address(204 + pick(0, 3), 10 + pick(0, 3)) + 32'(pick(0, 63)));
+    drain(20000);
+    check_registers("after write-backs");
+    set_l2(100, 2, 4, 1);
+
+    $display("phase: R10 error on a GB_FILL, then gathers of that group and another");
+    bad = line_address(210, 100);
+    set_bad_line(bad, 1);
+    gb_write(2, rnd128());
+    gb_write(5, rnd128());
+    gb_fill(2, bad + 32'd32);
+    gather(32'h0000_0020, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+    gather(32'h0000_0050, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+    gather_stride(32'h0000_0000, 7'd9);
+    drain();
+    check_registers("after a failed GB_FILL");
+    gb_write(2, rnd128());
+    gather(32'h0000_0020, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+    gb_fill(6, bad);
+    gb_fill(6, line_address(211, 100));
+    gather(32'h0000_0060, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+    drain();
+
+    $display("phase: error on a LOAD and on a STORE");
+    load(bad + 32'd5);
+    load(line_address(211, 100) + 32'd8);
+    drain();
+    check_registers("after a failed LOAD");
+    write_register(12'h008, 32'h0000_0002);
+    store(bad + 32'd40, 16'hFFFF);
+    load(line_address(211, 100) + 32'd24);
+    drain();
+    check_registers("after a failed STORE");
+    write_register(12'h008, 32'h0000_0006);
+    check_registers("after clearing STATUS");
+
+    $display("phase: error on a refill with a dirty victim");
+    store(line_address(212, 101) + 32'd16, 16'hFFFF);
+    store(line_address(213, 101) + 32'd32, 16'hFFFF);
+    drain();
+    load(line_address(210, 101) + 32'd3);
+    set_bad_line(line_address(210, 101), 1);
+    drain();
+    load(line_address(212, 101));
+    load(line_address(213, 101) + 32'd32);
+    drain();
+
+    $display("phase: error in the second line of a crossing access");
+    set_bad_line(line_address(214, 103), 1);
+    load(line_address(214, 102));
+    drain();
+    load(line_address(214, 102) + 32'd56);
+    load(line_address(214, 102) + 32'd40);
+    drain();
+    store(line_address(214, 102) + 32'd60, 16'hFFFF);
+    load(line_address(214, 102) + 32'd48);
+    drain();
+    check_registers("after crossing errors");
+    write_register(12'h008, 32'h0000_0002);
+    set_bad_line(line_address(214, 103), 0);
+    set_bad_line(line_address(210, 101), 0);
+    set_bad_line(bad, 0);
+
+    $display("phase: R9 core reset during a delayed refill, then the same line with new L2 data");
+    addr = line_address(220, 110) + 32'd44;
+    store(line_address(221, 110), 16'hFFFF);
+    store(line_address(222, 110), 16'hFFFF);
+    drain();
+    set_l2(100, 40, 80, 6);
+    reads_before = u_l2.reads_accepted;
+    load(addr);
+    while (u_l2.reads_accepted == reads_before)
+      @(negedge clk);
+    idle(3);
+    core_reset_pulse(5);
+    wait_core_out_of_reset();
+    for (int bank = 0; bank < 4; bank++)
+      l2_change({addr[31:6], 2'(bank)}, rnd128());
+    load(addr);
+    load(addr - 32'd16);
+    drain(20000);
+    check_registers("after R9");
+    set_l2(100, 2, 2, 0);
+  endtask
+
+  // Poll STATUS until BUSY clears, without running a command
+  task automatic wait_not_busy();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(12'h008, status);
+      polls++;
+      if (polls > 400)
+        fail("STATUS.BUSY never cleared");
+    end while (status[0]);
+  endtask
+
+  task automatic ahb_reader(int count);
+    bit error;
+    bit [31:0] rdata;
+    for (int i = 0; i < count; i++) begin
+      ahb_access(0, 12'h000, '0, error, rdata);
+      if (!error && rdata != ID_VALUE)
+        fail($sformatf("ID reads %08h", rdata));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] addr;
+    int writes_before;
+    int reads_before;
+
+    fill_gather_buffer();
+    warm_region(300, 0, 8);
+
+    $display("phase: core reset in mid write-back");
+    store(line_address(310, 30), 16'hFFFF);
+    store(line_address(311, 30), 16'hFFFF);
+    drain();
+    writes_before = u_l2.writes_accepted;
+    load(line_address(312, 30) + 32'd7);
+    while (u_l2.writes_accepted < writes_before + 2)
+      @(negedge clk);
+    u_l2.hold_ready_low = 1;
+    idle(4);
+    if (!l2_req_valid || !l2_req_write)
+      fail("write-back not waiting on the L2");
+    fork
+      ahb_reader(12);
+      core_reset_pulse(6);
+    join
+    u_l2.hold_ready_low = 0;
+    wait_core_out_of_reset();
+    load(line_address(311, 30));
+    load(line_address(310, 30) + 32'd16);
+    drain();
+
+    $display("phase: core reset in mid refill");
+    set_l2(100, 20, 30, 5);
+    reads_before = u_l2.reads_accepted;
+    load(line_address(320, 31) + 32'd50);
+    gather(rnd(), random_index());
+    while (u_l2.reads_accepted == reads_before)
+      @(negedge clk);
+    idle(22);
+    fork
+      ahb_reader(6);
+      core_reset_pulse(8);
+    join
+    wait_core_out_of_reset();
+    set_l2(100, 2, 4, 1);
+    load(line_address(320, 31) + 32'd50);
+    drain();
+
+    $display("phase: request in the first cycle after the core leaves reset");
+    for (int round = 0; round < 4; round++) begin
+      @(negedge clk);
+      rst_n = 0;
+      idle(3);
+      case (round)
+        0: load(line_address(330, 40) + 32'd9);
+        1: gather(rnd(), random_index());
+        2: store(line_address(330, 40) + 32'd60, 16'hFFFF);
+        default: gb_write(1, rnd128());
+      endcase
+      load(line_address(330, 40) + 32'd2);
+      idle(5);
+      rst_n = 1;
+      wait_core_out_of_reset();
+      drain();
+    end
+
+    $display("phase: core reset in mid traffic");
+    warm_region(300, 0, 8);
+    for (int round = 0; round < 6; round++) begin
+      set_l2(pick(30, 100), 0, 12, 3);
+      for (int i = 0; i < 40; i++)
+        case (pick(0, 6))
+          0, 1: load(resident_address(300, 0, 8, pick(0, 1)));
+          2: store(resident_address(300, 0, 8, pick(0, 1)), 16'(rnd()));
+          3: gather(rnd(), random_index());
+          4: gb_write(pick(0, GROUPS - 1), rnd128());
+          5: gb_fill(pick(0, GROUPS - 1), resident_address(300, 0, 8, 0));
+          default: load(line_address(340 + pick(0, 3), pick(0, 7)) + 32'(pick(0, 63)));
+        endcase
+      idle(pick(5, 60));
+      core_reset_pulse(pick(4, 10));
+      drive_q.delete();
+      gap_q.delete();
+      wait_core_out_of_reset();
+      drain(20000);
+      fill_gather_buffer();
+      warm_region(300, 0, 8);
+    end
+    set_l2(100, 2, 2, 0);
+    check_registers("after core resets");
+
+    $display("phase: core reset while CLEAN_ALL runs");
+    for (int set = 0; set < 24; set++)
+      store(line_address(350, set), 16'hFFFF);
+    drain();
+    set_l2(10, 2, 4, 0);
+    cmd_window = 1;
+    write_register(12'h004, 32'h0000_0002);
+    idle(40);
+    core_reset_pulse(6);
+    wait_core_out_of_reset();
+    set_l2(100, 2, 2, 0);
+    wait_not_busy();
+    drain();
+    cmd_window = 0;
+    load(line_address(350, 3));
+    drain();
+    check_registers("after a reset during CLEAN_ALL");
+  endtask
+
+  task automatic core_traffic(int count, int tag_base);
+    for (int i = 0; i < count; i++) begin
+      case (pick(0, 5))
+        0, 1: load(resident_address(tag_base, 0, 8, pick(0, 1)), pick(0, 2));
+        2: store(resident_address(tag_base, 0, 8, pick(0, 1)), 16'(rnd()), pick(0, 2));
+        3: gather(rnd(), random_index(), pick(0, 2));
+        4: gather_stride(rnd(), 7'(rnd()), pick(0, 2));
+        default: gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 2));
+      endcase
+    end
+    wait_issued(20000);
+  endtask
+
+  task automatic test_fabric_reset();
+    int ids[$];
+    bit [31:0] value;
+    bit [31:0] previous;
+
+    fill_gather_buffer();
+    warm_region(400, 0, 8);
+
+    $display("phase: fabric reset in mid AHB traffic, core traffic running");
+    fork
+      core_traffic(900, 400);
+      begin
+        for (int round = 0; round < 6; round++) begin
+          previous = model.counter[CNT_WRITEBACKS];
+          ids.delete();
+          ids.push_back(ahb_post(0, 12'h000, '0));
+          ids.push_back(ahb_post(1, 12'h028, 32'h00C0_FFEE + round));
+          ids.push_back(ahb_post(0, 12'h010, '0));
+          repeat (pick(1, 6)) @(negedge hclk);
+          fabric_reset_left = pick(4, 8);
+          hresetn = 0;
+          ids.push_back(ahb_post(1, 12'h020, 32'h1234_5678 + round));
+          ids.push_back(ahb_post(0, 12'h020, '0));
+          while (fabric_reset_left != 0)
+            @(negedge hclk);
+          ahb_wait(ids[4]);
+          if (ahb_results[ids[3]].error || ahb_results[ids[3]].abandoned || ahb_results[ids[4]].error)
+            fail("AHB write or read in the first cycle after the fabric reset failed");
+          if (ahb_results[ids[4]].rdata != 32'h1234_5678 + round)
+            fail($sformatf("STORE_MISSES reads %08h after the first write after the fabric reset",
+                           ahb_results[ids[4]].rdata));
+          model.counter[CNT_STORE_MISSES] = 32'h1234_5678 + round;
+          ahb_read(12'h028, value);
+          if (value != previous && value != 32'h00C0_FFEE + round)
+            fail($sformatf("WRITEBACKS reads %08h, expected %08h or the interrupted write", value, previous));
+          model.counter[CNT_WRITEBACKS] = value;
+          repeat (pick(10, 30)) @(negedge hclk);
+        end
+      end
+    join
+    drain();
+    check_registers("after fabric resets");
+
+    $display("phase: CLEAN_ALL keeps running through a fabric reset");
+    for (int set = 0; set < 24; set++)
+      store(line_address(410 + set % 2, 40 + set), 16'hFFFF);
+    drain();
+    set_l2(15, 2, 4, 0);
+    cmd_window = 1;
+    write_register(12'h004, 32'h0000_0002);
+    fabric_reset_pulse(6);
+    wait_not_busy();
+    set_l2(100, 2, 2, 0);
+    drain();
+    cmd_window = 0;
+    check_registers("after CLEAN_ALL across a fabric reset");
+
+    $display("phase: fabric reset alone with the core idle");
+    fabric_reset_pulse(4);
+    check_registers("after an idle fabric reset");
+  endtask
+
+  task automatic test_ahb();
+    bit error;
+    bit [31:0] value;
+    int ids[$];
+    bit [31:0] addr;
+
+    $display("phase: reset values");
+    check_registers("after power-up");
+
+    $display("phase: counters, read-only and W1C registers");
+    for (int offset = 'h10; offset <= 'h2C; offset += 4)
+      write_register(12'(offset), rnd());
+    check_registers("after counter writes");
+    write_register(12'h000, 32'hFFFF_FFFF);
+    write_register(12'h00C, 32'hFFFF_FFFF);
+    write_register(12'h004, 32'h0000_0000);
+    write_register(12'h008, 32'hFFFF_FFFF);
+    check_registers("after writes to read-only registers");
+    for (int offset = 'h10; offset <= 'h2C; offset += 4)
+      write_register(12'(offset), '0);
+    reserved();
+    reserved();
+    drain();
+    check_registers("after reserved operations");
+    write_register(12'h008, 32'h0000_0002);
+    check_registers("after clearing L2_ERR only");
+    write_register(12'h008, 32'h0000_0004);
+    check_registers("after clearing RSVD_OP");
+
+    $display("phase: ERROR for wrong size, unaligned and unmapped addresses");
+    write_register(12'h010, 32'h0000_1111);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_access(1, 12'h010, 32'hDEAD_0000 + size, error, value, 3'(size));
+        ahb_access(0, 12'h010, '0, error, value, 3'(size));
+      end
+    ahb_access(1, 12'h011, 32'hDEAD_BEEF, error, value);
+    ahb_access(1, 12'h012, 32'hDEAD_BEEF, error, value);
+    ahb_access(0, 12'h013, '0, error, value);
+    ahb_access(1, 12'h030, 32'hDEAD_BEEF, error, value);
+    ahb_access(0, 12'h030, '0, error, value);
+    ahb_access(0, 12'hFFC, '0, error, value);
+    ahb_access(1, 12'h804, 32'h0000_0003, error, value);
+    check_registers("after ERROR responses");
+
+    $display("phase: IDLE, BUSY and unselected transfers");
+    ids.delete();
+    ids.push_back(ahb_post(1, 12'h010, 32'h5555_0000, 3'd2, 2'b00));
+    ids.push_back(ahb_post(1, 12'h010, 32'h5555_0001, 3'd2, 2'b01));
+    ids.push_back(ahb_post(1, 12'h010, 32'h5555_0002, 3'd2, 2'b10, 0));
+    ids.push_back(ahb_post(0, 12'h000, '0));
+    ids.push_back(ahb_post(0, 12'h010, '0, 3'd2, 2'b00));
+    ids.push_back(ahb_post(0, 12'h010, '0));
+    ids.push_back(ahb_post(1, 12'h014, 32'h0000_2222));
+    ids.push_back(ahb_post(0, 12'h014, '0));
+    ids.push_back(ahb_post(0, 12'h0F0, '0));
+    ids.push_back(ahb_post(0, 12'h018, '0));
+    ahb_wait(ids[9]);
+    if (ahb_results[ids[5]].rdata != 32'h0000_1111 || ahb_results[ids[7]].rdata != 32'h0000_2222)
+      fail("pipelined register accesses read wrong values");
+    model.counter[CNT_LOAD_MISSES] = 32'h0000_2222;
+    check_registers("after IDLE and BUSY transfers");
+
+    $display("phase: counters against traffic");
+    fill_gather_buffer();
+    warm_region(500, 0, 16);
+    for (int i = 0; i < 200; i++)
+      case (pick(0, 7))
+        0, 1: load(resident_address(500, 0, 16, pick(0, 1)));
+        2: store(resident_address(500, 0, 16, pick(0, 1)), 16'(rnd()));
+        3: gather(rnd(), random_index());
+        4: gather_stride(rnd(), 7'(rnd()));
+        5: load(line_address(502 + pick(0, 2), pick(0, 15)) + 32'(pick(0, 63)));
+        default: store(line_address(502 + pick(0, 2), pick(0, 15)) + 32'(pick(0, 63)), 16'(rnd()));
+      endcase
+    drain();
+    check_registers("after traffic");
+
+    $display("phase: counter wrap");
+    write_register(12'h010, 32'hFFFF_FFFE);
+    write_register(12'h024, 32'hFFFF_FFFF);
+    load(resident_address(500, 0, 16, 0));
+    load(resident_address(500, 0, 16, 0));
+    load(resident_address(500, 0, 16, 0));
+    gather(rnd(), random_index());
+    drain();
+    check_registers("after counter wrap");
+
+    $display("phase: CLEAN_ALL against traffic");
+    for (int set = 16; set < 40; set++)
+      store(line_address(510 + set % 2, set) + 32'(pick(0, 48)), 16'(rnd()));
+    drain();
+    for (int i = 0; i < 10; i++)
+      store(line_address(520 + i % 3, 16 + i) + 32'(pick(0, 63)), 16'(rnd()));
+    wait_issued();
+    cmd_window = 1;
+    fork
+      begin
+        ahb_write(12'h004, 32'h0000_0002);
+        void'(model.register_write(12'h004, 32'h0000_0002));
+      end
+      for (int i = 0; i < 12; i++)
+        gather(rnd(), random_index(), pick(0, 3));
+    join
+    wait_not_busy();
+    drain();
+    cmd_window = 0;
+    for (int set = 16; set < 40; set++)
+      load(line_address(530, set) + 32'(pick(0, 48)));
+    for (int set = 16; set < 40; set++)
+      load(line_address(531, set) + 32'(pick(0, 48)));
+    drain();
+    check_registers("after CLEAN_ALL");
+
+    $display("phase: INVALIDATE_ALL against traffic");
+    for (int i = 0; i < 10; i++)
+      store(line_address(540 + i % 3, 16 + i) + 32'(pick(0, 63)), 16'(rnd()));
+    wait_issued();
+    cmd_window = 1;
+    fork
+      begin
+        ahb_write(12'h004, 32'h0000_0001);
+        void'(model.register_write(12'h004, 32'h0000_0001));
+      end
+      for (int i = 0; i < 12; i++)
+        gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 3));
+    join
+    wait_not_busy();
+    drain();
+    cmd_window = 0;
+    for (int i = 0; i < 10; i++)
+      load(line_address(540 + i % 3, 16 + i) + 32'(pick(0, 63)));
+    drain();
+    check_registers("after INVALIDATE_ALL");
+
+    $display("phase: both command bits, and a CTRL write while busy");
+    for (int set = 0; set < 40; set++)
+      store(line_address(550 + set % 2, set + 50), 16'(rnd()));
+    drain();
+    set_l2(8, 2, 4, 0);
+    run_command(2'b11);
+    set_l2(100, 2, 2, 0);
+    for (int set = 0; set < 40; set++)
+      store(line_address(560 + set % 2, set + 50), 16'(rnd()));
+    drain();
+    set_l2(5, 2, 4, 0);
+    cmd_window = 1;
+    write_register(12'h004, 32'h0000_0002);
+    ahb_write(12'h004, 32'h0000_0001);
+    wait_not_busy();
+    set_l2(100, 2, 2, 0);
+    drain();
+    cmd_window = 0;
+    for (int set = 0; set < 40; set++)
+      load(line_address(560 + set % 2, set + 50) + 32'(pick(0, 48)));
+    drain();
+    check_registers("after a CTRL write while busy");
+
+    $display("phase: R8 core reset during an AHB write");
+    for (int round = 0; round < 6; round++) begin
+      write_register(12'h01C, 32'h0000_0000);
+      ids.delete();
+      ids.push_back(ahb_post(1, 12'h01C, 32'h0BAD_0000 + round));
+      repeat (round) @(negedge clk);
+      core_reset_pulse(4 + round);
+      ahb_wait(ids[0]);
+      wait_core_out_of_reset();
+      ahb_read(12'h01C, value);
+      if (ahb_results[ids[0]].error && value != 0)
+        fail($sformatf("write answered ERROR during a core reset changed STORES to %08h", value));
+      if (!ahb_results[ids[0]].error && value != 0 && value != 32'h0BAD_0000 + round)
+        fail($sformatf("STORES reads %08h after a write during a core reset", value));
+      model.counter[CNT_STORES] = value;
+      check_registers("after a core reset during an AHB write");
+    end
+
+    $display("phase: long core reset with repeated AHB accesses");
+    @(negedge clk);
+    rst_n = 0;
+    idle(6);
+    for (int i = 0; i < 20; i++) begin
+      ahb_access(i % 2, 12'(4 * (i % 12)), 32'hFFFF_FFFF, error, value);
+      if (!error)
+        fail($sformatf("AHB access %0d during a long core reset answered OKAY", i));
+    end
+    rst_n = 1;
+    wait_core_out_of_reset();
+    check_registers("after a long core reset");
+    ahb_write(12'h004, 32'h0000_0000);
+  endtask
+
+  // Read a counter during traffic and bound it by the model before and after
+  task automatic probe_counter();
+    int index;
+    int id;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] value;
+    int epoch;
+    bit misses_settled;
+    index = pick(0, 7);
+    low = model.counter[index];
+    epoch = core_reset_epoch;
+    misses_settled = model.reads_predicted == reads_completed;
+    id = ahb_post(0, 12'(16 + 4 * index), '0);
+    ahb_wait(id);
+    high = model.counter[index];
+    value = ahb_results[id].rdata;
+    if (ahb_results[id].error || ahb_results[id].abandoned || epoch != core_reset_epoch || core_rst)
+      return;
+    if (value > high)
+      fail($sformatf("counter %03h reads %0d during traffic, above the %0d events so far", 16 + 4 * index, value, high));
+    if ((index != CNT_LOAD_MISSES && index != CNT_STORE_MISSES && index != CNT_WRITEBACKS || misses_settled)
+        && value < low)
+      fail($sformatf("counter %03h reads %0d during traffic, below the %0d events before the read", 16 + 4 * index,
+                     value, low));
+  endtask
+
+  task automatic random_phase(int count, int phase);
+    int tag_base;
+    bit [31:0] addr;
+    bit [31:0] bad;
+    tag_base = 600 + 4 * (phase % 3);
+    bad = line_address(700 + phase, 120 + phase % 4);
+    swap_requests = 1;
+    for (int i = 0; i < count; i++) begin
+      addr = line_address(tag_base + pick(0, 3), pick(0, 7)) + 32'(pick(0, 63));
+      case (pick(0, 19))
+        0, 1, 2, 3, 4, 5: load(addr, pick(0, 1) * pick(0, 4));
+        6, 7, 8: store(addr, pick(0, 7) == 0 ? 16'h0000 : 16'(rnd()), pick(0, 1) * pick(0, 4));
+        9, 10: gather(rnd(), random_index(), pick(0, 1) * pick(0, 3));
+        11: gather_stride(rnd(), 7'(rnd()), pick(0, 1) * pick(0, 3));
+        12: gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 2));
+        13: gb_fill(pick(0, GROUPS - 1), addr, pick(0, 2));
+        14: if (pick(0, 3) == 0) reserved(); else load(addr);
+        15: begin
+          if (pick(0, 7) == 0) begin
+            set_bad_line(bad, 1);
+            case (pick(0, 2))
+              0: load(bad + 32'(pick(0, 48)));
+              1: store(bad + 32'(pick(0, 48)), 16'(rnd()));
+              default: gb_fill(pick(0, GROUPS - 1), bad);
+            endcase
+          end else
+            load(addr);
+        end
+        16: load(32'hFFFF_FFC0 + 32'(pick(0, 63)));
+        default: store(addr, 16'(rnd()));
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    int phases;
+    phases = 6;
+    fill_gather_buffer();
+    for (int phase = 0; phase < phases; phase++) begin
+      $display("phase: random traffic %0d of %0d", phase + 1, phases);
+      set_l2(pick(20, 100), pick(0, 4), pick(4, 30), pick(0, 6));
+      fork
+        begin
+          random_phase(pick(150, 300), phase);
+          wait_issued(40000);
+        end
+        begin
+          for (int i = 0; i < 8; i++) begin
+            repeat (pick(5, 40)) @(negedge hclk);
+            probe_counter();
+          end
+        end
+        if (seed % 3 == 0) begin
+          repeat (pick(50, 400)) @(negedge clk);
+          if (pick(0, 1))
+            core_reset_pulse(pick(4, 12));
+          else
+            fabric_reset_pulse(pick(4, 8));
+        end
+      join
+      wait_core_out_of_reset();
+      drain(40000);
+      swap_requests = 0;
+      check_registers($sformatf("after random phase %0d", phase + 1));
+      case (pick(0, 5))
+        0: run_command(2'(pick(1, 3)));
+        1: write_register(12'h008, 32'h0000_0006);
+        2: write_register(12'(16 + 4 * pick(0, 7)), rnd());
+        default: ;
+      endcase
+      for (int line = 0; line < 16; line++)
+        set_bad_line(line_address(700 + line, 120 + line % 4), 0);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run control
+
+  initial begin : main
+    int run_cycles;
+    model = new();
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    u_l2.random_state = random_state ^ 32'h5A5A_1234;
+    $display("run %s seed %0d", test_name, seed);
+
+    // power up with both resets asserted
+    rst_n = 0;
+    repeat (6) @(negedge hclk);
+    fabric_reset_left = 1;
+    while (fabric_reset_left != 0)
+      @(negedge hclk);
+    @(negedge clk);
+    rst_n = 1;
+    wait_core_out_of_reset();
+    $display("reset released at cycle %0d", cycle);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "hazards": test_hazards();
+      "gather": test_gather();
+      "l2": test_l2();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "ahb": test_ahb();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    run_cycles = cycle;
+    $display("end of run: %0d cycles, %0d requests, %0d responses, %0d L2 requests, %0d AHB accesses",
+             run_cycles, accepts, responses, l2_requests, ahb_accesses);
+    if (failed)
+      $fatal(1, "failed");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // stop a run that hangs
+  initial begin : watchdog
+    #(400000.0 * period_ns);
+    fail("watchdog: run did not finish");
+  end
+
+endmodule
