@@ -22,9 +22,11 @@ module lsu_gather_buf import lsu_pkg::*; (
   localparam int ENTRY_BITS = $clog2(GATHER_ENTRIES);
   localparam int GROUP_BITS = ENTRY_BITS - 3;
 
-  logic [GATHER_GROUPS-1:0][7:0][15:0] storage;
+  logic [16*GATHER_ENTRIES-1:0] storage;
   logic [GATHER_GROUPS-1:0] poison;
   logic [GROUP_BITS-1:0] write_group;
+  logic [127:0] read_word;
+  logic [7:0] read_poison;
 
   assign write_group = wr_group[GROUP_BITS-1:0];
 
@@ -32,7 +34,7 @@ module lsu_gather_buf import lsu_pkg::*; (
   for (genvar g = 0; g < GATHER_GROUPS; g++) begin : g_group
     logic write;
     logic group_clk;
-    logic [7:0][15:0] entries;
+    logic [127:0] entries;
 
     assign write = wr_en & ~wr_fail & (write_group == GROUP_BITS'(g));
 
@@ -47,7 +49,7 @@ module lsu_gather_buf import lsu_pkg::*; (
       entries <= wr_data;
     end
 
-    assign storage[g] = entries;
+    assign storage[128*g +: 128] = entries;
   end
 
   // Set poison on a failed fill, clear it on any good write
@@ -59,36 +61,41 @@ module lsu_gather_buf import lsu_pkg::*; (
     end
   end
 
-  // Decode the entry and the group of every read port
-  logic [7:0][7:0] entry_select;
-  logic [7:0][GATHER_GROUPS-1:0] group_select;
+  // Read ports
+  // Each port decodes its entry and group one-hot and selects through an
+  // AND-OR tree, entry within every group first, then the group. This maps to
+  // AOI22 and AOI222 cells, about half the area of a binary MUX2 tree.
+  for (genvar k = 0; k < 8; k++) begin : g_port
+    logic [7:0] entry_select;
+    logic [GATHER_GROUPS-1:0] group_select;
+    logic [16*GATHER_GROUPS-1:0] group_word;
+    logic [15:0] word;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      entry_select[k] = 8'(1) << rd_entry[k][2:0];
-      group_select[k] = GATHER_GROUPS'(1) << rd_entry[k][ENTRY_BITS-1:3];
-    end
-  end
+    assign entry_select = 8'(1) << rd_entry[k][2:0];
+    assign group_select = GATHER_GROUPS'(1) << rd_entry[k][ENTRY_BITS-1:3];
 
-  // Select the entry within every group, then the group
-  // An AND-OR tree on one-hot selects maps to AOI22 and AOI222 cells, about
-  // half the area of a binary MUX2 tree in this library.
-  logic [7:0][GATHER_GROUPS-1:0][15:0] group_word;
-  logic [7:0][15:0] read_word;
-  logic [7:0] read_poison;
+    for (genvar g = 0; g < GATHER_GROUPS; g++) begin : g_group
+      logic [15:0] selected;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      read_word[k] = '0;
-      for (int g = 0; g < GATHER_GROUPS; g++) begin
-        group_word[k][g] = '0;
+      always_comb begin
+        selected = '0;
         for (int i = 0; i < 8; i++) begin
-          group_word[k][g] = group_word[k][g] | (storage[g][i] & {16{entry_select[k][i]}});
+          selected = selected | (storage[128*g+16*i +: 16] & {16{entry_select[i]}});
         end
-        read_word[k] = read_word[k] | (group_word[k][g] & {16{group_select[k][g]}});
       end
-      read_poison[k] = |(poison & group_select[k]);
+
+      assign group_word[16*g +: 16] = selected & {16{group_select[g]}};
     end
+
+    always_comb begin
+      word = '0;
+      for (int g = 0; g < GATHER_GROUPS; g++) begin
+        word = word | group_word[16*g +: 16];
+      end
+    end
+
+    assign read_word[16*k +: 16] = word;
+    assign read_poison[k] = |(poison & group_select);
   end
 
   // Register the read in TC
