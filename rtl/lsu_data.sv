@@ -95,7 +95,7 @@ module lsu_data import lsu_pkg::*; (
     );
 
     // A store write never meets a TC read or a miss unit access of its bank
-    always_comb begin
+    always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!(store_write && (tc_read[k] || line_access)));
         assert (!(line_access && tc_read[k]));

@@ -415,7 +415,7 @@ module lsu_issue import lsu_pkg::*; (
   end
 
   // Internal invariants
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(ag_buffer_write && ro_fill));
       assert (!(accept && replay_issue));

@@ -94,7 +94,7 @@ module lsu_l2_port import lsu_pkg::*; (
   assign beat_error = l2_rsp_error;
 
   // No read is sent while beats are owed
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read_accepted && beats_owed));
     end

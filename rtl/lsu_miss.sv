@@ -136,8 +136,10 @@ module lsu_miss import lsu_pkg::*; (
               state <= READ_SEND;
             end else if (way_q == 1'b0 && dirty_lines[1]) begin
               state <= WB_READ;
+            end else if (last_set && cmd_invalidate) begin
+              state <= INVALIDATE;
             end else if (last_set) begin
-              state <= cmd_invalidate ? INVALIDATE : DONE;
+              state <= DONE;
             end else begin
               state <= CLEAN_SET;
             end
@@ -159,8 +161,10 @@ module lsu_miss import lsu_pkg::*; (
         CLEAN_SET: begin
           if (dirty_lines != 2'b00) begin
             state <= CLEAN_TAG;
+          end else if (last_set && cmd_invalidate) begin
+            state <= INVALIDATE;
           end else if (last_set) begin
-            state <= cmd_invalidate ? INVALIDATE : DONE;
+            state <= DONE;
           end
         end
         CLEAN_TAG: begin
@@ -288,7 +292,7 @@ module lsu_miss import lsu_pkg::*; (
   end
 
   // A miss is found only while the sequencer is idle
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(tc_miss && state != IDLE));
     end

@@ -54,7 +54,7 @@ module lsu_resp (
   assign resp_error = error_q & ~rst;
 
   // One response per cycle
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(load_valid && gather_valid));
     end

@@ -86,32 +86,40 @@ module lsu_tags import lsu_pkg::*; (
     dr_way <= tc_hit_way;
   end
 
-  // Update valid, dirty and LRU bits
-  always_ff @(posedge clk) begin
-    if (rst || invalidate_all) begin
-      valid <= '0;
-      dirty <= '0;
-    end else begin
-      if (dr_store) begin
-        dirty[dr_set][dr_way] <= 1'b1;
-      end
-      if (line_fill) begin
-        valid[line_set][line_way] <= 1'b1;
-        dirty[line_set][line_way] <= 1'b0;
-      end
-      if (line_clean) begin
-        dirty[line_set][line_way] <= 1'b0;
+  // Update valid, dirty and LRU bits, one set at a time
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    logic store_here;
+    logic fill_here;
+    logic clean_here;
+    logic hit_here;
+
+    assign store_here = dr_store && (dr_set == SET_BITS'(s));
+    assign fill_here = line_fill && (line_set == SET_BITS'(s));
+    assign clean_here = line_clean && (line_set == SET_BITS'(s));
+    assign hit_here = tc_lookup && tc_hit && (tc_set == SET_BITS'(s));
+
+    for (genvar w = 0; w < 2; w++) begin : g_way
+      always_ff @(posedge clk) begin
+        if (rst || invalidate_all) begin
+          valid[s][w] <= 1'b0;
+          dirty[s][w] <= 1'b0;
+        end else if (line_way == 1'(w) && (fill_here || clean_here)) begin
+          valid[s][w] <= valid[s][w] | fill_here;
+          dirty[s][w] <= 1'b0;
+        end else if (store_here && dr_way == 1'(w)) begin
+          dirty[s][w] <= 1'b1;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lru <= '0;
-    end else if (line_fill) begin
-      lru[line_set] <= ~line_way;
-    end else if (tc_lookup && tc_hit) begin
-      lru[tc_set] <= ~tc_hit_way;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lru[s] <= 1'b0;
+      end else if (fill_here) begin
+        lru[s] <= ~line_way;
+      end else if (hit_here) begin
+        lru[s] <= ~tc_hit_way;
+      end
     end
   end
 
@@ -119,7 +127,7 @@ module lsu_tags import lsu_pkg::*; (
   assign line_dirty = dirty[line_set];
 
   // The miss unit owns the tag port only while no lookup runs
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(tag_access && lookup_en));
     end
