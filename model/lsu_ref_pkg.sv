@@ -249,12 +249,9 @@ package lsu_ref_pkg;
       if (op == OP_STORE)
         counter[CNT_STORE_MISSES]++;
 
-      // A failed refill leaves the victim way invalid, because its banks took the beats.
-      if (bad_line.exists(line)) begin
-        valid[set][way] = 0;
-        dirty[set][way] = 0;
+      // a failed refill leaves the tag, the data and the victim's state unchanged
+      if (bad_line.exists(line))
         return 1;
-      end
 
       tags[set][way] = line[25:7];
       valid[set][way] = 1;

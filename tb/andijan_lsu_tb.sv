@@ -113,6 +113,7 @@ module andijan_lsu_tb;
   // run settings
   string test_name;
   int seed;
+  bit trace;
   real period_ns;
   real hclk_offset_ns;
   lsu_ref_model model;
@@ -358,6 +359,9 @@ module andijan_lsu_tb;
 
     clean = model.reads_predicted == reads_completed && !cmd_window;
     outcome = model.execute(request);
+    if (trace)
+      $display("%0d accept %s wstrb=%04h index=%014h refills=%0d clean=%0d", cycle, request.describe(),
+               request.wstrb, request.index, outcome.refills, clean && outcome.refills == 0);
     if (outcome.refills != 0)
       clean = 0;
     crossing = outcome.crossing;
@@ -415,6 +419,8 @@ module andijan_lsu_tb;
     end
     responses++;
     latency = cycle - entry.accept;
+    if (trace)
+      $display("%0d response tag=%0d error=%0d latency=%0d", cycle, resp_tag, resp_error, latency);
     if (resp_error != entry.error)
       fail($sformatf("%s addr=%08h tag=%0d: resp_error %0d, expected %0d", op_name(entry.op), entry.addr,
                      entry.tag, resp_error, entry.error));
@@ -528,6 +534,8 @@ module andijan_lsu_tb;
       // score L2 requests
       if (l2_req_valid && l2_req_ready) begin
         l2_requests++;
+        if (trace)
+          $display("%0d L2 %s addr=%07h", cycle, l2_req_write ? "write" : "read", l2_req_addr);
         problem = model.check_l2(l2_req_write, l2_req_addr, l2_req_data);
         if (problem != "")
           fail(problem);
@@ -1007,9 +1015,10 @@ module andijan_lsu_tb;
   endtask
 
   // Write a register while the core is idle, and follow it in the model
+  // Update the model first, because a command can reach the L2 before the write is answered.
   task automatic write_register(bit [11:0] offset, bit [31:0] value);
-    ahb_write(offset, value);
     void'(model.register_write(offset, value));
+    ahb_write(offset, value);
   endtask
 
   // Run a CSR command and wait for STATUS.BUSY to clear
@@ -1017,8 +1026,7 @@ module andijan_lsu_tb;
     bit [31:0] status;
     int polls;
     cmd_window = 1;
-    ahb_write(12'h004, {30'd0, bits});
-    void'(model.register_write(12'h004, {30'd0, bits}));
+    write_register(12'h004, {30'd0, bits});
     polls = 0;
     do begin
       ahb_read(12'h008, status);
@@ -1886,8 +1894,7 @@ module andijan_lsu_tb;
     cmd_window = 1;
     fork
       begin
-        ahb_write(12'h004, 32'h0000_0002);
-        void'(model.register_write(12'h004, 32'h0000_0002));
+        write_register(12'h004, 32'h0000_0002);
       end
       for (int i = 0; i < 12; i++)
         gather(rnd(), random_index(), pick(0, 3));
@@ -1909,8 +1916,7 @@ module andijan_lsu_tb;
     cmd_window = 1;
     fork
       begin
-        ahb_write(12'h004, 32'h0000_0001);
-        void'(model.register_write(12'h004, 32'h0000_0001));
+        write_register(12'h004, 32'h0000_0001);
       end
       for (int i = 0; i < 12; i++)
         gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 3));
@@ -2091,6 +2097,7 @@ module andijan_lsu_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
