@@ -5,22 +5,11 @@ package lsu_pkg;
   // Gather buffer
   parameter int GATHER_ENTRIES = 128;
   parameter int GATHER_GROUPS = GATHER_ENTRIES / 8;
-  parameter int GATHER_INDEX_BITS = 7;
-  parameter int GATHER_GROUP_BITS = 4;
-
-  // Request and response widths
-  parameter int ADDR_BITS = 32;
-  parameter int DATA_BITS = 128;
-  parameter int STRB_BITS = 16;
-  parameter int INDEX_BITS = 56;
-  parameter int RESP_TAG_BITS = 6;
 
   // Cache geometry
   parameter int SETS = 128;
   parameter int SET_BITS = 7;
-  parameter int WAYS = 2;
   parameter int BANKS = 4;
-  parameter int LINE_BYTES = 64;
   parameter int CACHE_TAG_BITS = 19;
   parameter int BANK_ADDR_BITS = 8;
   parameter int L2_ADDR_BITS = 28;
