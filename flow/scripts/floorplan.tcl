@@ -1,0 +1,221 @@
+# Andijan-LSU floorplan
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_verilog $::env(SYNTH_NETLIST)
+link_design andijan_lsu
+
+# Swap flops for scan flops before the outline is sized
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+proc snap {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+
+# Sum the cell and macro areas of the scan netlist
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set west_area 0.0
+set east_area 0.0
+set south_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set name [$inst getName]
+    if {[regexp {^u_gather} $name]} { set east_area [expr {$east_area + $area}] }
+    if {[regexp {^u_(ahb|csr)} $name]} { set west_area [expr {$west_area + $area}] }
+    if {[regexp {^u_(l2_port|miss)} $name]} { set south_area [expr {$south_area + $area}] }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
+puts [format "floorplan: gather buffer %.1f um2, AHB and CSR %.1f um2, L2 port and miss unit %.1f um2" \
+    $east_area $west_area $south_area]
+
+# Size a 4:1 die at 47% utilization over the core, on the row and site grid
+set utilization 0.47
+set row_height 0.27
+set site_width 0.054
+set margin 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set die_height [expr {(10.0 * $margin + sqrt(100.0 * $margin * $margin - 16.0 * (4.0 * $margin * $margin - $core_area))) / 8.0}]
+set die_height [snap $die_height [expr {2 * $row_height}]]
+set die_width [expr {4.0 * $die_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
+    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $kit/openRoad/make_tracks.tcl
+source [file join [file dirname [info script]] design_setup.tcl]
+
+# Find the macros by instance path
+set tag_ram ""
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {u_data\.g_bank\[(\d)\]\.u_(lo|hi)\.u_macro$} $name -> bank half]} {
+        set bank_ram($bank,$half) $inst
+    } elseif {[regexp {u_tags\.u_tag_ram\.u_macro$} $name]} {
+        set tag_ram $inst
+    } else {
+        error "floorplan: unexpected macro $name"
+    }
+}
+if {[array size bank_ram] != 8 || $tag_ram eq ""} { error "floorplan: expected eight bank RAMs and one tag RAM" }
+
+# Size the south band from the L2 port and miss unit, at least 6 um for their registers and the refill fan-out
+set halo 2.0
+set bank_channel 10.0
+set tag_channel 10.0
+set ram_width [expr {[[$bank_ram(0,lo) getMaster] getWidth] / double($dbu)}]
+set ram_height [expr {[[$bank_ram(0,lo) getMaster] getHeight] / double($dbu)}]
+set tag_width [expr {[[$tag_ram getMaster] getWidth] / double($dbu)}]
+set tag_height [expr {[[$tag_ram getMaster] getHeight] / double($dbu)}]
+set south_band [snap [expr {max(6.0, $south_area / ($utilization * $core_width))}] $row_height]
+if {[info exists ::env(MACROS_FLUSH_SOUTH)] && $::env(MACROS_FLUSH_SOUTH)} { set south_band 0.0 }
+set row_y [expr {$margin + $south_band + $halo}]
+set north_band [expr {$core_height - $south_band - $ram_height - 2 * $halo}]
+
+# Share the width left beside the macro row between the AHB end (west) and the gather buffer (east)
+set row_width [expr {4 * (2 * $ram_width + $bank_channel) + $tag_width + $tag_channel + 3 * 2 * $halo}]
+set spare [expr {$core_width - $row_width - 2 * $halo}]
+set west_share [expr {($west_area + 1.0) / ($west_area + $east_area + 2.0)}]
+set west_end [snap [expr {max(20.0, min($spare - 20.0, $spare * $west_share))}] $site_width]
+set x [expr {$margin + $west_end + $halo}]
+
+# Place the row west to east: bank 0, bank 1, tag RAM, bank 2, bank 3.
+# Each bank's lo RAM is mirrored so both pin edges face the bank's own channel.
+foreach bank {0 1 2 3} {
+    place_macro -macro_name [$bank_ram($bank,lo) getName] -location [list $x $row_y] -orientation MY
+    set x [expr {$x + $ram_width + $bank_channel}]
+    place_macro -macro_name [$bank_ram($bank,hi) getName] -location [list $x $row_y] -orientation R0
+    set x [expr {$x + $ram_width + 2 * $halo}]
+    if {$bank == 1} {
+        set x [expr {$x - 2 * $halo + $tag_channel}]
+        set tag_y [expr {$row_y + $ram_height - $tag_height}]
+        place_macro -macro_name [$tag_ram getName] -location [list $x $tag_y] -orientation R0
+        set x [expr {$x + $tag_width + 2 * $halo}]
+    }
+}
+
+# Fix the macros and give each a halo
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
+}
+puts [format "floorplan: south band %.2f um, macro row %.2f um with halos, north band %.2f um" \
+    $south_band [expr {$ram_height + 2 * $halo}] $north_band]
+puts [format "floorplan: west end %.2f um, macro row %.2f um, east end %.2f um" \
+    $west_end $row_width [expr {$core_width - $west_end - $row_width - 2 * $halo}]]
+
+# Cut the rows under the macros and their halos, then add endcaps and taps
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Place pins evenly over a span of an edge, in the order given, on the layer's tracks
+proc place_pin_span {pins edge start end} {
+    global die_width die_height
+    if {$edge eq "west"} {
+        set layer M4
+        set pitch 0.048
+        set offset 0.012
+        set size {0.240 0.024}
+    } else {
+        set layer M5
+        set pitch 0.048
+        set offset 0.012
+        set size {0.024 0.240}
+    }
+    set count [llength $pins]
+    set step [expr {($end - $start) / double($count)}]
+    if {$step < 2 * $pitch} { error "floorplan: [llength $pins] pins do not fit between $start and $end on the $edge edge" }
+    set position [expr {$start + $step / 2.0}]
+    foreach pin $pins {
+        set track [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+        switch $edge {
+            north { set location [list $track [expr {$die_height - 0.12}]] }
+            south { set location [list $track 0.12] }
+            west  { set location [list 0.12 $track] }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -placed_status
+        set position [expr {$position + $step}]
+    }
+}
+
+# Name each bit of a bus port, bit 0 first
+proc bus_bits {name low high} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend bits "${name}\[$bit\]" }
+    return $bits
+}
+
+# Spread the north data pins over the macro row, req_wdata[i] beside resp_data[i], bit 0 at the west end
+set row_west [expr {$margin + $west_end}]
+set row_east [expr {$row_west + $row_width + 2 * $halo}]
+set data_pins {}
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend data_pins "req_wdata\[$bit\]" "resp_data\[$bit\]"
+}
+set control_pins [concat req_valid req_ready [bus_bits req_op 0 2] [bus_bits req_tag 0 5] resp_valid resp_error \
+    [bus_bits resp_tag 0 5] [bus_bits req_addr 0 31] [bus_bits req_wstrb 0 15]]
+place_pin_span $control_pins north $margin $row_west
+place_pin_span $data_pins north $row_west $row_east
+place_pin_span [bus_bits req_index 0 55] north $row_east [expr {$die_width - $margin}]
+
+# Put the L2 pins on the south edge, refill and write-back data interleaved under the macro row
+set l2_data_pins {}
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend l2_data_pins "l2_rsp_data\[$bit\]" "l2_req_data\[$bit\]"
+}
+set l2_control_pins [concat l2_req_valid l2_req_ready l2_req_write l2_rsp_valid l2_rsp_ready l2_rsp_error \
+    [bus_bits l2_req_addr 4 31]]
+place_pin_span $l2_control_pins south $margin $row_west
+place_pin_span $l2_data_pins south $row_west $row_east
+
+# Put clocks, resets, scan and the AHB-Lite slave on the west edge, the clocks in the middle
+set scan_pins {scan_en}
+for {set chain 0} {$chain < 9} {incr chain} {
+    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set ahb_pins [concat ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp [bus_bits ahb_htrans 0 1] \
+    [bus_bits ahb_hsize 0 2] [bus_bits ahb_haddr 0 11]]
+set ahb_data_pins {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend ahb_data_pins "ahb_hwdata\[$bit\]" "ahb_hrdata\[$bit\]"
+}
+set west_pins [concat $scan_pins rst_n clk hclk hresetn $ahb_pins $ahb_data_pins]
+place_pin_span $west_pins west $margin [expr {$die_height - $margin}]
+
+# Stop on any port left unplaced
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        puts "floorplan: port [$bterm getName] is not placed"
+        incr unplaced
+    }
+}
+if {$unplaced} { error "floorplan: $unplaced ports unplaced" }
+
+# Record the bands and save
+set report [open $::env(REPORT_DIR)/floorplan.txt w]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "south_band_um %.2f" $south_band]
+puts $report [format "macro_row_um %.2f" [expr {$ram_height + 2 * $halo}]]
+puts $report [format "north_band_um %.2f" $north_band]
+puts $report [format "west_end_um %.2f" $west_end]
+puts $report [format "east_end_um %.2f" [expr {$core_width - $west_end - $row_width - 2 * $halo}]]
+close $report
+write_db $::env(RESULT_DIR)/2_floorplan.odb
