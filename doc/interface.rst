@@ -295,9 +295,8 @@ counted as crossing by its address alone, whatever its byte enables.
 
 - in a cycle in which a GATHER or GATHER_STRIDE would answer in the same cycle
   as an accepted LOAD. For example, a GATHER is not accepted two cycles after a
-  LOAD within a line, nor three cycles after a crossing LOAD. ``req_ready``
-  depends on ``req_op`` in this case only, and a LOAD or STORE is accepted in
-  such a cycle.
+  LOAD within a line, nor three cycles after a crossing LOAD. A LOAD or STORE
+  is accepted in such a cycle.
 - for GATHER, GATHER_STRIDE and GB_WRITE while an older GB_FILL has not written
   the gather buffer (the three cycles after a hitting GB_FILL, and until its
   replay writes after a miss). Other operations are accepted meanwhile.
@@ -308,7 +307,7 @@ counted as crossing by its address alone, whatever its byte enables.
 
 A source may hold ``req_valid`` high with any request and change the request
 while ``req_ready`` is low. Only the request in the accepting cycle counts.
-Because ``req_ready`` can depend on ``req_op`` in the same cycle, the source
+Because ``req_ready`` depends on ``req_op`` in the two cases above, the source
 must not make ``req_valid`` or ``req_op`` depend on ``req_ready`` in that
 cycle.
 
@@ -368,6 +367,8 @@ The L1 data cache holds 16 KB in 128 sets of two ways with 64-byte lines. An
 address splits as tag [31:13], set [12:6], bank [5:4] and byte [3:0]. The cache
 is write-back and write-allocate. Each way is replaced by a least recently
 used choice, with an invalid way taken first (way 0 when both are invalid).
+Every hit of a LOAD, STORE or GB_FILL and every refill counts as a use of its
+way.
 A reset of the core domain invalidates every line at once. Dirty data is then
 lost. The cache has no snoop port and is not kept coherent with other agents of
 the L2. Software cleans or invalidates it with the CSR commands.
@@ -398,14 +399,16 @@ L2 errors
 ~~~~~~~~~
 
 A read beat with ``l2_rsp_error`` high fails the refill. The four beats are
-still taken. The line is not allocated, and the victim way is left invalid,
-because beats may already have overwritten its data. The failing operation is
-then completed without a second miss:
+still taken. The line is not allocated, because the beats are collected and
+written into the banks only after the fourth one. The victim way keeps its tag,
+data, valid and dirty bits. A dirty victim has already been written back, so
+it will be written back once more when it is next evicted or cleaned. The
+failing operation is then completed without a second miss:
 
 - a LOAD returns ``resp_error`` = 1 with ``resp_data`` zero, in its place
   among loads;
-- a STORE is dropped, except that a crossing STORE whose second line failed
-  keeps the bytes that it wrote into its first line;
+- a STORE is dropped whole. A crossing STORE writes neither line, because
+  its first-line write is cancelled when the second line misses;
 - a GB_FILL writes nothing and sets the poison bit of its group.
 
 In each case STATUS.L2_ERR is set and ERROR_ADDR takes the operation's
