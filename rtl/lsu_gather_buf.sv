@@ -5,7 +5,7 @@ module lsu_gather_buf import lsu_pkg::*; (
   input  logic            rst,
   input  logic            scan_en,
   input  logic            rd_en,
-  // The top index and group bits are unused when GATHER_ENTRIES is below 128.
+  // The top index and group bits are unused at 64 entries.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0][6:0] rd_entry,
   /* verilator lint_on UNUSEDSIGNAL */
