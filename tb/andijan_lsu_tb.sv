@@ -152,28 +152,31 @@ module andijan_lsu_tb;
   // ---------------------------------------------------------------------------
   // clocks
 
-  initial begin : clock_setup
+  // Round each half period to a picosecond, and offset hclk so that its edges never meet a clk edge.
+  initial begin : clock_gen
+    real clk_high;
+    real hclk_high;
     period_ns = 1.111;
     if ($value$plusargs("period_ns=%f", period_ns))
       $display("clk period %0.3f ns, hclk period %0.3f ns", period_ns, 3.0 * period_ns);
     hclk_offset_ns = 0.3 * period_ns;
+    clk_high = real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0;
+    hclk_high = real'(longint'(period_ns * 1500.0 + 0.5)) / 1000.0;
     clk = 0;
     hclk = 0;
-  end
-
-  // Round each half period to a picosecond, so the period stays within 1%.
-  always begin : clk_gen
-    #(real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0) clk = 1;
-    #(period_ns - real'(longint'(period_ns * 500.0 + 0.5)) / 1000.0) clk = 0;
-  end
-
-  // Offset hclk so that its edges never meet a clk edge.
-  initial begin : hclk_gen
-    #(hclk_offset_ns);
-    forever begin
-      #(real'(longint'(period_ns * 1500.0 + 0.5)) / 1000.0) hclk = 1;
-      #(3.0 * period_ns - real'(longint'(period_ns * 1500.0 + 0.5)) / 1000.0) hclk = 0;
-    end
+    fork
+      forever begin
+        #(clk_high) clk = 1;
+        #(period_ns - clk_high) clk = 0;
+      end
+      begin
+        #(hclk_offset_ns);
+        forever begin
+          #(hclk_high) hclk = 1;
+          #(3.0 * period_ns - hclk_high) hclk = 0;
+        end
+      end
+    join
   end
 
   // ---------------------------------------------------------------------------
@@ -681,6 +684,7 @@ module andijan_lsu_tb;
   bit hresetn_prev;
   int fabric_reset_left;
   int fabric_resets;
+  int fabric_release_hcycle;
   bit ahb_checks_on;
   int ahb_accesses;
 
@@ -694,6 +698,7 @@ module andijan_lsu_tb;
     hresetn_prev = 0;
     fabric_reset_left = 0;
     fabric_resets = 0;
+    fabric_release_hcycle = 0;
     ahb_checks_on = 0;
     ahb_accesses = 0;
     hresetn = 0;
@@ -759,14 +764,18 @@ module andijan_lsu_tb;
       fail("ahb_hreadyout low, ahb_hresp high or ahb_hrdata nonzero during the fabric reset");
     if (!ahb_checks_on && in_reset && hresetn_prev == 0 && hcycle > 2)
       ahb_checks_on = 1;
-    hresetn_prev = hresetn;
 
     if (in_reset) begin
-      // abandon the access in flight
-      if (data_busy && real_transfer(data_item))
+      // abandon the accesses in flight and those queued before the reset
+      if (data_busy)
         ahb_results[data_item.id].abandoned = 1;
       if (addr_busy)
-        ahb_q.push_front(addr_item);
+        ahb_results[addr_item.id].abandoned = 1;
+      if (hresetn_prev)
+        while (ahb_q.size() != 0) begin
+          addr_item = ahb_q.pop_front();
+          ahb_results[addr_item.id].abandoned = 1;
+        end
       data_busy = 0;
       addr_busy = 0;
       error_first = 0;
@@ -810,12 +819,16 @@ module andijan_lsu_tb;
       end
     end
 
+    hresetn_prev = hresetn;
+
     // run a requested fabric reset, presenting the next access at the release edge
     if (fabric_reset_left > 0) begin
       fabric_reset_left--;
       hresetn <= fabric_reset_left == 0;
-      if (fabric_reset_left == 0)
+      if (fabric_reset_left == 0) begin
         fabric_resets++;
+        fabric_release_hcycle = hcycle;
+      end
     end
 
     // present the next address phase
@@ -1755,6 +1768,7 @@ module andijan_lsu_tb;
           repeat (pick(1, 6)) @(negedge hclk);
           fabric_reset_left = pick(4, 8);
           hresetn = 0;
+          @(negedge hclk);
           ids.push_back(ahb_post(1, 12'h020, 32'h1234_5678 + round));
           ids.push_back(ahb_post(0, 12'h020, '0));
           while (fabric_reset_left != 0)
@@ -1762,6 +1776,8 @@ module andijan_lsu_tb;
           ahb_wait(ids[4]);
           if (ahb_results[ids[3]].error || ahb_results[ids[3]].abandoned || ahb_results[ids[4]].error)
             fail("AHB write or read in the first cycle after the fabric reset failed");
+          if (ahb_results[ids[3]].start != fabric_release_hcycle + 1)
+            fail("first AHB write after the fabric reset was not presented in the first cycle");
           if (ahb_results[ids[4]].rdata != 32'h1234_5678 + round)
             fail($sformatf("STORE_MISSES reads %08h after the first write after the fabric reset",
                            ahb_results[ids[4]].rdata));
@@ -1943,6 +1959,9 @@ module andijan_lsu_tb;
     cmd_window = 1;
     write_register(12'h004, 32'h0000_0002);
     ahb_write(12'h004, 32'h0000_0001);
+    ahb_read(12'h008, value);
+    if (!value[0])
+      fail("STATUS.BUSY clear while CLEAN_ALL of 40 lines waits on a slow L2");
     wait_not_busy();
     set_l2(100, 2, 2, 0);
     drain();

@@ -53,7 +53,6 @@ module lsu_l2_model (
     first_beat_max = 2;
     beat_gap_max = 0;
     hold_ready_low = 0;
-    random_state = 32'h1234_5678;
     owed_beats = 0;
     prev_valid = 0;
     prev_ready = 0;
