@@ -1051,8 +1051,11 @@ module andijan_lsu_tb;
     cmd_window = 0;
   endtask
 
-  // Assert the core reset for a number of cycles, changing rst_n between edges
+  // Assert the core reset for a number of cycles, changing rst_n between edges.
+  // A reset must last four cycles of each clock, so no pulse is shorter than four hclk periods.
   task automatic core_reset_pulse(int cycles);
+    if (cycles < 13)
+      fail("core reset pulse shorter than four hclk cycles");
     @(negedge clk);
     rst_n = 0;
     repeat (cycles) @(negedge clk);
@@ -1407,7 +1410,7 @@ module andijan_lsu_tb;
     load(addr);
     while (u_l2.reads_accepted == reads_before)
       @(negedge clk);
-    core_reset_pulse(4);
+    core_reset_pulse(13);
     wait_core_out_of_reset();
     load(addr);
     drain();
@@ -1418,7 +1421,7 @@ module andijan_lsu_tb;
     load(addr);
     while (u_l2.reads_accepted == reads_before)
       @(negedge clk);
-    core_reset_pulse(4);
+    core_reset_pulse(13);
     wait_core_out_of_reset();
     for (int bank = 0; bank < 4; bank++)
       l2_change({addr[31:6], 2'(bank)}, rnd128());
@@ -1563,6 +1566,10 @@ module andijan_lsu_tb;
     load(line_address(212, 101));
     load(line_address(213, 101) + 32'd32);
     drain();
+    set_bad_line(line_address(210, 101), 0);
+    load(line_address(215, 101) + 32'd1);
+    load(line_address(216, 101) + 32'd2);
+    drain();
 
     $display("phase: error in the second line of a crossing access");
     set_bad_line(line_address(214, 103), 1);
@@ -1577,7 +1584,6 @@ module andijan_lsu_tb;
     check_registers("after crossing errors");
     write_register(12'h008, 32'h0000_0002);
     set_bad_line(line_address(214, 103), 0);
-    set_bad_line(line_address(210, 101), 0);
     set_bad_line(bad, 0);
 
     $display("phase: R9 core reset during a delayed refill, then the same line with new L2 data");
@@ -1591,7 +1597,7 @@ module andijan_lsu_tb;
     while (u_l2.reads_accepted == reads_before)
       @(negedge clk);
     idle(3);
-    core_reset_pulse(5);
+    core_reset_pulse(14);
     wait_core_out_of_reset();
     for (int bank = 0; bank < 4; bank++)
       l2_change({addr[31:6], 2'(bank)}, rnd128());
@@ -1647,7 +1653,7 @@ module andijan_lsu_tb;
       fail("write-back not waiting on the L2");
     fork
       ahb_reader(12);
-      core_reset_pulse(6);
+      core_reset_pulse(14);
     join
     u_l2.hold_ready_low = 0;
     wait_core_out_of_reset();
@@ -1665,7 +1671,7 @@ module andijan_lsu_tb;
     idle(22);
     fork
       ahb_reader(6);
-      core_reset_pulse(8);
+      core_reset_pulse(16);
     join
     wait_core_out_of_reset();
     set_l2(100, 2, 4, 1);
@@ -1684,7 +1690,7 @@ module andijan_lsu_tb;
         default: gb_write(1, rnd128());
       endcase
       load(line_address(330, 40) + 32'd2);
-      idle(5);
+      idle(10);
       rst_n = 1;
       wait_core_out_of_reset();
       drain();
@@ -1704,7 +1710,7 @@ module andijan_lsu_tb;
           default: load(line_address(340 + pick(0, 3), pick(0, 7)) + 32'(pick(0, 63)));
         endcase
       idle(pick(5, 60));
-      core_reset_pulse(pick(4, 10));
+      core_reset_pulse(pick(13, 24));
       drive_q.delete();
       gap_q.delete();
       wait_core_out_of_reset();
@@ -1723,7 +1729,7 @@ module andijan_lsu_tb;
     cmd_window = 1;
     write_register(12'h004, 32'h0000_0002);
     idle(40);
-    core_reset_pulse(6);
+    core_reset_pulse(14);
     wait_core_out_of_reset();
     set_l2(100, 2, 2, 0);
     wait_not_busy();
@@ -1977,7 +1983,7 @@ module andijan_lsu_tb;
       ids.delete();
       ids.push_back(ahb_post(1, 12'h01C, 32'h0BAD_0000 + round));
       repeat (round) @(negedge clk);
-      core_reset_pulse(4 + round);
+      core_reset_pulse(13 + round);
       ahb_wait(ids[0]);
       wait_core_out_of_reset();
       ahb_read(12'h01C, value);
@@ -2059,7 +2065,11 @@ module andijan_lsu_tb;
           end else
             load(addr);
         end
-        16: load(32'hFFFF_FFC0 + 32'(pick(0, 63)));
+        16: case (pick(0, 3))
+          0, 1: load(32'hFFFF_FFC0 + 32'(pick(0, 63)));
+          2: store(32'hFFFF_FFC0 + 32'(pick(0, 63)), 16'(rnd()));
+          default: gb_fill(pick(0, GROUPS - 1), 32'hFFFF_FFC0 + 32'(pick(0, 63)));
+        endcase
         default: store(addr, 16'(rnd()));
       endcase
     end
@@ -2086,7 +2096,7 @@ module andijan_lsu_tb;
         if (seed % 3 == 0) begin
           repeat (pick(50, 400)) @(negedge clk);
           if (pick(0, 1))
-            core_reset_pulse(pick(4, 12));
+            core_reset_pulse(pick(13, 30));
           else
             fabric_reset_pulse(pick(4, 8));
         end
