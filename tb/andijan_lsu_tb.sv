@@ -1881,6 +1881,23 @@ module andijan_lsu_tb;
     model.counter[CNT_LOAD_MISSES] = 32'h0000_2222;
     check_registers("after IDLE and BUSY transfers");
 
+    $display("phase: ERROR responses between pipelined transfers");
+    ids.delete();
+    ids.push_back(ahb_post(0, 12'h010, '0, 3'd1));
+    ids.push_back(ahb_post(0, 12'h014, '0));
+    ids.push_back(ahb_post(1, 12'h034, 32'h7777_7777));
+    ids.push_back(ahb_post(1, 12'h018, 32'h0000_3333));
+    ids.push_back(ahb_post(1, 12'h01A, 32'h0000_4444));
+    ids.push_back(ahb_post(0, 12'h018, '0));
+    ahb_wait(ids[5]);
+    if (!ahb_results[ids[0]].error || !ahb_results[ids[2]].error || !ahb_results[ids[4]].error
+        || ahb_results[ids[1]].error || ahb_results[ids[3]].error || ahb_results[ids[5]].error)
+      fail("ERROR and OKAY responses out of place in a pipelined sequence");
+    if (ahb_results[ids[1]].rdata != 32'h0000_2222 || ahb_results[ids[5]].rdata != 32'h0000_3333)
+      fail("pipelined reads around ERROR responses read wrong values");
+    model.counter[CNT_CROSSING_LOADS] = 32'h0000_3333;
+    check_registers("after pipelined ERROR responses");
+
     $display("phase: counters against traffic");
     fill_gather_buffer();
     warm_region(500, 0, 16);
