@@ -144,6 +144,7 @@ package lsu_ref_pkg;
     // expected L2 requests, oldest first
     lsu_l2_group l2_expect[$];
     int reads_predicted;
+    bit trace;
 
     function new();
       for (int e = 0; e < ENTRIES; e++) begin
@@ -151,6 +152,7 @@ package lsu_ref_pkg;
         entry_known[e] = 0;
       end
       reads_predicted = 0;
+      trace = 0;
       core_reset();
     endfunction
 
@@ -226,6 +228,10 @@ package lsu_ref_pkg;
 
       // write back a dirty victim
       way = victim_way(set);
+      if (trace)
+        $display("  miss line %07h set %0d way %0d, victim %s%s%s", line, set, way,
+                 valid[set][way] ? $sformatf("line %07h", {tags[set][way], set}) : "invalid",
+                 dirty[set][way] ? " dirty" : "", bad_line.exists(line) ? ", L2 error" : "");
       if (valid[set][way] && dirty[set][way]) begin
         group = new();
         group.ordered = 1;

@@ -427,6 +427,12 @@ module andijan_lsu_tb;
     if (resp_error != entry.error)
       fail($sformatf("%s addr=%08h tag=%0d: resp_error %0d, expected %0d", op_name(entry.op), entry.addr,
                      entry.tag, resp_error, entry.error));
+    if (((resp_data ^ entry.data) & entry.mask) != '0 && entry.op != OP_LOAD)
+      for (int k = 0; k < 8; k++)
+        if (((resp_data[16*k +: 16] ^ entry.data[16*k +: 16]) & entry.mask[16*k +: 16]) != '0)
+          for (int e = 0; e < ENTRIES; e++)
+            if (model.entry[e] == resp_data[16*k +: 16])
+              $display("element %0d: %04h is entry %0d in the model", k, resp_data[16*k +: 16], e);
     if (((resp_data ^ entry.data) & entry.mask) != '0)
       fail($sformatf("%s addr=%08h tag=%0d: data %032h, expected %032h (mask %032h)", op_name(entry.op),
                      entry.addr, entry.tag, resp_data, entry.data, entry.mask));
@@ -461,6 +467,8 @@ module andijan_lsu_tb;
 
   // Apply a core reset to the bench state at the edge where the core enters it
   task automatic enter_core_reset();
+    if (trace)
+      $display("%0d core enters reset", cycle);
     core_resets++;
     core_reset_epoch++;
     core_enter_time = $realtime;
@@ -583,7 +591,7 @@ module andijan_lsu_tb;
 
     // forget gather-buffer writes once the pipeline has drained
     if (load_q.size() == 0 && gather_q.size() == 0 && model.l2_expect.size() == 0
-        && cycle - last_accept > 12 && model.reads_predicted == reads_completed)
+        && cycle - last_accept > 12 && model.reads_predicted == reads_completed && cycle - last_refill_done > 30)
       group_writes.delete();
 
     // time out lost responses
@@ -2144,6 +2152,7 @@ module andijan_lsu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    model.trace = trace;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 1;
