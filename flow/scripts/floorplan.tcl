@@ -16,23 +16,65 @@ proc snap {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
-set west_area 0.0
-set east_area 0.0
-set south_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Give each unit that the floorplan places apart its registers and their fan-in logic. Synthesis flattens the
+# design and names only the registers, so the logic is found by walking back from them to the previous registers.
+set unit_of [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[regexp {^u_gather_buf} $name]} {
+        set unit east
+    } elseif {[regexp {^u_(ahb|csr)} $name]} {
+        set unit west
+    } elseif {[regexp {^u_(l2_port|miss)} $name]} {
+        set unit south
+    } else {
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
-    set name [$inst getName]
-    if {[regexp {^u_gather} $name]} { set east_area [expr {$east_area + $area}] }
-    if {[regexp {^u_(ahb|csr)} $name]} { set west_area [expr {$west_area + $area}] }
-    if {[regexp {^u_(l2_port|miss)} $name]} { set south_area [expr {$south_area + $area}] }
+    dict set unit_of $name $unit
+    lappend frontier $inst $unit
 }
+while {[llength $frontier]} {
+    set next {}
+    foreach {inst unit} $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+                set source_name [$source getName]
+                if {[dict exists $unit_of $source_name]} continue
+                dict set unit_of $source_name $unit
+                lappend next $source $unit
+            }
+        }
+    }
+    set frontier $next
+}
+array set unit_area {east 0.0 west 0.0 south 0.0}
+dict for {name unit} $unit_of {
+    set master [[$block findInst $name] getMaster]
+    set unit_area($unit) [expr {$unit_area($unit) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set east_area $unit_area(east)
+set west_area $unit_area(west)
+set south_area $unit_area(south)
 puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
 puts [format "floorplan: gather buffer %.1f um2, AHB and CSR %.1f um2, L2 port and miss unit %.1f um2" \
     $east_area $west_area $south_area]
@@ -83,11 +125,13 @@ if {[info exists ::env(MACROS_FLUSH_SOUTH)] && $::env(MACROS_FLUSH_SOUTH)} { set
 set row_y [expr {$margin + $south_band + $halo}]
 set north_band [expr {$core_height - $south_band - $ram_height - 2 * $halo}]
 
-# Share the width left beside the macro row between the AHB end (west) and the gather buffer (east)
+# Give each end of the macro row the width its logic needs at the starting utilization, and split the rest evenly,
+# which keeps the north band centred over the row. The AHB end is west, the gather buffer east.
 set row_width [expr {4 * (2 * $ram_width + $bank_channel) + $tag_width + $tag_channel + 3 * 2 * $halo}]
 set spare [expr {$core_width - $row_width - 2 * $halo}]
-set west_share [expr {($west_area + 1.0) / ($west_area + $east_area + 2.0)}]
-set west_end [snap [expr {max(20.0, min($spare - 20.0, $spare * $west_share))}] $site_width]
+set west_need [expr {$west_area / ($utilization * $core_height)}]
+set east_need [expr {$east_area / ($utilization * $core_height)}]
+set west_end [snap [expr {$west_need + max(0.0, $spare - $west_need - $east_need) / 2.0}] $site_width]
 set x [expr {$margin + $west_end + $halo}]
 
 # Place the row west to east: bank 0, bank 1, tag RAM, bank 2, bank 3.
@@ -151,47 +195,46 @@ proc place_pin_span {pins edge start end} {
     }
 }
 
-# Name each bit of a bus port, bit 0 first
-proc bus_bits {name low high} {
+# Find the bits of a bus port, bit 0 first
+proc bus_bits {name} {
     set bits {}
-    for {set bit $low} {$bit <= $high} {incr bit} { lappend bits "${name}\[$bit\]" }
-    return $bits
+    foreach bterm [$::block getBTerms] {
+        if {[regexp "^${name}\\\[(\\d+)\\\]\$" [string map {\\ ""} [$bterm getName]] -> bit]} {
+            lappend bits [list $bit [$bterm getName]]
+        }
+    }
+    if {![llength $bits]} { error "floorplan: no port $name" }
+    set names {}
+    foreach entry [lsort -integer -index 0 $bits] { lappend names [lindex $entry 1] }
+    return $names
 }
 
 # Spread the north data pins over the macro row, req_wdata[i] beside resp_data[i], bit 0 at the west end
 set row_west [expr {$margin + $west_end}]
 set row_east [expr {$row_west + $row_width + 2 * $halo}]
 set data_pins {}
-for {set bit 0} {$bit < 128} {incr bit} {
-    lappend data_pins "req_wdata\[$bit\]" "resp_data\[$bit\]"
-}
-set control_pins [concat req_valid req_ready [bus_bits req_op 0 2] [bus_bits req_tag 0 5] resp_valid resp_error \
-    [bus_bits resp_tag 0 5] [bus_bits req_addr 0 31] [bus_bits req_wstrb 0 15]]
+foreach store [bus_bits req_wdata] load [bus_bits resp_data] { lappend data_pins $store $load }
+set control_pins [concat req_valid req_ready [bus_bits req_op] [bus_bits req_tag] resp_valid resp_error \
+    [bus_bits resp_tag] [bus_bits req_addr] [bus_bits req_wstrb]]
 place_pin_span $control_pins north $margin $row_west
 place_pin_span $data_pins north $row_west $row_east
-place_pin_span [bus_bits req_index 0 55] north $row_east [expr {$die_width - $margin}]
+place_pin_span [bus_bits req_index] north $row_east [expr {$die_width - $margin}]
 
 # Put the L2 pins on the south edge, refill and write-back data interleaved under the macro row
 set l2_data_pins {}
-for {set bit 0} {$bit < 128} {incr bit} {
-    lappend l2_data_pins "l2_rsp_data\[$bit\]" "l2_req_data\[$bit\]"
-}
+foreach refill [bus_bits l2_rsp_data] writeback [bus_bits l2_req_data] { lappend l2_data_pins $refill $writeback }
 set l2_control_pins [concat l2_req_valid l2_req_ready l2_req_write l2_rsp_valid l2_rsp_ready l2_rsp_error \
-    [bus_bits l2_req_addr 4 31]]
+    [bus_bits l2_req_addr]]
 place_pin_span $l2_control_pins south $margin $row_west
 place_pin_span $l2_data_pins south $row_west $row_east
 
 # Put clocks, resets, scan and the AHB-Lite slave on the west edge, the clocks in the middle
 set scan_pins {scan_en}
-for {set chain 0} {$chain < 9} {incr chain} {
-    lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set ahb_pins [concat ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp [bus_bits ahb_htrans 0 1] \
-    [bus_bits ahb_hsize 0 2] [bus_bits ahb_haddr 0 11]]
+foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] { lappend scan_pins $scan_in $scan_out }
+set ahb_pins [concat ahb_hsel ahb_hwrite ahb_hready ahb_hreadyout ahb_hresp [bus_bits ahb_htrans] \
+    [bus_bits ahb_hsize] [bus_bits ahb_haddr]]
 set ahb_data_pins {}
-for {set bit 0} {$bit < 32} {incr bit} {
-    lappend ahb_data_pins "ahb_hwdata\[$bit\]" "ahb_hrdata\[$bit\]"
-}
+foreach write [bus_bits ahb_hwdata] read [bus_bits ahb_hrdata] { lappend ahb_data_pins $write $read }
 set west_pins [concat $scan_pins rst_n clk hclk hresetn $ahb_pins $ahb_data_pins]
 place_pin_span $west_pins west $margin [expr {$die_height - $margin}]
 
