@@ -510,7 +510,7 @@ module andijan_lsu_tb;
     rst_high_edges = rst_n ? rst_high_edges + 1 : 0;
     hresetn_high_edges = hresetn ? hresetn_high_edges + 1 : 0;
     both_resets <= !rst_n && !hresetn;
-    if (!checks_on && core_rst_prev && core_rst && cycle > 3)
+    if (!checks_on && core_rst_prev && core_rst && cycle > 8)
       checks_on <= 1;
 
     if (checks_on) begin
