@@ -261,9 +261,9 @@ cycle 2.
    and no LRU update is pending when the miss unit starts.
 #. A valid and dirty victim is written to the L2 as four 16-byte writes, banks
    0 to 3 in order.
-#. One read request for line A is sent, and the victim way is made invalid at
-   the same time. The four beats are written into banks 0 to 3 of the victim
-   way as they arrive.
+#. One read request for line A is sent. The four beats are collected in a
+   512-bit line buffer in ``u_miss``, and all eight RAMs of the victim way are
+   written in one cycle after the fourth beat.
 #. The tag word that A read is written back with the new tag in the victim
    way. Valid is set and dirty is cleared.
 #. A re-enters through the issue stage in cycle R, B in cycle R+1 and C in
@@ -353,10 +353,12 @@ reset asserts.
 
 A beat with ``l2_rsp_error`` set fails the refill. The remaining beats are
 still taken, the line is not allocated, and the operation completes without a
-second miss as the interface specification states. The victim way was made
-invalid when the read was sent, so it stays invalid after a failed refill and
-never returns refill beats as the victim's data. The Murphi model of the L2
-port led to this choice (see :doc:`protocol_models`).
+second miss as the interface specification states. Because the beats wait
+in the line buffer until the fourth one, a failed refill writes nothing into
+the banks, and the victim way keeps its tag, data and state. The Murphi model
+of the L2 port showed that writing beats into the victim's banks as they
+arrive would need the victim invalidated first (see :doc:`protocol_models`).
+The line buffer avoids that, and it also serves as the write-back buffer.
 
 Floorplan
 ---------

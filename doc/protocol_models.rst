@@ -104,12 +104,13 @@ Decisions in the L2 port model
   not be gated by the core reset.
 - The miss unit raises ``l2_req_valid`` for the read only once the count is
   zero. It does not present the read and wait.
-- The victim way stays valid while it is written back. It is made invalid
-  when the read is sent, before any beat is written. A refill that fails on an
-  L2 error then leaves the way invalid. The interface specification says the
-  tag and data are unchanged after such a refill, which cannot hold for the
-  data once a beat has been written into the victim's banks. The way must be
-  invalid, or the victim would return the refill's beats as its own data.
+- In the model, beats are written into the victim's banks as they arrive, so
+  the victim way must be made invalid when the read is sent, or a failed
+  refill would leave the victim returning the refill's beats as its own data.
+  The RTL takes the other way out: it collects the four beats in a line buffer
+  and writes the banks only after the fourth, so a failed refill leaves the
+  victim's tag, data and state unchanged, as the interface specification
+  states. The model's invariant holds for both.
 
 Pipeline model
 --------------
