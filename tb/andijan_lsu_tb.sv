@@ -132,7 +132,7 @@ module andijan_lsu_tb;
     end
   endfunction
 
-  function automatic bit [31:0] rnd();
+  function automatic bit [31:0] random_word();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
@@ -142,11 +142,11 @@ module andijan_lsu_tb;
   function automatic int pick(int low, int high);
     if (high <= low)
       return low;
-    return low + int'(rnd() % (high - low + 1));
+    return low + int'(random_word() % (high - low + 1));
   endfunction
 
-  function automatic bit [127:0] rnd128();
-    return {rnd(), rnd(), rnd(), rnd()};
+  function automatic bit [127:0] random_data();
+    return {random_word(), random_word(), random_word(), random_word()};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -228,7 +228,7 @@ module andijan_lsu_tb;
   int fill_hold_until;
   int last_refill_done;
   int reads_completed;
-  bit cmd_window;
+  bit command_window;
   int nonclean_outstanding;
 
   // L2 reads in flight, for refill completion
@@ -285,7 +285,7 @@ module andijan_lsu_tb;
     fill_hold_until = -1;
     last_refill_done = -1000;
     reads_completed = 0;
-    cmd_window = 0;
+    command_window = 0;
     nonclean_outstanding = 0;
     last_accept = 0;
     accepts = 0;
@@ -339,7 +339,7 @@ module andijan_lsu_tb;
       return 1;
     if (model.reads_predicted != reads_completed || cycle - last_refill_done < 24)
       return 1;
-    if (cmd_window || nonclean_outstanding != 0)
+    if (command_window || nonclean_outstanding != 0)
       return 1;
     return 0;
   endfunction
@@ -360,7 +360,7 @@ module andijan_lsu_tb;
     if ((gather_op(request.op) || request.op == OP_GB_WRITE) && cycle <= fill_hold_until)
       fail($sformatf("%s accepted before the older GB_FILL has written", request.describe()));
 
-    clean = model.reads_predicted == reads_completed && !cmd_window;
+    clean = model.reads_predicted == reads_completed && !command_window;
     outcome = model.execute(request);
     if (trace)
       $display("%0d accept %s wstrb=%04h index=%014h refills=%0d clean=%0d", cycle, request.describe(),
@@ -601,7 +601,7 @@ module andijan_lsu_tb;
       fail($sformatf("no response for gather tag=%0d", gather_q[0].tag));
 
     // swap in another request while this one waits, which the source may do
-    if (swap_requests && current != null && drive_q.size() != 0 && gap_q[0] == 0 && rnd() % 8 == 0
+    if (swap_requests && current != null && drive_q.size() != 0 && gap_q[0] == 0 && random_word() % 8 == 0
         && !has_response(current.op) && !has_response(drive_q[0].op)) begin
       swap = drive_q[0];
       drive_q[0] = current;
@@ -633,12 +633,12 @@ module andijan_lsu_tb;
       next_tag = current.tag;
     end else begin
       next_valid = 0;
-      next_op = 3'(rnd());
-      next_addr = rnd();
-      next_wstrb = 16'(rnd());
-      next_wdata = rnd128();
-      next_index = {rnd(), rnd()};
-      next_tag = 6'(rnd());
+      next_op = 3'(random_word());
+      next_addr = random_word();
+      next_wstrb = 16'(random_word());
+      next_wdata = random_data();
+      next_index = {random_word(), random_word()};
+      next_tag = 6'(random_word());
     end
   end
 
@@ -853,14 +853,14 @@ module andijan_lsu_tb;
     end else begin
       ahb_hsel <= 0;
       ahb_htrans <= 2'b00;
-      ahb_haddr <= 12'(rnd());
-      ahb_hwrite <= 1'(rnd());
-      ahb_hsize <= 3'(rnd());
+      ahb_haddr <= 12'(random_word());
+      ahb_hwrite <= 1'(random_word());
+      ahb_hsize <= 3'(random_word());
     end
     if (data_busy && data_item.write)
       ahb_hwdata <= data_item.wdata;
     else
-      ahb_hwdata <= rnd();
+      ahb_hwdata <= random_word();
   end
 
   // Queue one AHB transfer and return its id
@@ -928,10 +928,10 @@ module andijan_lsu_tb;
     request = new();
     request.op = op;
     request.addr = addr;
-    request.wstrb = 16'(rnd());
-    request.wdata = rnd128();
-    request.index = {rnd(), rnd()};
-    request.tag = 6'(rnd());
+    request.wstrb = 16'(random_word());
+    request.wdata = random_data();
+    request.index = {random_word(), random_word()};
+    request.tag = 6'(random_word());
     return request;
   endfunction
 
@@ -967,7 +967,7 @@ module andijan_lsu_tb;
 
   function automatic void gb_write(int group, bit [127:0] data, int gap = 0);
     lsu_request request;
-    request = make(OP_GB_WRITE, rnd());
+    request = make(OP_GB_WRITE, random_word());
     request.index[6:0] = 7'(8 * group + pick(0, 7));
     request.wdata = data;
     push(request, gap);
@@ -981,11 +981,11 @@ module andijan_lsu_tb;
   endfunction
 
   function automatic void reserved(int gap = 0);
-    push(make(3'(6 + pick(0, 1)), rnd()), gap);
+    push(make(3'(6 + pick(0, 1)), random_word()), gap);
   endfunction
 
   function automatic bit [55:0] random_index();
-    return {rnd(), rnd()};
+    return {random_word(), random_word()};
   endfunction
 
   function automatic bit l2_idle();
@@ -1046,7 +1046,7 @@ module andijan_lsu_tb;
   task automatic run_command(bit [1:0] bits);
     bit [31:0] status;
     int polls;
-    cmd_window = 1;
+    command_window = 1;
     write_register(12'h004, {30'd0, bits});
     polls = 0;
     do begin
@@ -1056,7 +1056,7 @@ module andijan_lsu_tb;
         fail("STATUS.BUSY never cleared");
     end while (status[0]);
     drain();
-    cmd_window = 0;
+    command_window = 0;
   endtask
 
   // Assert the core reset for a number of cycles, changing rst_n between edges.
@@ -1087,14 +1087,14 @@ module andijan_lsu_tb;
   // Make a line resident and dirty, or resident and clean
   function automatic void own_line(bit [31:0] addr, bit make_dirty);
     if (make_dirty)
-      store(addr + 32'(pick(0, 3) * 16), 16'(rnd()));
+      store(addr + 32'(pick(0, 3) * 16), 16'(random_word()));
     else
       load(addr + 32'(pick(0, 3) * 16));
   endfunction
 
   function automatic void fill_gather_buffer();
     for (int g = 0; g < GROUPS; g++)
-      gb_write(g, rnd128());
+      gb_write(g, random_data());
   endfunction
 
   function automatic void set_l2(int ready_percent, int first_min, int first_max, int gap_max);
@@ -1199,9 +1199,9 @@ module andijan_lsu_tb;
     start_stream();
     for (int i = 0; i < 96; i++)
       if (i % 3 == 2)
-        gather_stride(rnd(), 7'(rnd()));
+        gather_stride(random_word(), 7'(random_word()));
       else
-        gather(rnd(), random_index());
+        gather(random_word(), random_index());
     end_stream();
     cycles = stream_cycles("gather", 1, 1, count);
     gathers_per_cycle = real'(count) / cycles;
@@ -1209,7 +1209,7 @@ module andijan_lsu_tb;
     $display("phase: back-to-back hit stores");
     start_stream();
     for (int i = 0; i < 48; i++)
-      store(resident_address(16, 0, 32, 0), 16'(rnd()));
+      store(resident_address(16, 0, 32, 0), 16'(random_word()));
     end_stream();
     cycles = stream_cycles("hit store", 2, 2, count);
     store_cycles = (cycles + count - 1) / count;
@@ -1228,15 +1228,15 @@ module andijan_lsu_tb;
         0, 1, 2, 3, 4, 5: load(resident_address(16, 0, 32, 0));
         6: load(resident_address(16, 0, 32, 1));
         7, 8: begin
-          strobe = 16'(rnd());
+          strobe = 16'(random_word());
           store(resident_address(16, 0, 32, pick(0, 3) == 0), strobe);
         end
-        9, 10: gather(rnd(), random_index());
-        11: gather_stride(rnd(), 7'(rnd()));
-        12: gb_write(pick(0, GROUPS - 1), rnd128());
+        9, 10: gather(random_word(), random_index());
+        11: gather_stride(random_word(), 7'(random_word()));
+        12: gb_write(pick(0, GROUPS - 1), random_data());
         13: gb_fill(pick(0, GROUPS - 1), resident_address(16, 0, 32, 0));
         14: load(line_address(pick(18, 21), pick(0, 31)) + 32'(pick(0, 63)));
-        default: store(line_address(pick(18, 21), pick(0, 31)) + 32'(pick(0, 48)), 16'(rnd()));
+        default: store(line_address(pick(18, 21), pick(0, 31)) + 32'(pick(0, 48)), 16'(random_word()));
       endcase
     end
     drain();
@@ -1281,9 +1281,9 @@ module andijan_lsu_tb;
 
     $display("phase: gathers and strided gathers");
     for (int i = 0; i < 24; i++)
-      gather(rnd(), random_index(), pick(0, 2));
+      gather(random_word(), random_index(), pick(0, 2));
     for (int stride = 0; stride < 24; stride++)
-      gather_stride(rnd(), 7'(stride * 5), pick(0, 2));
+      gather_stride(random_word(), 7'(stride * 5), pick(0, 2));
     drain();
     idle(30);
 
@@ -1292,8 +1292,8 @@ module andijan_lsu_tb;
       case (pick(0, 3))
         0: load(resident_address(40, 10, 8, 0));
         1: load(resident_address(40, 10, 8, 1));
-        2: gather(rnd(), random_index());
-        default: gather_stride(rnd(), 7'(rnd()));
+        2: gather(random_word(), random_index());
+        default: gather_stride(random_word(), 7'(random_word()));
       endcase
     drain();
 
@@ -1321,11 +1321,11 @@ module andijan_lsu_tb;
       idle(30);
       load(line_address(72, 40 + round) + 32'(pick(0, 48)));
       if (round % 2 == 0)
-        gather(rnd(), random_index());
+        gather(random_word(), random_index());
       else
-        gather_stride(rnd(), 7'(rnd()));
+        gather_stride(random_word(), 7'(random_word()));
       load(resident_address(60, 20, 8, 0));
-      gather(rnd(), random_index());
+      gather(random_word(), random_index());
       load(resident_address(60, 20, 8, round == 3));
       drain();
     end
@@ -1333,7 +1333,7 @@ module andijan_lsu_tb;
     $display("phase: R2 store miss then a load of the same bank");
     for (int round = 0; round < 4; round++) begin
       addr = line_address(80 + round, 50 + round) + 32'(16 * round + pick(0, 8));
-      store(addr, 16'(rnd()));
+      store(addr, 16'(random_word()));
       load(addr);
       load(addr + 32'(pick(0, 8)));
       drain();
@@ -1346,7 +1346,7 @@ module andijan_lsu_tb;
       drain();
       load(line_address(92, 60 + round) + 32'(pick(0, 48)));
       if (round % 2 == 0)
-        store(line_address(93, 60 + round) + 32'(pick(0, 48)), 16'(rnd()));
+        store(line_address(93, 60 + round) + 32'(pick(0, 48)), 16'(random_word()));
       else
         load(line_address(93, 60 + round) + 32'(pick(0, 48)));
       load(line_address(92, 60 + round) + 32'(pick(0, 48)));
@@ -1359,9 +1359,9 @@ module andijan_lsu_tb;
       load(line_address(100 + round, 70) + 32'(pick(0, 63)));
       for (int i = 0; i < 16; i++)
         if (i % 2 == 0)
-          gather(rnd(), random_index());
+          gather(random_word(), random_index());
         else
-          gather_stride(rnd(), 7'(rnd()));
+          gather_stride(random_word(), 7'(random_word()));
       if (round >= 3)
         load(line_address(100 + round, 70) + 32'(pick(0, 63)), 1);
       drain();
@@ -1370,7 +1370,7 @@ module andijan_lsu_tb;
     $display("phase: R5 crossing store then a load of its bytes");
     for (int round = 0; round < 8; round++) begin
       addr = line_address(60, 20 + round % 6) + 32'(pick(49, 63));
-      store(addr, 16'(rnd()));
+      store(addr, 16'(random_word()));
       case (round % 4)
         0: load({addr[31:6] + 26'd1, 6'd0});
         1: load(addr);
@@ -1385,7 +1385,7 @@ module andijan_lsu_tb;
     for (int distance = 1; distance <= 6; distance++)
       for (int round = 0; round < 4; round++) begin
         addr = resident_address(60, 20, 8, round == 3);
-        store(addr, 16'(rnd()));
+        store(addr, 16'(random_word()));
         load(addr + 32'(pick(0, 15)) - 32'd8, distance - 1);
         drain(2000);
       end
@@ -1395,7 +1395,7 @@ module andijan_lsu_tb;
       for (int round = 0; round < 4; round++) begin
         addr = resident_address(60, 20, 8, round == 3);
         load(addr);
-        store(addr + 32'(pick(0, 15)) - 32'd8, 16'(rnd()), distance - 1);
+        store(addr + 32'(pick(0, 15)) - 32'd8, 16'(random_word()), distance - 1);
         load(addr, pick(0, 3));
         drain(2000);
       end
@@ -1403,8 +1403,8 @@ module andijan_lsu_tb;
     $display("phase: store after store and fill after store");
     for (int round = 0; round < 8; round++) begin
       addr = resident_address(60, 20, 8, round % 3 == 0);
-      store(addr, 16'(rnd()));
-      store(addr + 32'(pick(0, 7)), 16'(rnd()));
+      store(addr, 16'(random_word()));
+      store(addr + 32'(pick(0, 7)), 16'(random_word()));
       gb_fill(round, addr);
       gather(32'(16 * round), {8{7'd0}} + 56'h0, 0);
       load(addr);
@@ -1432,7 +1432,7 @@ module andijan_lsu_tb;
     core_reset_pulse(13);
     wait_core_out_of_reset();
     for (int bank = 0; bank < 4; bank++)
-      l2_change({addr[31:6], 2'(bank)}, rnd128());
+      l2_change({addr[31:6], 2'(bank)}, random_data());
     load(addr);
     drain();
     set_l2(100, 2, 2, 0);
@@ -1445,7 +1445,7 @@ module andijan_lsu_tb;
 
     $display("phase: gathers with random indices");
     for (int i = 0; i < 40; i++)
-      gather(rnd(), random_index(), pick(0, 1));
+      gather(random_word(), random_index(), pick(0, 1));
     drain();
 
     $display("phase: strided gathers, stride 0, 1, 7 and wrapping");
@@ -1463,7 +1463,7 @@ module andijan_lsu_tb;
 
     $display("phase: GB_WRITE then gather back to back");
     for (int round = 0; round < 8; round++) begin
-      gb_write(round * 2, rnd128());
+      gb_write(round * 2, random_data());
       gather(32'(32 * round), {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
       gather_stride(32'(32 * round), 7'd1);
     end
@@ -1473,9 +1473,9 @@ module andijan_lsu_tb;
     for (int round = 0; round < 6; round++) begin
       addr = resident_address(130, 0, 8, 0);
       gb_fill(2, addr);
-      gb_write(2, rnd128());
+      gb_write(2, random_data());
       gather(32'h0000_0020, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
-      gb_write(3, rnd128());
+      gb_write(3, random_data());
       gb_fill(3, resident_address(130, 0, 8, 0));
       gather_stride(32'h0000_0030, 7'd1);
       drain();
@@ -1491,7 +1491,7 @@ module andijan_lsu_tb;
       gather(32'(16 * (round + 4)), {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
       load(resident_address(130, 0, 8, 0));
       gather_stride(32'(16 * (round + 4)), 7'd1);
-      gb_write(round + 4, rnd128());
+      gb_write(round + 4, random_data());
       gather(32'(16 * (round + 4)), random_index());
       drain();
     end
@@ -1500,14 +1500,46 @@ module andijan_lsu_tb;
     for (int i = 0; i < 200; i++)
       case (pick(0, 7))
         0: gb_fill(pick(0, GROUPS - 1), resident_address(130, 0, 8, 0));
-        1: gb_write(pick(0, GROUPS - 1), rnd128());
-        2, 3: gather(rnd(), random_index());
-        4: gather_stride(rnd(), 7'(rnd()));
+        1: gb_write(pick(0, GROUPS - 1), random_data());
+        2, 3: gather(random_word(), random_index());
+        4: gather_stride(random_word(), 7'(random_word()));
         5: load(resident_address(130, 0, 8, pick(0, 1)));
-        6: store(resident_address(130, 0, 8, 0), 16'(rnd()));
+        6: store(resident_address(130, 0, 8, 0), 16'(random_word()));
         default: gb_fill(pick(0, GROUPS - 1), line_address(150 + pick(0, 3), pick(30, 33)));
       endcase
     drain();
+  endtask
+
+  // Run every set through both victim choices, write-backs and both commands
+  task automatic sweep_sets();
+    run_command(2'b11);
+    set_l2(100, 1, 3, 0);
+    for (int set = 0; set < SETS; set++) begin
+      store(line_address(800, set) + 32'(pick(0, 48)), 16'(random_word()));
+      store(line_address(801, set) + 32'(pick(0, 48)), 16'(random_word()));
+      load(line_address(802, set) + 32'(pick(0, 48)));
+      load(line_address(801, set) + 32'(pick(0, 48)));
+      load(line_address(803, set) + 32'(pick(0, 48)));
+      load(line_address(803, set) + 32'(pick(0, 48)));
+      store(line_address(804, set) + 32'(pick(0, 48)), 16'(random_word()));
+    end
+    drain(100000);
+    run_command(2'b10);
+    for (int set = 0; set < 4; set++)
+      store(line_address(804, set) + 32'(pick(0, 48)), 16'(random_word()));
+    drain();
+    run_command(2'b10);
+    for (int set = 0; set < SETS; set++) begin
+      load(line_address(805, set) + 32'(pick(0, 48)));
+      load(line_address(806, set) + 32'(pick(0, 48)));
+    end
+    drain(100000);
+    run_command(2'b01);
+    for (int set = 0; set < SETS; set++) begin
+      load(line_address(806, set) + 32'(pick(0, 48)));
+      load(line_address(805, set) + 32'(pick(0, 48)));
+    end
+    drain(100000);
   endtask
 
   task automatic test_l2();
@@ -1519,32 +1551,36 @@ module andijan_lsu_tb;
     $display("phase: back-pressure and long beat delays with write-backs");
     set_l2(20, 20, 60, 8);
     for (int i = 0; i < 24; i++)
-      store(line_address(200 + i % 4, 10 + i % 3) + 32'(pick(0, 63)), 16'(rnd()));
+      store(line_address(200 + i % 4, 10 + i % 3) + 32'(pick(0, 63)), 16'(random_word()));
     for (int i = 0; i < 24; i++)
       load(line_address(200 + i % 5, 10 + i % 3) + 32'(pick(0, 63)));
     drain(20000);
     set_l2(60, 0, 6, 2);
     for (int i = 0; i < 60; i++)
       if (pick(0, 1))
-        store(line_address(204 + pick(0, 3), 10 + pick(0, 3)) + 32'(pick(0, 63)), 16'(rnd()));
+        store(line_address(204 + pick(0, 3), 10 + pick(0, 3)) + 32'(pick(0, 63)), 16'(random_word()));
       else
         load(line_address(204 + pick(0, 3), 10 + pick(0, 3)) + 32'(pick(0, 63)));
     drain(20000);
     check_registers("after write-backs");
+
+    $display("phase: every set, both victim choices, write-backs, CLEAN_ALL and INVALIDATE_ALL");
+    sweep_sets();
+    check_registers("after the sweep of every set");
     set_l2(100, 2, 4, 1);
 
     $display("phase: R10 error on a GB_FILL, then gathers of that group and another");
     bad = line_address(210, 100);
     set_bad_line(bad, 1);
-    gb_write(2, rnd128());
-    gb_write(5, rnd128());
+    gb_write(2, random_data());
+    gb_write(5, random_data());
     gb_fill(2, bad + 32'd32);
     gather(32'h0000_0020, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
     gather(32'h0000_0050, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
     gather_stride(32'h0000_0000, 7'd9);
     drain();
     check_registers("after a failed GB_FILL");
-    gb_write(2, rnd128());
+    gb_write(2, random_data());
     gather(32'h0000_0020, {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
     gb_fill(6, bad);
     gb_fill(6, line_address(211, 100));
@@ -1608,7 +1644,7 @@ module andijan_lsu_tb;
     core_reset_pulse(14);
     wait_core_out_of_reset();
     for (int bank = 0; bank < 4; bank++)
-      l2_change({addr[31:6], 2'(bank)}, rnd128());
+      l2_change({addr[31:6], 2'(bank)}, random_data());
     load(addr);
     load(addr - 32'd16);
     drain(20000);
@@ -1673,7 +1709,7 @@ module andijan_lsu_tb;
     set_l2(100, 20, 30, 5);
     reads_before = u_l2.reads_accepted;
     load(line_address(320, 31) + 32'd50);
-    gather(rnd(), random_index());
+    gather(random_word(), random_index());
     while (u_l2.reads_accepted == reads_before)
       @(negedge clk);
     idle(22);
@@ -1693,9 +1729,9 @@ module andijan_lsu_tb;
       idle(3);
       case (round)
         0: load(line_address(330, 40) + 32'd9);
-        1: gather(rnd(), random_index());
+        1: gather(random_word(), random_index());
         2: store(line_address(330, 40) + 32'd60, 16'hFFFF);
-        default: gb_write(1, rnd128());
+        default: gb_write(1, random_data());
       endcase
       load(line_address(330, 40) + 32'd2);
       idle(10);
@@ -1711,9 +1747,9 @@ module andijan_lsu_tb;
       for (int i = 0; i < 40; i++)
         case (pick(0, 6))
           0, 1: load(resident_address(300, 0, 8, pick(0, 1)));
-          2: store(resident_address(300, 0, 8, pick(0, 1)), 16'(rnd()));
-          3: gather(rnd(), random_index());
-          4: gb_write(pick(0, GROUPS - 1), rnd128());
+          2: store(resident_address(300, 0, 8, pick(0, 1)), 16'(random_word()));
+          3: gather(random_word(), random_index());
+          4: gb_write(pick(0, GROUPS - 1), random_data());
           5: gb_fill(pick(0, GROUPS - 1), resident_address(300, 0, 8, 0));
           default: load(line_address(340 + pick(0, 3), pick(0, 7)) + 32'(pick(0, 63)));
         endcase
@@ -1734,7 +1770,7 @@ module andijan_lsu_tb;
       store(line_address(350, set), 16'hFFFF);
     drain();
     set_l2(10, 2, 4, 0);
-    cmd_window = 1;
+    command_window = 1;
     write_register(12'h004, 32'h0000_0002);
     idle(40);
     core_reset_pulse(14);
@@ -1742,7 +1778,7 @@ module andijan_lsu_tb;
     set_l2(100, 2, 2, 0);
     wait_not_busy();
     drain();
-    cmd_window = 0;
+    command_window = 0;
     load(line_address(350, 3));
     drain();
     check_registers("after a reset during CLEAN_ALL");
@@ -1752,10 +1788,10 @@ module andijan_lsu_tb;
     for (int i = 0; i < count; i++) begin
       case (pick(0, 5))
         0, 1: load(resident_address(tag_base, 0, 8, pick(0, 1)), pick(0, 2));
-        2: store(resident_address(tag_base, 0, 8, pick(0, 1)), 16'(rnd()), pick(0, 2));
-        3: gather(rnd(), random_index(), pick(0, 2));
-        4: gather_stride(rnd(), 7'(rnd()), pick(0, 2));
-        default: gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 2));
+        2: store(resident_address(tag_base, 0, 8, pick(0, 1)), 16'(random_word()), pick(0, 2));
+        3: gather(random_word(), random_index(), pick(0, 2));
+        4: gather_stride(random_word(), 7'(random_word()), pick(0, 2));
+        default: gb_write(pick(0, GROUPS - 1), random_data(), pick(0, 2));
       endcase
     end
     wait_issued(20000);
@@ -1812,13 +1848,13 @@ module andijan_lsu_tb;
       store(line_address(410 + set % 2, 40 + set), 16'hFFFF);
     drain();
     set_l2(15, 2, 4, 0);
-    cmd_window = 1;
+    command_window = 1;
     write_register(12'h004, 32'h0000_0002);
     fabric_reset_pulse(6);
     wait_not_busy();
     set_l2(100, 2, 2, 0);
     drain();
-    cmd_window = 0;
+    command_window = 0;
     check_registers("after CLEAN_ALL across a fabric reset");
 
     $display("phase: fabric reset alone with the core idle");
@@ -1837,7 +1873,7 @@ module andijan_lsu_tb;
 
     $display("phase: counters, read-only and W1C registers");
     for (int offset = 'h10; offset <= 'h2C; offset += 4)
-      write_register(12'(offset), rnd());
+      write_register(12'(offset), random_word());
     check_registers("after counter writes");
     write_register(12'h000, 32'hFFFF_FFFF);
     write_register(12'h00C, 32'hFFFF_FFFF);
@@ -1912,11 +1948,11 @@ module andijan_lsu_tb;
     for (int i = 0; i < 200; i++)
       case (pick(0, 7))
         0, 1: load(resident_address(500, 0, 16, pick(0, 1)));
-        2: store(resident_address(500, 0, 16, pick(0, 1)), 16'(rnd()));
-        3: gather(rnd(), random_index());
-        4: gather_stride(rnd(), 7'(rnd()));
+        2: store(resident_address(500, 0, 16, pick(0, 1)), 16'(random_word()));
+        3: gather(random_word(), random_index());
+        4: gather_stride(random_word(), 7'(random_word()));
         5: load(line_address(502 + pick(0, 2), pick(0, 15)) + 32'(pick(0, 63)));
-        default: store(line_address(502 + pick(0, 2), pick(0, 15)) + 32'(pick(0, 63)), 16'(rnd()));
+        default: store(line_address(502 + pick(0, 2), pick(0, 15)) + 32'(pick(0, 63)), 16'(random_word()));
       endcase
     drain();
     check_registers("after traffic");
@@ -1927,28 +1963,28 @@ module andijan_lsu_tb;
     load(resident_address(500, 0, 16, 0));
     load(resident_address(500, 0, 16, 0));
     load(resident_address(500, 0, 16, 0));
-    gather(rnd(), random_index());
+    gather(random_word(), random_index());
     drain();
     check_registers("after counter wrap");
 
     $display("phase: CLEAN_ALL against traffic");
     for (int set = 16; set < 40; set++)
-      store(line_address(510 + set % 2, set) + 32'(pick(0, 48)), 16'(rnd()));
+      store(line_address(510 + set % 2, set) + 32'(pick(0, 48)), 16'(random_word()));
     drain();
     for (int i = 0; i < 10; i++)
-      store(line_address(520 + i % 3, 16 + i) + 32'(pick(0, 63)), 16'(rnd()));
+      store(line_address(520 + i % 3, 16 + i) + 32'(pick(0, 63)), 16'(random_word()));
     wait_issued();
-    cmd_window = 1;
+    command_window = 1;
     fork
       begin
         write_register(12'h004, 32'h0000_0002);
       end
       for (int i = 0; i < 12; i++)
-        gather(rnd(), random_index(), pick(0, 3));
+        gather(random_word(), random_index(), pick(0, 3));
     join
     wait_not_busy();
     drain();
-    cmd_window = 0;
+    command_window = 0;
     for (int set = 16; set < 40; set++)
       load(line_address(530, set) + 32'(pick(0, 48)));
     for (int set = 16; set < 40; set++)
@@ -1958,19 +1994,19 @@ module andijan_lsu_tb;
 
     $display("phase: INVALIDATE_ALL against traffic");
     for (int i = 0; i < 10; i++)
-      store(line_address(540 + i % 3, 16 + i) + 32'(pick(0, 63)), 16'(rnd()));
+      store(line_address(540 + i % 3, 16 + i) + 32'(pick(0, 63)), 16'(random_word()));
     wait_issued();
-    cmd_window = 1;
+    command_window = 1;
     fork
       begin
         write_register(12'h004, 32'h0000_0001);
       end
       for (int i = 0; i < 12; i++)
-        gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 3));
+        gb_write(pick(0, GROUPS - 1), random_data(), pick(0, 3));
     join
     wait_not_busy();
     drain();
-    cmd_window = 0;
+    command_window = 0;
     for (int i = 0; i < 10; i++)
       load(line_address(540 + i % 3, 16 + i) + 32'(pick(0, 63)));
     drain();
@@ -1978,16 +2014,16 @@ module andijan_lsu_tb;
 
     $display("phase: both command bits, and a CTRL write while busy");
     for (int set = 0; set < 40; set++)
-      store(line_address(550 + set % 2, set + 50), 16'(rnd()));
+      store(line_address(550 + set % 2, set + 50), 16'(random_word()));
     drain();
     set_l2(8, 2, 4, 0);
     run_command(2'b11);
     set_l2(100, 2, 2, 0);
     for (int set = 0; set < 40; set++)
-      store(line_address(560 + set % 2, set + 50), 16'(rnd()));
+      store(line_address(560 + set % 2, set + 50), 16'(random_word()));
     drain();
     set_l2(5, 2, 4, 0);
-    cmd_window = 1;
+    command_window = 1;
     write_register(12'h004, 32'h0000_0002);
     ahb_write(12'h004, 32'h0000_0001);
     ahb_read(12'h008, value);
@@ -1996,7 +2032,7 @@ module andijan_lsu_tb;
     wait_not_busy();
     set_l2(100, 2, 2, 0);
     drain();
-    cmd_window = 0;
+    command_window = 0;
     for (int set = 0; set < 40; set++)
       load(line_address(560 + set % 2, set + 50) + 32'(pick(0, 48)));
     drain();
@@ -2073,10 +2109,10 @@ module andijan_lsu_tb;
       addr = line_address(tag_base + pick(0, 3), pick(0, 7)) + 32'(pick(0, 63));
       case (pick(0, 19))
         0, 1, 2, 3, 4, 5: load(addr, pick(0, 1) * pick(0, 4));
-        6, 7, 8: store(addr, pick(0, 7) == 0 ? 16'h0000 : 16'(rnd()), pick(0, 1) * pick(0, 4));
-        9, 10: gather(rnd(), random_index(), pick(0, 1) * pick(0, 3));
-        11: gather_stride(rnd(), 7'(rnd()), pick(0, 1) * pick(0, 3));
-        12: gb_write(pick(0, GROUPS - 1), rnd128(), pick(0, 2));
+        6, 7, 8: store(addr, pick(0, 7) == 0 ? 16'h0000 : 16'(random_word()), pick(0, 1) * pick(0, 4));
+        9, 10: gather(random_word(), random_index(), pick(0, 1) * pick(0, 3));
+        11: gather_stride(random_word(), 7'(random_word()), pick(0, 1) * pick(0, 3));
+        12: gb_write(pick(0, GROUPS - 1), random_data(), pick(0, 2));
         13: gb_fill(pick(0, GROUPS - 1), addr, pick(0, 2));
         14: if (pick(0, 3) == 0) reserved(); else load(addr);
         15: begin
@@ -2084,7 +2120,7 @@ module andijan_lsu_tb;
             set_bad_line(bad, 1);
             case (pick(0, 2))
               0: load(bad + 32'(pick(0, 48)));
-              1: store(bad + 32'(pick(0, 48)), 16'(rnd()));
+              1: store(bad + 32'(pick(0, 48)), 16'(random_word()));
               default: gb_fill(pick(0, GROUPS - 1), bad);
             endcase
           end else
@@ -2092,10 +2128,10 @@ module andijan_lsu_tb;
         end
         16: case (pick(0, 3))
           0, 1: load(32'hFFFF_FFC0 + 32'(pick(0, 63)));
-          2: store(32'hFFFF_FFC0 + 32'(pick(0, 63)), 16'(rnd()));
+          2: store(32'hFFFF_FFC0 + 32'(pick(0, 63)), 16'(random_word()));
           default: gb_fill(pick(0, GROUPS - 1), 32'hFFFF_FFC0 + 32'(pick(0, 63)));
         endcase
-        default: store(addr, 16'(rnd()));
+        default: store(addr, 16'(random_word()));
       endcase
     end
   endtask
@@ -2133,7 +2169,7 @@ module andijan_lsu_tb;
       case (pick(0, 5))
         0: run_command(2'(pick(1, 3)));
         1: write_register(12'h008, 32'h0000_0006);
-        2: write_register(12'(16 + 4 * pick(0, 7)), rnd());
+        2: write_register(12'(16 + 4 * pick(0, 7)), random_word());
         default: ;
       endcase
       for (int line = 0; line < 16; line++)
