@@ -1,0 +1,208 @@
+# Floorplan and scan checks
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set kit $::env(PLATFORM_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} { read_lef $kit/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/fakeram7_128x64.lef
+read_db $::env(FLOW_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set misses 0
+puts "check: [file tail $::env(FLOW_DB)]"
+
+# Print one check's result and count a miss
+proc verdict {name ok detail} {
+    puts [format "check: %-4s %-22s %s" [expr {$ok ? "ok" : "MISS"}] $name $detail]
+    if {!$ok} { incr ::misses }
+}
+
+# Read the floorplan's recorded figures
+set figures [dict create]
+set handle [open $::env(REPORT_DIR)/floorplan.txt]
+foreach line [split [read $handle] \n] {
+    if {[llength $line] >= 2} { dict set figures [lindex $line 0] [lrange $line 1 end] }
+}
+close $handle
+
+# Check the starting utilization
+set utilization [dict get $figures utilization_pct]
+verdict utilization [expr {abs($utilization - 47.0) <= 1.0}] "$utilization% at the floorplan (47% planned)"
+
+# Check the die's aspect ratio
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict die_aspect [expr {abs($aspect - 4.0) < 0.01}] [format "%.3f (4:1 planned), die %.2f x %.2f um" $aspect \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+
+# Collect the macros
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+verdict macro_count [expr {[llength $macros] == 9}] "[llength $macros] macros (eight fakeram_256x64 and one fakeram7_128x64 planned)"
+
+# Check each macro's master, orientation and legality
+set row_order {}
+foreach inst $macros {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {[regexp {g_bank\[(\d)\]\.u_(lo|hi)\.u_macro$} $name -> bank half]} {
+        set wanted [expr {$half eq "lo" ? "MY" : "R0"}]
+        set ok [expr {$master eq "fakeram_256x64" && $orient eq $wanted}]
+        lappend row_order [list [$box xMin] "bank$bank"]
+    } elseif {[regexp {u_tag_ram\.u_macro$} $name]} {
+        set wanted R0
+        set ok [expr {$master eq "fakeram7_128x64" && $orient eq $wanted}]
+        lappend row_order [list [$box xMin] tag]
+    } else {
+        set wanted "none"
+        set ok 0
+    }
+    verdict orientation $ok "$name $master $orient ($wanted planned)"
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    verdict macro_legal [expr {$inside && $fixed}] "$name inside the core and fixed"
+    set halo [$inst getHalo]
+    verdict keep_out [expr {$halo ne "NULL"}] "$name has a halo"
+}
+
+# Check the macro row's order west to east
+set order {}
+foreach entry [lsort -integer -index 0 $row_order] {
+    if {[lindex $order end] ne [lindex $entry 1]} { lappend order [lindex $entry 1] }
+}
+verdict macro_order [expr {$order eq {bank0 bank1 tag bank2 bank3}}] "$order"
+
+# Check that no two macros overlap and that no row or cell enters a macro's halo
+set overlaps 0
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set b [[lindex $macros $j] getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} { incr overlaps }
+    }
+}
+verdict macro_overlap [expr {$overlaps == 0}] "$overlaps overlapping pairs"
+set intruders 0
+set halo_dbu [expr {round(1.9 * $dbu)}]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $halo_dbu}]
+    set y0 [expr {[$box yMin] - $halo_dbu}]
+    set x1 [expr {[$box xMax] + $halo_dbu}]
+    set y1 [expr {[$box yMax] + $halo_dbu}]
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] < $x1 && $x0 < [$r xMax] && [$r yMin] < $y1 && $y0 < [$r yMax]} { incr intruders }
+    }
+}
+verdict keep_out_rows [expr {$intruders == 0}] "$intruders rows inside a macro halo"
+
+# Check every pin's edge
+set edge_misses {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { incr unplaced; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box yMax] == [$die yMax]} {
+        set edge north
+    } elseif {[$box yMin] == [$die yMin]} {
+        set edge south
+    } elseif {[$box xMin] == [$die xMin]} {
+        set edge west
+    } else {
+        set edge east
+    }
+    if {[regexp {^(req_|resp_)} $name]} {
+        set wanted north
+    } elseif {[regexp {^l2_} $name]} {
+        set wanted south
+    } else {
+        set wanted west
+    }
+    if {$edge ne $wanted} { lappend edge_misses "$name:$edge" }
+    set pin_x($name) [$box xMin]
+}
+verdict pin_edges [expr {![llength $edge_misses] && !$unplaced}] "[llength $edge_misses] pins off their edge, $unplaced unplaced [lrange $edge_misses 0 5]"
+
+# Check the register-file bit order: req_wdata[i] beside resp_data[i], bit 0 at the west end
+set order_misses 0
+for {set bit 0} {$bit < 128} {incr bit} {
+    set store $pin_x(req_wdata\[$bit\])
+    set load $pin_x(resp_data\[$bit\])
+    if {$bit > 0 && ($store <= $previous || $load <= $previous)} { incr order_misses }
+    if {abs($store - $load) > 2 * $dbu} { incr order_misses }
+    set previous [expr {max($store, $load)}]
+}
+verdict pin_bit_order [expr {$order_misses == 0}] "$order_misses bits out of order or apart"
+
+# Check the signal routing layers
+set top [$block getMaxRoutingLayer]
+set bottom [$block getMinRoutingLayer]
+set tech [[ord::get_db] getTech]
+set top_name [expr {$top > 0 ? [[$tech findRoutingLayer $top] getName] : "unset"}]
+set bottom_name [expr {$bottom > 0 ? [[$tech findRoutingLayer $bottom] getName] : "unset"}]
+verdict routing_layers [expr {$top_name eq "M7" && $bottom_name eq "M1"}] "signals on $bottom_name to $top_name (M1 to M7 planned)"
+
+# Check that every flop is a scan flop, reset synchronizers aside
+set plain 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC)} $master]} {
+        set property [odb::dbStringProperty_find $inst synchronizer]
+        if {$property eq "NULL" || [$property getValue] ne "reset"} { incr plain }
+    }
+}
+verdict scan_flops [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops SDFH, $plain plain flops outside the reset synchronizers"
+
+# Trace each chain from its scan input to its scan output
+set reached 0
+for {set chain 0} {$chain < 9} {incr chain} {
+    set net ""
+    set out ""
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq "scan_in\[$chain\]"} { set net [$bterm getNet] }
+        if {[$bterm getName] eq "scan_out\[$chain\]"} { set out [$bterm getNet] }
+    }
+    set length 0
+    set last ""
+    set seen [dict create]
+    while {$net ne "" && $net ne "NULL" && $net ne $out} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+        }
+        if {$next eq "" || [dict exists $seen [$next getName]]} break
+        dict set seen [$next getName] 1
+        incr length
+        set last $next
+        set net [[$next findITerm QN] getNet]
+    }
+    set closed [expr {$net eq $out && $length > 0}]
+    set ends_on_first 0
+    if {$last ne ""} {
+        set property [odb::dbStringProperty_find $last synchronizer]
+        set ends_on_first [expr {$property ne "NULL" && [$property getValue] eq "first"}]
+    }
+    verdict scan_chain_$chain [expr {$closed && !$ends_on_first}] "$length flops, [expr {$closed ? "scan_in to scan_out" : "open"}][expr {$ends_on_first ? ", ends on a synchronizer's first stage" : ""}]"
+    incr reached $length
+}
+verdict scan_coverage [expr {$reached == $scan_flops}] "$reached of $scan_flops scan flops on the chains"
+
+if {$misses} {
+    puts "check: $misses misses"
+    exit 1
+}
+puts "check: all passed"
