@@ -29,7 +29,7 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Ports on the core clock
-set core_inputs [get_ports -filter "direction == input" {req_* l2_* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports -filter "direction == input" {req_* l2_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports -filter "direction == output" {req_* resp_* l2_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -45,13 +45,17 @@ set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # rst_n may change at any time and enters only through its two-flop synchronizer. Bound its wire to one core period
-# instead of timing it as data, and drop its hold check.
+# from the pin instead of timing it as data, and drop its hold check. Its input delay is zero because the shift
+# budget alone would exceed that bound.
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# No chain crosses between clk and hclk, and the functional crossings keep the bound of the functional mode, since both
-# test clocks come from separate pins. Drop their hold checks, which mean nothing between unrelated clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# No chain crosses between clk and hclk. The register-to-register crossings keep the bound of the functional mode,
+# counted from the registers only, since a port's shift budget alone exceeds it. The hold checks between the two
+# clocks are dropped, since the tester drives them from separate pins.
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
