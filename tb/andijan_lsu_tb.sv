@@ -1411,6 +1411,46 @@ module andijan_lsu_tb;
       drain();
     end
 
+    $display("phase: pipeline model case 1, replay keeps the store bubble");
+    set_l2(100, 0, 0, 0);
+    for (int round = 0; round < 4; round++) begin
+      addr = line_address(130 + round, 95 + round) + 32'(16 + pick(0, 15));
+      load(addr);
+      store(addr, 16'(random_word()));
+      load(addr - 32'(pick(0, 8)));
+      drain();
+    end
+
+    $display("phase: pipeline model case 2, replayed loads against a waiting gather");
+    for (int gap = 0; gap < 12; gap++) begin
+      addr = line_address(140 + gap, 96) + 32'(pick(0, 48));
+      load(addr);
+      load(addr + 32'd1);
+      gather(random_word(), random_index(), gap);
+      gather(random_word(), random_index());
+      drain();
+    end
+
+    $display("phase: pipeline model case 3, GB_WRITE offered right behind a GB_FILL");
+    for (int round = 0; round < 4; round++) begin
+      addr = line_address(160 + round, 97);
+      load(addr);
+      load(addr + 32'd16);
+      gb_fill(round, addr + 32'(16 * pick(0, 3)), 7);
+      gb_write(round, random_data());
+      gather(32'(16 * round), {7'd7, 7'd6, 7'd5, 7'd4, 7'd3, 7'd2, 7'd1, 7'd0});
+      drain();
+    end
+
+    $display("phase: pipeline model case 4, two loads of one line from an empty cache");
+    for (int round = 0; round < 4; round++) begin
+      addr = line_address(170 + round, 98 + round);
+      load(addr + 32'd16 + 32'(pick(0, 15)));
+      load(addr + 32'(pick(0, 15)));
+      drain();
+    end
+    set_l2(100, 2, 2, 0);
+
     $display("phase: protocol model case 1, read held back while beats are owed");
     addr = line_address(120, 90) + 32'd20;
     set_l2(100, 30, 40, 3);
@@ -1529,11 +1569,20 @@ module andijan_lsu_tb;
       store(line_address(804, set) + 32'(pick(0, 48)), 16'(random_word()));
     drain();
     run_command(2'b10);
+
+    // A failed refill is no use of a way, so the victim after it must not move.
+    for (int set = 0; set < SETS; set++)
+      set_bad_line(line_address(807, set), 1);
     for (int set = 0; set < SETS; set++) begin
+      load(line_address(807, set) + 32'(pick(0, 48)));
       load(line_address(805, set) + 32'(pick(0, 48)));
+      load(line_address(807, set) + 32'(pick(0, 48)));
       load(line_address(806, set) + 32'(pick(0, 48)));
     end
     drain(100000);
+    for (int set = 0; set < SETS; set++)
+      set_bad_line(line_address(807, set), 0);
+    write_register(12'h008, 32'h0000_0002);
     run_command(2'b01);
     for (int set = 0; set < SETS; set++) begin
       load(line_address(806, set) + 32'(pick(0, 48)));
