@@ -1583,6 +1583,11 @@ module andijan_lsu_tb;
     for (int set = 0; set < SETS; set++)
       set_bad_line(line_address(807, set), 0);
     write_register(12'h008, 32'h0000_0002);
+    for (int set = 0; set < SETS; set++) begin
+      load(line_address(805, set) + 32'(pick(0, 48)));
+      load(line_address(806, set) + 32'(pick(0, 48)));
+    end
+    drain(100000);
     run_command(2'b01);
     for (int set = 0; set < SETS; set++) begin
       load(line_address(806, set) + 32'(pick(0, 48)));
