@@ -518,6 +518,9 @@ address phase, counted from the end of the previous access.
      - RW
      - cycles with ``req_valid`` high and ``req_ready`` low
 
+A counter counts an event within two cycles of it, and an AHB write takes
+effect in the ``clk`` cycle in which the request has crossed, so read counters
+while the unit is idle when you need exact values.
 Counters count in ``clk`` cycles, wrap at 2^32 and are not affected by replays:
 a LOAD that is replayed counts once in LOADS. A write loads the counter with
 the written value. An event in the cycle of the write is lost. A crossing LOAD
@@ -526,7 +529,8 @@ that misses in both lines counts two LOAD_MISSES.
 Writing CTRL with bit 0 or bit 1 set starts a command and sets STATUS.BUSY.
 ``req_ready`` falls, the operations in the pipeline complete, then:
 
-- CLEAN_ALL writes back every valid dirty line and marks it clean;
+- CLEAN_ALL writes back every valid dirty line and marks it clean, set 0 to
+  set 127 and way 0 before way 1, each line as four writes in bank order;
 - INVALIDATE_ALL marks every line invalid, discarding dirty data;
 - with both bits set, the clean runs first.
 
@@ -538,7 +542,8 @@ Resets
 
 Each domain has its own reset, and either can be asserted while the other
 domain runs. Both clocks must run for at least four cycles of each while a reset
-is asserted.
+is asserted, so a core reset lasts at least 12 ``clk`` cycles at the nominal
+periods.
 
 Core reset
 ~~~~~~~~~~
@@ -547,7 +552,8 @@ Core reset
 at the second rising edge of ``clk`` at which ``rst_n`` is sampled low, and
 leaves it at the second edge at which it is sampled high. The ports close at
 that same edge: ``req_ready``, ``resp_valid`` and ``l2_req_valid`` are low
-from it on. Operations accepted before it are discarded and get no response.
+from it on. Operations accepted before it, including one accepted in the
+cycle that ends at that edge, are discarded and get no response.
 The cache is invalidated, the poison bits, STATUS, ERROR_ADDR and the counters
 are cleared, and a running CSR command is abandoned.
 

@@ -32,3 +32,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and are stitched by placement"
+
+# AHB-Lite treats NONSEQ and SEQ alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike, so only bit 1 of HTRANS (a transfer is present) is read"
+
+# crossings: resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "the core reset may change at any time and reaches the core domain only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.meta"]
+reason = "the fabric reset is synchronous to hclk and reaches the clk half of the handshake and the owed-beat count through a synchronizer"
+
+# crossings: AHB request and acknowledge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.csr_req", "u_csr.ahb_ack"]
+reason = "four-phase request and acknowledge between hclk and clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.csr_write", "u_ahb.csr_word", "u_ahb.csr_wdata"]
+reason = "held stable while the request is up; clk samples them only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ahb_err", "u_csr.ahb_rdata"]
+reason = "held stable while the acknowledge is up; hclk samples them only once the synchronized acknowledge has risen"
