@@ -119,3 +119,9 @@ ci-flow: $(FLOW_BUILD)/3_pdn.odb
 		[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/check_$$sdc.log; exit 1; }; \
 	done
 	$(FLOW_ENV) FLOW_DB=$(FLOW_BUILD)/4_gpl.odb $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Layout picture of the placed block, committed as runs/placed.png
+PYTHON_EXE ?= python3
+.PHONY: placed-image
+placed-image: $(FLOW_BUILD)/4_place.odb
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/layout_image.py $(FLOW_REPORTS)/place_boxes.txt $(FLOW_ROOT)/runs/placed.png

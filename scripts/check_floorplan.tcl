@@ -167,36 +167,69 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops SDFH, $plain plain flops outside the reset synchronizers"
 
-# Trace each chain from its scan input to its scan output
+# Find the scan inputs and ports that a net reaches through buffers and inverters
+proc reached {net} {
+    set flops {}
+    set ports {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend queue [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return [list $flops $ports]
+}
+
+# Trace each chain from its scan input to its scan output, through any port or repair buffers
 set reached 0
 for {set chain 0} {$chain < 9} {incr chain} {
-    set net ""
-    set out ""
+    set net "NULL"
     foreach bterm [$block getBTerms] {
         if {[$bterm getName] eq "scan_in\[$chain\]"} { set net [$bterm getNet] }
-        if {[$bterm getName] eq "scan_out\[$chain\]"} { set out [$bterm getNet] }
     }
     set length 0
     set last ""
+    set closed 0
+    set forked 0
     set seen [dict create]
-    while {$net ne "" && $net ne "NULL" && $net ne $out} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    while {$net ne "NULL"} {
+        lassign [reached $net] flops ports
+        if {"scan_out\[$chain\]" in $ports} {
+            set closed [expr {$length > 0}]
+            break
         }
-        if {$next eq "" || [dict exists $seen [$next getName]]} break
+        if {[llength $flops] != 1} {
+            set forked [expr {[llength $flops] > 1}]
+            break
+        }
+        set next [lindex $flops 0]
+        if {[dict exists $seen [$next getName]]} break
         dict set seen [$next getName] 1
         incr length
         set last $next
         set net [[$next findITerm QN] getNet]
     }
-    set closed [expr {$net eq $out && $length > 0}]
     set ends_on_first 0
     if {$last ne ""} {
         set property [odb::dbStringProperty_find $last synchronizer]
         set ends_on_first [expr {$property ne "NULL" && [$property getValue] eq "first"}]
     }
-    verdict scan_chain_$chain [expr {$closed && !$ends_on_first}] "$length flops, [expr {$closed ? "scan_in to scan_out" : "open"}][expr {$ends_on_first ? ", ends on a synchronizer's first stage" : ""}]"
+    set state [expr {$closed ? "scan_in to scan_out" : ($forked ? "forks" : "open")}]
+    verdict scan_chain_$chain [expr {$closed && !$ends_on_first}] \
+        "$length flops, $state[expr {$ends_on_first ? ", ends on a synchronizer's first stage" : ""}]"
     incr reached $length
 }
 verdict scan_coverage [expr {$reached == $scan_flops}] "$reached of $scan_flops scan flops on the chains"

@@ -37,7 +37,7 @@ write_db $::env(RESULT_DIR)/4_place.odb
 report_tns > $report_dir/place_tns.txt
 report_worst_slack -max > $report_dir/place_wns.txt
 report_worst_slack -min >> $report_dir/place_wns.txt
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $report_dir/place_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 > $report_dir/place_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold_paths.txt
 report_design_area > $report_dir/place_area.txt
 report_checks -path_delay max -scenes ss -format end -group_path_count 1 > $report_dir/place_setup_ss.txt
