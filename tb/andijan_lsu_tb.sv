@@ -1596,6 +1596,26 @@ module andijan_lsu_tb;
     drain(100000);
   endtask
 
+  // Refill way 0 of every set while way 1 is invalid but its old tag is still in the tag word.
+  // The store before the invalidation leaves data in way 1 that differs from the L2, so a hit on the
+  // stale tag returns the wrong bytes as well as dropping a refill.
+  task automatic stale_tags();
+    bit [31:0] block[SETS];
+    run_command(2'b11);
+    for (int set = 0; set < SETS; set++) begin
+      block[set] = line_address(809, set) + 32'(16 * pick(0, 3));
+      load(line_address(808, set) + 32'(pick(0, 48)));
+      store(block[set], 16'hFFFF);
+    end
+    drain(100000);
+    run_command(2'b01);
+    for (int set = 0; set < SETS; set++) begin
+      load(line_address(808, set) + 32'(pick(0, 48)));
+      load(block[set]);
+    end
+    drain(100000);
+  endtask
+
   task automatic test_l2();
     bit [31:0] addr;
     bit [31:0] bad;
@@ -1621,6 +1641,10 @@ module andijan_lsu_tb;
     $display("phase: every set, both victim choices, write-backs, CLEAN_ALL and INVALIDATE_ALL");
     sweep_sets();
     check_registers("after the sweep of every set");
+
+    $display("phase: refill beside an invalid way that keeps its old tag, in every set");
+    stale_tags();
+    check_registers("after the stale tags");
     set_l2(100, 2, 4, 1);
 
     $display("phase: R10 error on a GB_FILL, then gathers of that group and another");
