@@ -1,0 +1,168 @@
+Verification
+============
+
+The block is verified by one self-checking top-level testbench,
+``tb/andijan_lsu_tb.sv``, written from :doc:`interface`. It drives the issue
+port and the AHB-Lite slave, answers the L2 port with the model in
+``tb/lsu_l2_model.sv``, and checks every response, every L2 request and every
+register read against the reference model in ``model/lsu_ref_pkg.sv``. The
+model predicts the cache contents, the victim of each miss, the write-backs
+and refills, the gather-buffer entries with their poison bits, and the CSR
+values. Besides data, the bench checks the exact latency of every gather and
+of every load accepted with no older miss or command in progress, the idle
+value of every output, and that ``req_ready`` falls only for a reason that
+:doc:`interface` gives.
+
+You run the bench, coverage and mutants with the sign-off command::
+
+   signoff run signoff/andijan_lsu.toml --only bench,mutants,coverage -j 4
+
+Bench runs
+----------
+
+The bench has eleven runs, named by their plusargs. Together they simulate in
+about 1.3 s. R1 to R10 are the findings in :doc:`design_review`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - Streams of hit loads, gathers, hit stores and crossing loads, then mixed
+       traffic with misses. It prints the figures below and gives the activity
+       for power.
+   * - ``test=latency``
+     - Aligned, unaligned and crossing hit loads, plain and strided gathers,
+       and loads and gathers interleaved, each at its exact latency.
+   * - ``test=hazards``
+     - Accesses behind a dirty miss (R1), store miss then load and two misses
+       in one set (R2), replayed loads against gathers (R3), a crossing store
+       then a load of its bytes (R5), load and store pairs at distances 1 to 6,
+       and the counterexamples of both protocol models.
+   * - ``test=gather``
+     - Random and strided gathers, GB_WRITE then gather back to back, fill,
+       write and gather on one group (R4), gathers held behind a fill.
+   * - ``test=l2``
+     - L2 back-pressure and slow beats, every set through both victim choices
+       with write-backs, CLEAN_ALL and INVALIDATE_ALL, failed refills in every
+       set, a refill beside an invalid way that keeps its old tag, L2 errors on
+       GB_FILL (R10), LOAD, STORE and crossing accesses, and a core reset
+       during a delayed refill (R9).
+   * - ``test=core_reset``
+     - Core reset in mid write-back and mid refill (R6), in mid traffic and
+       during CLEAN_ALL, and a request in the first cycle after the reset ends.
+   * - ``test=fabric_reset``
+     - Fabric reset in mid AHB traffic with the core busy, during CLEAN_ALL, and
+       alone with the core idle, each followed by an AHB write and read in the
+       first cycle after the reset ends (R7).
+   * - ``test=ahb``
+     - Reset values, W1C and read-only bits, ERROR responses, pipelined
+       transfers, counters against traffic and at wrap, both commands against
+       traffic, and core resets during AHB accesses (R8).
+   * - ``test=random +seed=1`` to ``3``
+     - Six phases of random operations, including reserved codes and the top
+       of the address space, with random L2 delays, errors and commands. The
+       run with seed 3 also applies a core or fabric reset in each phase.
+
+Figures
+-------
+
+The workload run prints these figures. Latency is counted as :doc:`interface`
+defines it, and the latency figures take only accesses accepted with no older
+miss or command in progress. The load bandwidth is taken at 900 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 14 16
+
+   * - Figure
+     - Measured over
+     - Limit
+     - Measured
+   * - ``hit_latency_cycles``
+     - every hit load that is not a crossing one, largest value
+     - at most 6
+     - 6
+   * - ``gather_latency_cycles``
+     - every gather, largest value
+     - at most 4
+     - 4
+   * - ``load_gbps``
+     - 96 back-to-back hit loads, 16 bytes each
+     - at least 14.4
+     - 14.4
+   * - ``gathers_per_cycle``
+     - 96 back-to-back gathers, one in three strided
+     - at least 1.0
+     - 1.0
+   * - ``store_cycles``
+     - 48 back-to-back hit stores, issue cycles per store
+     - at most 2
+     - 2
+   * - ``crossing_load_cycles``
+     - 48 back-to-back crossing hit loads, issue cycles per load
+     - at most 2
+     - 2
+   * - ``replay_delay_max_cycles``
+     - loads that missed or were replayed, largest delay from acceptance
+     - none
+     - 74
+
+Coverage
+--------
+
+All runs together reach 98.9% of the RTL's lines (531 of 537) and 98.4% of its
+branches (245 of 249). No exclusion is used. The branches not reached are the
+``default`` arms of the AHB and miss-unit state machines, which no legal state
+code reaches, a pending command with neither CTRL bit set, which the CSR
+never starts, and the miss unit waiting in ``DONE_WAIT`` for the command flag
+to fall, which it already has when that state is entered.
+
+Mutants
+-------
+
+With the default draw, the bench catches 30 of 30 mutants over all modules
+(one more was set aside by the tool as an address bit inverted at every
+access of the tag RAM) and 19 of 20 in control logic (four more were proved
+equivalent). Two control mutants survived earlier versions of the bench and
+are now caught in ``test=l2``:
+
+- a missing lookup that moves the LRU bit of its set (``tc_hit`` stuck at 1
+  in ``hit_here``) shows once the refill fails, because the next miss in that
+  set then evicts the wrong way and a later load of the kept line misses;
+- a fill of way 0 that also sets the valid bit of way 1 (the way condition
+  in the valid update stuck at 1) shows once way 1 holds an old tag with data
+  that differs from the L2. Each set is filled in both ways, way 1 by a
+  store, then invalidated, and way 0 is refilled. A load of the old way 1
+  line must miss and return the L2 data.
+
+One control mutant survives, because its proof in the tool does not finish
+within its limit. It changes no port value under any inputs, for the reasons
+below.
+
+Survivor 92, the AG index register loaded in every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant makes ``ag_index`` in ``lsu_issue`` load the issue-port index in
+every cycle instead of only when an operation issues. The register feeds only
+``lsu_agen``, and there only two things:
+
+- the eight gather entry addresses, registered into ``tc_entry``. They reach
+  the gather-buffer read register, whose clock is enabled only by
+  ``tc_gather`` (a gather valid in TC);
+- the group ``ag_group``. It is used as the gather-buffer write group when a
+  GB_WRITE is valid in AG, and after three register stages when a GB_FILL is
+  valid in RO. The write group is read only with the write enable.
+
+A gather, GB_WRITE or GB_FILL is valid in AG for exactly one cycle, the cycle
+after the edge at which it issued, because none of them crosses a line and the
+pipeline never stalls. A replayed GB_FILL also issues again, with ``issue``
+high. At that edge the register loads in the design and in the mutant alike,
+so in every cycle in which its value is used the two agree. The only
+operations valid in AG without an issue edge are the second passes of
+crossing loads and stores, which use neither the entry addresses nor the
+group. The enable therefore only saves power, and the mutant is equivalent.
+The AG write-data register under the same enable (mutant 91) was proved
+equivalent by the tool.
