@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/andijan_lsu.toml
 SIGNOFF_CORES ?= 4
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 include flow/flow.mk
 

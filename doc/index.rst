@@ -12,6 +12,7 @@ buffer, built on ASAP7.
    interface
    design_review
    protocol_models
+   verification
    integration
 
 :doc:`plan`
@@ -26,6 +27,10 @@ buffer, built on ASAP7.
 
 :doc:`protocol_models`
    The Murphi models of the L2 port and the pipeline, and what they found.
+
+:doc:`verification`
+   The testbench runs, the figures they print, and the coverage and mutant
+   results.
 
 :doc:`integration`
    Notes for the chip team: pins, clocks, the AHB window, L2 port rules and the
