@@ -1,0 +1,68 @@
+# Faulty copies for the own checks
+
+set database $::env(CASE_DB)
+set output $::env(CASE_OUT)
+set fault $::env(CASE)
+read_db $database
+set block [ord::get_db_block]
+
+# Pick a scan flop near the middle of the instance list
+proc middle_scan_flop {} {
+    set flops {}
+    foreach inst [$::block getInsts] {
+        if {[$inst findITerm SI] ne "NULL"} { lappend flops $inst }
+    }
+    return [lindex $flops [expr {[llength $flops] / 2}]]
+}
+
+switch $fault {
+    chain_cut {
+        # Tie one flop's SI back to its own QN, as before stitching
+        set inst [middle_scan_flop]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect [[$inst findITerm QN] getNet]
+        puts "case: SI of [$inst getName] tied to its own QN"
+        write_verilog $output
+    }
+    scan_enable_low {
+        # Hold one flop's SE low from a new tie cell, leaving its chain whole
+        set inst [middle_scan_flop]
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] case_scan_enable_tie]
+        set net [odb::dbNet_create $block case_scan_enable_low]
+        [$tie findITerm L] connect $net
+        set se [$inst findITerm SE]
+        $se disconnect
+        $se connect $net
+        puts "case: SE of [$inst getName] held low"
+        write_verilog $output
+    }
+    slvt_heavy {
+        # Swap every RVT cell that has an SLVT twin
+        set swapped 0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_R$} $name _ASAP7_75t_SL twin_name]} continue
+            set twin [[ord::get_db] findMaster $twin_name]
+            if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
+        }
+        puts "case: $swapped cells swapped to SLVT"
+        write_db $output
+    }
+    withdrawn_shape {
+        # Load a master of the withdrawn shape and place one instance of it
+        set tech [[ord::get_db] getTech]
+        set library [odb::dbLib_create [ord::get_db] fakeram_256x128 $tech]
+        set master [odb::dbMaster_create $library fakeram_256x128]
+        $master setType BLOCK
+        $master setWidth 100000
+        $master setHeight 50000
+        $master setFrozen
+        odb::dbInst_create $block $master case_withdrawn_macro
+        puts "case: fakeram_256x128 loaded and instantiated"
+        write_db $output
+    }
+    default {
+        error "case: unknown fault '$fault'"
+    }
+}
