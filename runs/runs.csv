@@ -1,5 +1,5 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 01_synthesis,998e8a7,synth,,,,,,11754,46537,flat WC synthesis; 5986 flops; area includes 5979 um2 of RAMs
-02_floorplan,6d06078,floorplan,,,,,,12321,46537,47.0% over a 330.48 x 79.38 um core; south band 6.21 um; north band 27.17 um
-03_scan_enable,6d06078,global placement,-3670,-8333241,,,,,,scan_en single-cycle in the flow SDC; stopped before repair
-04_placement,6d06078,detailed placement,1.06,0,-6.62,0.100,,12456,48322,ideal clocks; hold at FF before hold repair; SLVT 7.9%
+02_floorplan,c45f9a6,floorplan,,,,,,12321,46537,47.0% over a 330.48 x 79.38 um core; south band 6.21 um; north band 27.17 um
+03_scan_enable,c45f9a6,global placement,-3670,-8333241,,,,,,scan_en single-cycle in the flow SDC; stopped before repair
+04_placement,6ef7d9b,detailed placement,1.06,0,-6.62,0.100,,12456,48322,ideal clocks; hold at FF before hold repair; SLVT 7.9%

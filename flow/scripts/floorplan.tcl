@@ -135,7 +135,8 @@ set west_end [snap [expr {$west_need + max(0.0, $spare - $west_need - $east_need
 set x [expr {$margin + $west_end + $halo}]
 
 # Place the row west to east: bank 0, bank 1, tag RAM, bank 2, bank 3.
-# Each bank's lo RAM is mirrored so both pin edges face the bank's own channel.
+# Each bank's lo RAM is mirrored so both pin edges face the bank's own channel. The tag RAM's pin edge faces west
+# across its own channel, and it sits at the top of the row, leaving a pocket below it for the tag compare.
 foreach bank {0 1 2 3} {
     place_macro -macro_name [$bank_ram($bank,lo) getName] -location [list $x $row_y] -orientation MY
     set x [expr {$x + $ram_width + $bank_channel}]
