@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sdc/func.sdc",
-      "flow/sdc/shift.sdc"
+      "flow/sdc/func.sdc"
     ]
   },
   "goal": {
