@@ -524,9 +524,11 @@ it, and the chip's budget must leave room for both.
 Figures from the first synthesis and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis and floorplan have not been run when this plan is
-written, and their measured figures will be entered in this table when they
-are.
+The first synthesis and floorplan (the run records of the first synthesis,
+the first floorplan and the first placement under ``runs/``) gave these
+figures. The north band stays above 20 um, so no north-band logic moves beside
+the row, and the tap rule holds on the short rows beside the macros, so the
+macros stay on the south band.
 
 .. list-table::
    :header-rows: 1
@@ -536,19 +538,33 @@ are.
      - First synthesis and floorplan
    * - standard-cell area of the scan netlist
      - 6,000 um2
-     - not yet measured
+     - 6,342 um2
+   * - die (width x height)
+     -
+     - 334.80 x 83.70 um
    * - core (width x height)
      - 319 x 79.8 um
-     - not yet measured
+     - 330.48 x 79.38 um
    * - south band height
      - 6 um
-     - not yet measured
+     - 6.21 um
    * - north band height
      - 27.8 um
-     - not yet measured
+     - 27.17 um
+   * - west end and east end widths
+     -
+     - 25.06 um and 88.94 um
+   * - placed standard cells, taps and fill aside
+     - 48,000
+     - 44,554
    * - GATHER_ENTRIES
      - 128
-     - not yet chosen
+     - 128
+
+GATHER_ENTRIES stays at 128, the top of the accepted range. At 128 entries the
+placed design has 44,554 standard cells besides taps, below the 48,000 of the
+estimate, and every smaller value would move it further away. The clock tree
+and hold buffers will add to the count.
 
 Timing budgets
 --------------

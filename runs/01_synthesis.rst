@@ -123,3 +123,12 @@ owner's estimate of 48,000. The gather buffer is half of the logic, and its
 storage and read ports scale with GATHER_ENTRIES, so 64 entries would remove
 roughly a quarter of the cells. The clock tree and hold buffers are not
 counted here.
+
+GATHER_ENTRIES
+--------------
+
+The first placement of this netlist (the first placement run record) has
+44,554 standard cells besides 3,759 taps and endcaps and the nine RAMs. The
+target is the value in the range 64 to 128 that brings that count nearest to
+48,000. Every step down removes cells, so GATHER_ENTRIES stays at 128.
+
