@@ -123,16 +123,18 @@ described in :doc:`protocol_models`.
      - The south band is sized from its content (about 6 um) and the north
        band takes the rest. The tap rule on the short rows is checked at the
        first floorplan, and the macros go flush south if it fails.
-     - the first floorplan run record (tap check, layout picture, and the
-       band heights entered in :doc:`plan`)
+     - run record "First floorplan" under ``runs/`` (tap check by
+       ``signoff run --early``, band heights, entered in :doc:`plan`) and the
+       placed layout picture
    * - R12
      - The hold buffers on SRAM inputs were budgeted at their fast-corner
        delay of 50 ps. At SS the five buffers take 122 to 149 ps.
      - minor
      - The TC budget is about 810 ps, and every path into an SRAM input
        carries 135 ps for hold buffers.
-     - the first placement run record (placed timing of the TC and store-merge
-       paths at SS)
+     - run record "First placement of the real design" under ``runs/``
+       (the TC path at SS has 125.5 ps of slack, under the 135 ps reserve,
+       so the routed run must show it after hold repair)
 
 The random runs (``+test=random`` with ``+seed=1`` to ``+seed=3``) mix every
 operation in a small address window with random L2 delays, errors and resets.
