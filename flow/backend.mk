@@ -1,0 +1,72 @@
+# Andijan-LSU flow from the clock tree to GDS
+# Stamped by content like the stages through placement, and run with the same environment.
+
+# Settings by stage
+CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+HOLD_MARGIN_PS ?= 10
+GRT_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTE_END_ITERATION ?= 64
+
+BACKEND_ENV = $(FLOW_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
+
+.PHONY: cts grt route final gds netlist routed-image
+
+# Clock tree, with setup and hold repair on the propagated clocks
+$(FLOW_STAMPS)/cts.sha: FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/4_place.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/cts.tcl,$(CTS_BUFFERS) $(HOLD_MARGIN_PS))
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/4_place.odb
+	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_cts.log; exit 1; }
+	@cat $(FLOW_REPORTS)/cts_tns.txt
+	-PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/report_clock_skew.tcl $@ > $(FLOW_REPORTS)/cts_clock_skew.txt 2>&1
+	@grep -E "^clock_skew: (req|resp|l2|ahb|macro|clk reg|PASS|FAIL)" $(FLOW_REPORTS)/cts_clock_skew.txt
+
+cts: $(FLOW_BUILD)/5_cts.odb
+
+# Global route with repair on its parasitics
+$(FLOW_STAMPS)/grt.sha: FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/grt.tcl,$(GRT_ADJUSTMENTS) $(HOLD_MARGIN_PS))
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/5_cts.odb
+	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/grt.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }
+	@cat $(FLOW_REPORTS)/grt_tns.txt
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
+
+# Detailed route
+$(FLOW_STAMPS)/route.sha: FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_1_grt.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/route.tcl,$(ROUTE_END_ITERATION))
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
+	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
+	@grep -E "^route:" $(FLOW_LOGS)/5_2_route.log
+
+route: $(FLOW_BUILD)/5_2_route.odb
+
+# Fill, supply ties, final database, DEF, netlist and extracted timing
+$(FLOW_STAMPS)/final.sha: FORCE
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_2_route.odb
+	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+	@cat $(FLOW_REPORTS)/final_tns.txt
+
+final: $(FLOW_BUILD)/6_final.odb
+
+netlist: $(FLOW_BUILD)/6_final.odb
+	@test -s $(FLOW_BUILD)/6_final.v || { echo "flow: no netlist beside $<"; exit 1; }
+
+# GDS streamed from the final DEF with the kit's layer map, cells kept as instances
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(BACKEND_SCRIPTS)/stream_gds.py
+	PLATFORM_DIR=$(KIT_DIR) FINAL_DEF=$(FLOW_BUILD)/6_final.def FINAL_GDS=$@ \
+		$(PYTHON_EXE) $(BACKEND_SCRIPTS)/stream_gds.py > $(FLOW_LOGS)/6_gds.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@grep -E "^stream:" $(FLOW_LOGS)/6_gds.log
+
+gds: $(FLOW_BUILD)/6_final.gds
