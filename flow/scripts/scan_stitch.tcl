@@ -79,15 +79,22 @@ proc stitch {chain flops} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # Replace the RTL's tie-low on the scan output by the chain's last flop
+    # Replace the RTL's tie-low on the scan output by the chain's last flop. Synthesis drives the port through a
+    # buffer from a shared tie cell, so walk back and remove each cell that is left driving nothing.
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
-        set tie [[lindex [$old_net getITerms] 0] getInst]
-        if {[string match TIELO* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old_net
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        set next_net NULL
+        if {[string match BUF* $master]} {
+            set next_net [[$driver findITerm A] getNet]
+        } elseif {![string match TIELO* $master]} {
+            break
         }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
     }
     $scan_out connect $previous
     puts "scan: chain $chain has [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
