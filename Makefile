@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 4
 CI_CHECKS ?= lock,design,bench,mutants
 
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: ci ci-function ci-flow-checks ci-early model
 
