@@ -27,3 +27,25 @@ ci:
 # Protocol models, outside CI
 model:
 	scripts/run_models.sh
+
+.PHONY: signoff own-checks
+
+# Full sign-off from a clean checkout: the flow to GDS, the command, then the project's own checks
+FINAL_DB := build/andijan_lsu/6_final.odb
+
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: gds
+	@status=0; \
+	scripts/scan_shift_sim.sh $(FINAL_DB) || status=1; \
+	scripts/four_state_sim.sh rtl $(FINAL_DB) || status=1; \
+	scripts/check_vt_mix.tcl $(FINAL_DB) || status=1; \
+	scripts/check_macro_shapes.tcl $(FINAL_DB) || status=1; \
+	scripts/report_clock_skew.tcl $(FINAL_DB) || status=1; \
+	FLOW_DB=$(abspath $(FINAL_DB)) $(FLOW_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
+	scripts/test_withdrawn_macro.sh || status=1; \
+	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status
