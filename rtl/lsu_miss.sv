@@ -192,7 +192,6 @@ module lsu_miss import lsu_pkg::*; (
   always_ff @(posedge clk) begin
     if (state == IDLE && tc_miss) begin
       set_q <= tc_set;
-      way_q <= tc_victim_way;
       miss_tag <= tc_tag;
       way_tag <= tc_way_tag;
     end else if (state == IDLE) begin
@@ -201,13 +200,25 @@ module lsu_miss import lsu_pkg::*; (
       set_q <= set_q + 1'b1;
     end else if (state == CLEAN_TAG) begin
       way_tag <= tag_rdata;
-      way_q <= ~dirty_lines[0];
     end else if (state == WB_SEND && send_free && chunk == 2'd3 && cleaning) begin
-      if (way_q == 1'b0 && dirty_lines[1]) begin
-        way_q <= 1'b1;
-      end else begin
+      if (!(way_q == 1'b0 && dirty_lines[1])) begin
         set_q <= set_q + 1'b1;
       end
+    end
+  end
+
+  // Reset the victim way, because synthesis merges its two uses in the
+  // sequencer's next-state logic and a gate-level run would otherwise carry
+  // its power-up X into l2_req_valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      way_q <= 1'b0;
+    end else if (state == IDLE && tc_miss) begin
+      way_q <= tc_victim_way;
+    end else if (state == CLEAN_TAG) begin
+      way_q <= ~dirty_lines[0];
+    end else if (state == WB_SEND && send_free && chunk == 2'd3 && cleaning && way_q == 1'b0 && dirty_lines[1]) begin
+      way_q <= 1'b1;
     end
   end
 
