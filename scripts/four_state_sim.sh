@@ -25,7 +25,7 @@ mkdir -p "$work"
 
 # Simulate one design: rtl, a database, a netlist or a single SystemVerilog top
 run() {
-    local input="$1" name sources=() tops=(-s four_state_tb) passes=("") pass log status
+    local input="$1" name sources=()
     case "$input" in
         rtl)
             name=rtl
@@ -49,36 +49,6 @@ run() {
             sed -E -e '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$/d' \
                 -e 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' "$input" > "$work/$name.sim.v"
             sources=("$work/$name.sim.v")
-
-            # Set the miss unit's victim way flop during reset, and run once with each value. The gate
-            # netlist folds way_q and its complement into the next-state logic of the sequencer, which
-            # four-state simulation cannot resolve although the result is the same for either value.
-            local victim_way
-            mapfile -t victim_way < <(sed -nE 's/^ *(SDFH|DFFH)[A-Za-z0-9_]* +\\(u_miss\.line_way[^ ]*) +\(.*/\2/p' \
-                "$work/$name.sim.v")
-            if [ ${#victim_way[@]} -ne 1 ]; then
-                echo "four_state: $name has ${#victim_way[@]} flops u_miss.line_way, not one"
-                return 1
-            fi
-            cat > "$work/$name.power_up.sv" <<EOF_POWER_UP
-// Victim way at power-up
-
-module four_state_power_up;
-
-  int value;
-
-  initial begin
-    if (!\$value\$plusargs("victim_way=%d", value)) value = 0;
-    force four_state_tb.dut.\\${victim_way[0]} .D = value[0];
-    wait (four_state_tb.rst_n === 1'b1);
-    release four_state_tb.dut.\\${victim_way[0]} .D;
-  end
-
-endmodule
-EOF_POWER_UP
-            sources+=("$work/$name.power_up.sv")
-            tops+=(-s four_state_power_up)
-            passes=(+victim_way=0 +victim_way=1)
             ;;
         *.sv)
             name="$(basename "$input" .sv)"
@@ -92,23 +62,20 @@ EOF_POWER_UP
     esac
 
     echo "four_state: $name: compiling"
-    iverilog -g2012 -o "$work/$name.vvp" "${tops[@]}" "${model_files[@]}" "$root"/tb/sram/*.sv "${sources[@]}" \
+    iverilog -g2012 -o "$work/$name.vvp" -s four_state_tb "${model_files[@]}" "$root"/tb/sram/*.sv "${sources[@]}" \
         "$root/tb/four_state_tb.sv" > "$work/$name.compile.log" 2>&1
-    status=$?
+    local status=$?
     grep -E ": error|^Error|syntax error|Unknown module" "$work/$name.compile.log" | head -10
     [ $status -eq 0 ] || { echo "four_state: $name did not compile (log $work/$name.compile.log)"; return 1; }
 
-    for pass in "${passes[@]}"; do
-        log="$work/$name${pass:+.${pass#+}}.sim.log"
-        echo "four_state: $name: simulating${pass:+ with ${pass#+}}"
-        timeout "$time_limit" vvp -n "$work/$name.vvp" ${pass:+"$pass"} > "$log" 2>&1
-        status=$?
-        grep -E "^(four_state|FOUR_STATE)" "$log" | sed "s/^/  /"
-        [ $status -eq 124 ] && { echo "four_state: $name ran past $time_limit s"; return 1; }
-        [ $status -eq 0 ] || { echo "four_state: $name stopped with status $status"; return 1; }
-        [ "$(grep -E '^FOUR_STATE' "$log" | tail -1)" = "FOUR_STATE PASS" ] \
-            || { echo "four_state: $name: FAIL"; return 1; }
-    done
+    echo "four_state: $name: simulating"
+    timeout "$time_limit" vvp -n "$work/$name.vvp" > "$work/$name.sim.log" 2>&1
+    status=$?
+    grep -E "^(four_state|FOUR_STATE)" "$work/$name.sim.log" | sed "s/^/  /"
+    [ $status -eq 124 ] && { echo "four_state: $name ran past $time_limit s"; return 1; }
+    [ $status -eq 0 ] || { echo "four_state: $name stopped with status $status"; return 1; }
+    [ "$(grep -E '^FOUR_STATE' "$work/$name.sim.log" | tail -1)" = "FOUR_STATE PASS" ] \
+        || { echo "four_state: $name: FAIL"; return 1; }
     echo "four_state: $name: PASS"
 }
 
