@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified by one self-checking top-level testbench,
+The block is tested by one self-checking top-level testbench,
 ``tb/andijan_lsu_tb.sv``, written from :doc:`interface`. It drives the issue
 port and the AHB-Lite slave, answers the L2 port with the model in
 ``tb/lsu_l2_model.sv``, and checks every response, every L2 request and every
