@@ -4,7 +4,7 @@
 # Settings by stage
 CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 HOLD_MARGIN_PS ?= 10
-GRT_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+GRT_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 ROUTE_END_ITERATION ?= 64
 
 BACKEND_ENV = $(FLOW_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
@@ -70,3 +70,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(BACKEND_SCRIPTS)/stream_g
 	@grep -E "^stream:" $(FLOW_LOGS)/6_gds.log
 
 gds: $(FLOW_BUILD)/6_final.gds
+
+# Routed layout picture, committed as runs/routed.png
+ROUTED_IMAGE_WIDTH ?= 1200
+routed-image: $(FLOW_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=$(FLOW_BUILD) FLOW_THREADS=2 \
+		IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) \
+		$(OPENROAD_RUN) $(BACKEND_SCRIPTS)/routed_image.tcl > $(FLOW_LOGS)/6_image.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/6_image.log; exit 1; }
+	@ls -l $(FLOW_ROOT)/runs/routed.png

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
 set buffers $::env(CTS_BUFFERS)
 
-# Estimate clock wires on M5, which carries the trunks. The platform's default of 51 ohm/um is an M1-M2 figure.
+# Estimate clock wires on M5, which carries the trunks. The platform's default clock wire has 51 ohm/um, and M5 has 19.
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-M7
 
