@@ -138,33 +138,58 @@ netlist gives the measured figure.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database and writes it to
-``build/handoff/``. None of them is committed.
+``make handoff`` builds every view from the final routed database
+(``build/andijan_lsu/6_final.odb``) and writes it to ``build/handoff/``. It
+runs the flow to GDS first if the database is out of date. None of the views is
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+   * - routed database
+     - ``andijan_lsu.odb``
    * - layout
      - ``andijan_lsu.gds``
    * - abstract
      - ``andijan_lsu.lef``
+   * - netlist, for timing and simulation
+     - ``andijan_lsu.v``
+   * - netlist with supply pins, taps and endcaps, for LVS
+     - ``andijan_lsu_pg.v``
+   * - parasitics, slow and fast corners
+     - ``andijan_lsu_ss.spef``, ``andijan_lsu_ff.spef``
    * - timing model, slow and fast corners
      - ``andijan_lsu_ss.lib``, ``andijan_lsu_ff.lib``
-   * - netlist
-     - ``andijan_lsu.v``
-   * - parasitics
-     - ``andijan_lsu.spef``
    * - constraints, by mode
      - ``andijan_lsu_func.sdc``, ``andijan_lsu_shift.sdc``
-   * - routed database
-     - ``andijan_lsu.odb``
+   * - kit set-up script
+     - ``kit_setup.sh``
+
+The abstract blocks M1 to M9 over the block's area, so the chip routes only to
+the pins.
+
+Each parasitics file is extracted with the kit's OpenRCX rules in the session
+of its corner. The kit has one set of rules, so both files hold the same wire
+RC. Each timing model is written in a session with only that corner's libraries
+loaded, on its own extracted parasitics and the functional constraints. The
+input drivers are left out, so an arc holds no delay of the driving cell. The
+arcs include the clock tree (propagated from ``clk`` and ``hclk``), so do not
+add the block's insertion delay again at the top. They hold no on-chip
+variation derate. A model written without the constraints' derates is
+identical, so apply the chip's own derate to them.
+
+The constraint files are the block's own. Their port delays refer to the mean
+clock arrival at the block's registers through ``at_mean_arrival``, a procedure
+of the sign-off tool that each file sources, so read them where that tool is
+installed.
 
 Build the chip against the same kit copy that the block used, which
-``scripts/kit_setup.sh`` makes from the installed ASAP7 platform. It removes
-every view of the withdrawn fakeram_256x128, so any use of that macro fails at
-build.
+``kit_setup.sh`` makes from the installed ASAP7 platform. It removes every
+view of the withdrawn fakeram_256x128, so any use of that macro fails at build.
+Run it from the repository as ``scripts/kit_setup.sh``, or set ``KIT_DIR`` to
+the folder it should fill when you run the copy from ``build/handoff/``.
 
 The kit provides no layout for its SRAM macros. The GDS therefore holds empty
 cells named fakeram_256x64 and fakeram7_128x64, and their layout must be merged
