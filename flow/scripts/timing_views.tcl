@@ -39,7 +39,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
-# Report the corner's worst paths as a check on the model's source
+# Log the corner's worst slacks
 report_worst_slack -max
 report_worst_slack -min
 
