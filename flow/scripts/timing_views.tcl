@@ -24,8 +24,12 @@ read_db $::env(HANDOFF_DB)
 set_thread_count $::env(VIEWS_THREADS)
 set handoff_dir $::env(HANDOFF_DIR)
 
-# Extract the routed wires. The kit has one set of extraction rules, so the wire RC is the same at both corners.
+# Remove the corner's old views first, because write_spef leaves an old file in place when nothing was extracted
 set spef $handoff_dir/andijan_lsu_$corner.spef
+set liberty $handoff_dir/andijan_lsu_$corner.lib
+file delete -force $spef $liberty
+
+# Extract the routed wires. The kit has one set of extraction rules, so the wire RC is the same at both corners.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 if {![file exists $spef] || [file size $spef] == 0} {
@@ -43,7 +47,6 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-set liberty $handoff_dir/andijan_lsu_$corner.lib
 write_timing_model -library_name andijan_lsu_$corner -cell_name andijan_lsu $liberty
 if {![file exists $liberty] || [file size $liberty] == 0} {
     puts "views: no timing model written at $corner"
