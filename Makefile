@@ -6,6 +6,7 @@ CI_CHECKS ?= lock,design,bench,mutants
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 
 .PHONY: ci ci-function ci-flow-checks ci-early model
 
