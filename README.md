@@ -13,7 +13,7 @@ in a 4:1 strip.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed design of run 04 (commit 6ef7d9b): the five macro
+The picture is the placed design of run 04 (commit 6ef7d9b, `runs/04_placement.rst`): the five macro
 columns (bank 0, bank 1, tag RAM, bank 2, bank 3) on the south band, the
 pipeline above them, the AHB slave and CSRs at the west end and the gather
 buffer at the east end.
@@ -22,32 +22,52 @@ buffer at the east end.
 
 The block is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow through detailed placement exist and pass their
-checks. Clock tree, routing, GDS and the whole sign-off run are the next work,
-so every layout, parasitic and power figure below is still open.
+checks, and CI runs them. The clock tree and global route met timing on an
+earlier placement, and its first detailed route is still being brought to zero
+violations. No routed database, GDS or whole sign-off run exists yet, so every
+figure of routing, extraction, power and IR drop is open.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV, 30 ps uncertainty | 900 MHz (1111 ps) | +1.1 ps WNS, ideal clocks, after placement | 6ef7d9b, runs/04_placement.rst |
-| Core clock, hold at FF, 10 ps uncertainty | met | -6.6 ps before the clock tree and hold repair | 6ef7d9b, runs/04_placement.rst |
-| Fabric clock | 300 MHz, asynchronous | constrained, not yet timed after the tree | |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 900 MHz (1111 ps) | -2.9 ps WNS, ideal clocks, after placement | 7bd012a, run 07 |
+| Core clock, setup after the clock tree and global route | 1111 ps | +0.4 ps WNS, global-route parasitics | d1762e2, runs 05 and 06 (on the placement of run 04) |
+| Core clock, hold at FF, 10 ps uncertainty | met | +10.0 ps after global route (flow, both corners in one session) | d1762e2, run 06 |
+| Fabric clock | 300 MHz, asynchronous | met in the same runs (AHB paths of 1.5 ns budgets) | runs 05 and 06 |
 | Hit load latency | at most 6 cycles | 6 | cf38bae, bench `+test=workload` |
 | Gather latency | at most 4 cycles | 4 | cf38bae, bench `+test=workload` |
 | Load bandwidth | 14.4 GB/s | 14.4 GB/s | cf38bae, bench `+test=workload` |
 | Gathers per cycle | 1.0 | 1.0 | cf38bae, bench `+test=workload` |
 | Store issue cycles | 2 | 2 | cf38bae, bench `+test=workload` |
 | Crossing load issue cycles | 2 | 2 | cf38bae, bench `+test=workload` |
-| Placed instances | about 48,000 | 48,322 (44,554 standard cells without taps) | 6ef7d9b, runs/04_placement.rst |
-| Starting utilization | 47% | 47.0%, die 334.80 x 83.70 um | c45f9a6, runs/02_floorplan.rst |
-| Outline | 4:1 | 4.000:1 | c45f9a6, runs/02_floorplan.rst |
-| SLVT share | at most 25% of cells | 7.9% | 6ef7d9b, runs/04_placement.rst |
-| Static IR drop | within 3% per rail | not yet measured | |
-| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 on the placed database | scripts/check_macro_shapes.tcl |
+| Placed instances | about 48,000 | 48,076 (44,223 standard cells besides taps) | 7bd012a, run 07 |
+| Starting utilization | 47% | 47.0%, die 334.80 x 83.70 um | c45f9a6, run 02 |
+| Outline | 4:1 | 4.000:1 | c45f9a6, run 02 |
+| SLVT share | at most 25% of cells | 7.1% | 7bd012a, run 07 |
+| Static IR drop | within 3% per rail | not measured | |
+| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | `scripts/check_macro_shapes.tcl` on run 07's database |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | cf38bae, `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | cf38bae, `signoff --only mutants` |
+| Gate-level simulation | every run passes | 22 of 22 items on the synthesized and placed netlists | 7bd012a, run 07 |
 
-The bench figures come from `signoff run signoff/andijan_lsu.toml --only
-bench,mutants,coverage` on the RTL. The RAM views are typical only, so every
-timing figure that passes through a RAM is an estimate.
+Runs are the records under `runs/` (run 07 is
+`runs/07_placement_victim_reset.rst`), and `runs/runs.csv` holds the table of
+all runs. The bench figures come from `signoff run signoff/andijan_lsu.toml
+--only bench,mutants,coverage` on the RTL. The RAM views are typical only, so
+every timing figure that passes through a RAM is an estimate.
+
+Checks seen to fail and still open:
+
+- the `grid` check fails on a placed database, because the placement stage
+  writes cells added by repair without their supply connections (the final
+  stage connects them);
+- the clock tree of run 05 put the `req`, `resp` and `l2` port registers 30 to
+  52 ps from their group's mean with the placement estimate, against the
+  30 ps bar; with global-route parasitics they were within it;
+- the first detailed route had 2,933 violations after its third iteration.
+
+`make ci` took 29 minutes on this machine from a clean clone (synthesis 4,
+floorplan 3, grid 2, global placement 9, checks and the early sign-off 5, with
+the function checks alongside), over the 20 minutes aimed at.
 
 ## Using it
 
@@ -60,6 +80,9 @@ Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: the function checks (lock, design, bench, mutants), then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
+| `make cts`, `grt`, `route`, `final`, `gds` | the back end, stage by stage |
+| `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC) |
+| `make signoff` | the flow to GDS, the whole sign-off command, then the project's own checks (`make own-checks`) |
 | `make model` | the two Murphi models (outside CI) |
 
 Build results go to `build/`, which you can make a link to a cache folder.
