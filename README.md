@@ -32,7 +32,7 @@ figure of routing, extraction, power and IR drop is open.
 | Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 900 MHz (1111 ps) | -2.9 ps WNS, ideal clocks, after placement | 7bd012a, run 07 |
 | Core clock, setup after the clock tree and global route | 1111 ps | +0.4 ps WNS, global-route parasitics | d1762e2, runs 05 and 06 (on the placement of run 04) |
 | Core clock, hold at FF, 10 ps uncertainty | met | +10.0 ps after global route (flow, both corners in one session) | d1762e2, run 06 |
-| Fabric clock | 300 MHz, asynchronous | met in the same runs (AHB paths of 1.5 ns budgets) | runs 05 and 06 |
+| Fabric clock | 300 MHz, asynchronous | included in the two setup figures above (worst over both clocks) | runs 05, 06 and 07 |
 | Hit load latency | at most 6 cycles | 6 | cf38bae, bench `+test=workload` |
 | Gather latency | at most 4 cycles | 4 | cf38bae, bench `+test=workload` |
 | Load bandwidth | 14.4 GB/s | 14.4 GB/s | cf38bae, bench `+test=workload` |
