@@ -5,3 +5,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 04_placement,6ef7d9b,detailed placement,1.06,0,-6.62,0.100,,12456,48322,ideal clocks; hold at FF before hold repair; SLVT 7.9%
 05_clock_tree,d1762e2,clock tree,1.84,0,7.91,,,12761,50490,BUFx12 LVT tree; RAM clocks on register leaves; 1002 hold buffers (1001 HB); on the placement copy
 07_placement_victim_reset,7bd012a,detailed placement,-2.94,-14.65,-7.17,,,12365,48076,victim way reset; scan_out ties removed; gatesim equiv rtl pass on this database
+06_global_route,77813e4,global route,0.38,0,10.01,0,,12772,50580,platform's 25% on every layer; 85 hold buffers; on the placement copy
+06_detailed_route,6de412d,detailed route (stopped),,,,,2933,,,stopped by a 6000 s shell limit at 90% of repair iteration 2; no database written
