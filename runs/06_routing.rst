@@ -89,8 +89,9 @@ The run was stopped 100 minutes in, during the second repair iteration, by the
 6,000 s limit of the shell wrapper that started it, not by the flow. The router
 writes no database before it ends, so there is no ``5_2_route.odb``, final
 database, GDS or routed picture from this run. The count was still falling
-(20,113, 3,990, 2,933), but the last iterations left 769 M1 spacing markers at
-cell pins and 600 on M3, which repair iterations may not clear. At 30 to 40
+(20,113, 3,990, 2,933), but after the first repair iteration 769 spacing
+markers remained on M1, where only pin access is routed, and 600 on M3. Later
+iterations may not clear those on M1. At 30 to 40
 minutes an iteration on a loaded machine, a clean route needs about two to
 three hours of detailed routing, so the next run must be started with no limit
 shorter than that.
