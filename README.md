@@ -23,9 +23,10 @@ buffer at the east end.
 The block is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow through detailed placement exist and pass their
 checks, and CI runs them. The clock tree and global route met timing on an
-earlier placement, and its first detailed route is still being brought to zero
-violations. No routed database, GDS or whole sign-off run exists yet, so every
-figure of routing, extraction, power and IR drop is open.
+earlier placement. Its first detailed route was stopped by a shell time limit
+before it wrote a database, so no routed database, GDS or whole sign-off run
+exists yet, and every figure of routing, extraction, power and IR drop is
+open.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
@@ -63,7 +64,9 @@ Checks seen to fail and still open:
 - the clock tree of run 05 put the `req`, `resp` and `l2` port registers 30 to
   52 ps from their group's mean with the placement estimate, against the
   30 ps bar; with global-route parasitics they were within it;
-- the first detailed route had 2,933 violations after its third iteration.
+- the first detailed route (run 06) still had 2,933 markers at 90% of its
+  third iteration when it was stopped, 769 of them spacing on M1 after the
+  second, where only pin access is routed.
 
 `make ci` took 29 minutes on this machine from a clean clone (synthesis 4,
 floorplan 3, grid 2, global placement 9, checks and the early sign-off 5, with
