@@ -166,3 +166,29 @@ crossing loads and stores, which use neither the entry addresses nor the
 group. The enable therefore only saves power, and the mutant is equivalent.
 The AG write-data register under the same enable (mutant 91) was proved
 equivalent by the tool.
+
+Netlists
+--------
+
+The same eleven runs pass on netlists through the sign-off command's gate-level
+simulation, which starts every register and RAM word at random values or at
+all ones. On the synthesized and placed netlists of commit 7bd012a (run record
+"Placement after the victim way reset") all 22 items passed, and ``equiv`` and
+``rtl`` proved the placed netlist equal to the synthesized one and to the RTL
+with ``scan_en`` low.
+
+Two checks of the project's own cover what the bench cannot see, and
+``scripts/README`` says how each was shown to fail:
+
+- ``scripts/four_state_sim.sh`` runs a short four-state simulation in Icarus
+  and fails if a control output is unknown after reset. It failed on the first
+  placed netlist, because the miss unit's victim way register had no reset and
+  synthesis had merged its two uses into one gate. The register now has a
+  synchronous reset, and the placed netlist of commit 7bd012a passes.
+- ``scripts/scan_shift_sim.sh`` traces the nine scan chains in a database and
+  shifts a pattern through all of them at once. It passes on the placed
+  database with 737 or 738 flops on each ``clk`` chain and 84 on the ``hclk``
+  chain.
+
+Gate-level runs on the routed netlist have not been made, because no routed
+database exists yet.
