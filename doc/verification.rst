@@ -187,8 +187,8 @@ Two checks of the project's own cover what the bench cannot see, and
   synchronous reset, and the placed netlist of commit 7bd012a passes.
 - ``scripts/scan_shift_sim.sh`` traces the nine scan chains in a database and
   shifts a pattern through all of them at once. It passes on the placed
-  database with 737 or 738 flops on each ``clk`` chain and 84 on the ``hclk``
-  chain.
+  database of commit 7bd012a, with 737 or 738 flops on each ``clk`` chain and
+  84 on the ``hclk`` chain.
 
 Gate-level runs on the routed netlist have not been made, because no routed
 database exists yet.
