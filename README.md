@@ -68,7 +68,7 @@ Checks seen to fail and still open:
   third iteration when it was stopped, 769 of them spacing on M1 after the
   second, where only pin access is routed.
 
-`make ci` took 29 minutes on this machine from a clean clone (synthesis 4,
+`make ci` took 25 to 29 minutes on this machine from a clean clone (synthesis 4,
 floorplan 3, grid 2, global placement 9, checks and the early sign-off 5, with
 the function checks alongside), over the 20 minutes aimed at.
 
