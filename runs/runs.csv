@@ -7,3 +7,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07_placement_victim_reset,7bd012a,detailed placement,-2.94,-14.65,-7.17,,,12365,48076,victim way reset; scan_out ties removed; gatesim equiv rtl pass on this database
 06_global_route,77813e4,global route,0.38,0,10.01,0,,12772,50580,platform's 25% on every layer; 85 hold buffers; on the placement copy
 06_detailed_route,6de412d,detailed route (stopped),,,,,2933,,,stopped by a 6000 s shell limit at 90% of repair iteration 2; no database written
+08_clock_tree_global_route,f9d6fb8,global route,1.67,0,10.01,0,,,,current RTL; 939 + 77 hold buffers; l2 port-register skew 36 ps against 30
