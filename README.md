@@ -22,8 +22,9 @@ buffer at the east end.
 
 The block is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow through detailed placement exist and pass their
-checks, and CI runs them. The clock tree and global route met timing on an
-earlier placement. Its first detailed route was stopped by a shell time limit
+checks, and CI runs them. The clock tree and global route of the current RTL
+meet timing with no overflow (run 08). The first detailed route, of an earlier
+placement, was stopped by a shell time limit
 before it wrote a database, so no routed database, GDS or whole sign-off run
 exists yet, and every figure of routing, extraction, power and IR drop is
 open.
@@ -31,9 +32,9 @@ open.
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 900 MHz (1111 ps) | -2.9 ps WNS, ideal clocks, after placement | 7bd012a, run 07 |
-| Core clock, setup after the clock tree and global route | 1111 ps | +0.4 ps WNS, global-route parasitics | d1762e2, runs 05 and 06 (on the placement of run 04) |
-| Core clock, hold at FF, 10 ps uncertainty | met | +10.0 ps after global route (flow, both corners in one session) | d1762e2, run 06 |
-| Fabric clock | 300 MHz, asynchronous | included in the two setup figures above (worst over both clocks) | runs 05, 06 and 07 |
+| Core clock, setup after the clock tree and global route | 1111 ps | +1.7 ps WNS, global-route parasitics | 5ea5833, run 08 |
+| Core clock, hold at FF, 10 ps uncertainty | met | +10.0 ps after global route (flow, both corners in one session) | 5ea5833, run 08 |
+| Fabric clock | 300 MHz, asynchronous | included in the two setup figures above (worst over both clocks) | runs 07 and 08 |
 | Hit load latency | at most 6 cycles | 6 | cf38bae, bench `+test=workload` |
 | Gather latency | at most 4 cycles | 4 | cf38bae, bench `+test=workload` |
 | Load bandwidth | 14.4 GB/s | 14.4 GB/s | cf38bae, bench `+test=workload` |
@@ -61,9 +62,8 @@ Checks seen to fail and still open:
 - the `grid` check fails on a placed database, because the placement stage
   writes cells added by repair without their supply connections (the final
   stage connects them);
-- the clock tree of run 05 put the `req`, `resp` and `l2` port registers 30 to
-  52 ps from their group's mean with the placement estimate, against the
-  30 ps bar; with global-route parasitics they were within it;
+- the clock tree of run 08 puts the `l2` port registers up to 36 ps from
+  their group's mean with the placement estimate, against the 30 ps bar;
 - the first detailed route (run 06) still had 2,933 markers at 90% of its
   third iteration when it was stopped, 769 of them spacing on M1 after the
   second, where only pin access is routed.
