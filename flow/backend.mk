@@ -14,7 +14,7 @@ BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 .PHONY: cts grt route final gds netlist routed-image
 
 # Clock tree, with setup and hold repair on the propagated clocks
-$(FLOW_STAMPS)/cts.sha: FORCE
+$(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/4_place.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/4_place.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/cts.tcl,$(CTS_BUFFERS) $(HOLD_MARGIN_PS))
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/4_place.odb
@@ -27,7 +27,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 
 # Global route with repair on its parasitics
-$(FLOW_STAMPS)/grt.sha: FORCE
+$(FLOW_STAMPS)/grt.sha: FORCE $(FLOW_BUILD)/5_cts.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/grt.tcl,$(GRT_ADJUSTMENTS) $(HOLD_MARGIN_PS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/5_cts.odb
@@ -38,7 +38,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 
 # Detailed route
-$(FLOW_STAMPS)/route.sha: FORCE
+$(FLOW_STAMPS)/route.sha: FORCE $(FLOW_BUILD)/5_1_grt.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_1_grt.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/route.tcl,$(ROUTE_END_ITERATION))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
@@ -49,7 +49,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 
 # Fill, supply ties, final database, DEF, netlist and extracted timing
-$(FLOW_STAMPS)/final.sha: FORCE
+$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_2_route.odb

@@ -50,7 +50,7 @@ $(KIT_DIR)/SOURCE: $(FLOW_STAMPS)/kit.sha
 kit: $(KIT_DIR)/SOURCE
 
 # Synthesis
-$(FLOW_STAMPS)/synth.sha: FORCE
+$(FLOW_STAMPS)/synth.sha: FORCE $(KIT_DIR)/SOURCE
 	$(call content_stamp,$@,$(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(KIT_DIR)/SOURCE,$(SYNTH_DONT_USE))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha $(KIT_DIR)/SOURCE
@@ -65,7 +65,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha $(KIT_DIR)/SOURCE
 synth: $(FLOW_BUILD)/1_synth.v
 
 # Floorplan, scan swap included
-$(FLOW_STAMPS)/floorplan.sha: FORCE
+$(FLOW_STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/1_synth.v
 	$(call content_stamp,$@,$(FLOW_BUILD)/1_synth.v $(STAGE_SCRIPTS) $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
 		$(FLOW_ROOT)/flow/scripts/floorplan.tcl,$(MACROS_FLUSH_SOUTH))
 
@@ -80,7 +80,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_BUILD)/1_synt
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
 # Power grid
-$(FLOW_STAMPS)/pdn.sha: FORCE
+$(FLOW_STAMPS)/pdn.sha: FORCE $(FLOW_BUILD)/2_floorplan.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/libraries.tcl $(FLOW_ROOT)/flow/scripts/pdn.tcl,)
 
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha $(FLOW_BUILD)/2_floorplan.odb
@@ -94,7 +94,7 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl \
 	$(FLOW_ROOT)/flow/scripts/place.tcl
 
-$(FLOW_STAMPS)/place.sha: FORCE
+$(FLOW_STAMPS)/place.sha: FORCE $(FLOW_BUILD)/3_pdn.odb
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_PLACEHOLDER))
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha $(FLOW_BUILD)/3_pdn.odb
