@@ -122,6 +122,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Tie the supply pins of the tree and repair buffers to the grid
+global_connect
 write_db $::env(RESULT_DIR)/5_cts.odb
 
 # Report setup at SS, hold at FF, skew, area and the worst paths

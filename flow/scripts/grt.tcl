@@ -44,6 +44,9 @@ if {[check_antennas -report_file $report_dir/grt_antennas.txt] > 0} {
     repair_antennas -iterations 5 -ratio_margin 20
     check_placement -verbose
 }
+
+# Tie the supply pins of the repair buffers and diodes to the grid
+global_connect
 write_db $::env(RESULT_DIR)/5_1_grt.odb
 
 # Report timing on the routed estimate, area and the clock skew

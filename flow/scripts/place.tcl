@@ -31,6 +31,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Tie the supply pins of the repair buffers to the grid
+global_connect
 write_db $::env(RESULT_DIR)/4_place.odb
 
 # Report setup at SS and hold at FF, the worst paths, area and cell mix

@@ -7,3 +7,7 @@ source [file join [file dirname [file normalize [info script]]] func.sdc]
 # those nine periods instead of one, so that repair buffers it without sizing it for 900 MHz.
 set_multicycle_path -setup 9 -from [get_ports scan_en]
 set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+# The functional constraints bound every clk to hclk path to one core period, which would override the multicycle on
+# the branch of scan_en into the hclk chain. Give that branch the same nine periods.
+set_max_delay 9999 -from [get_ports scan_en] -to [get_clocks hclk]
