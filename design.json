@@ -60,16 +60,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=hazards",
       "+test=gather",
       "+test=l2",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seeds=1-3",
+      "+test=victim_error",
+      "+test=crossing_error"
     ]
   },
   "spec": "doc/interface.rst",

@@ -123,11 +123,12 @@ module andijan_lsu_tb;
   // failure and randomness
 
   bit failed;
+  string subcase;
 
   function automatic void fail(string reason);
     if (!failed) begin
       failed = 1;
-      $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $time);
+      $display("BENCH FAIL %s%s (cycle %0d, %0t)", subcase == "" ? "" : {subcase, ": "}, reason, cycle, $time);
       $fatal(1, "%s", reason);
     end
   endfunction
@@ -221,6 +222,15 @@ module andijan_lsu_tb;
   } expect_t;
   expect_t load_q[$];
   expect_t gather_q[$];
+
+  // loads whose result a directed test states on its own
+  typedef struct {
+    bit [31:0] addr;
+    bit [127:0] data;
+    bit error;
+  } pinned_t;
+  pinned_t pinned_q[$];
+  string pinned_what[$];
 
   // issue rules
   int occupied_until;
@@ -410,6 +420,8 @@ module andijan_lsu_tb;
   task automatic check_response();
     expect_t entry;
     int latency;
+    pinned_t pin;
+    string what;
     if (load_q.size() != 0 && load_q[0].tag == resp_tag)
       entry = load_q.pop_front();
     else if (gather_q.size() != 0 && gather_q[0].tag == resp_tag)
@@ -424,6 +436,13 @@ module andijan_lsu_tb;
     latency = cycle - entry.accept;
     if (trace)
       $display("%0d response tag=%0d error=%0d latency=%0d", cycle, resp_tag, resp_error, latency);
+    if (entry.op == OP_LOAD && pinned_q.size() != 0 && pinned_q[0].addr == entry.addr) begin
+      pin = pinned_q.pop_front();
+      what = pinned_what.pop_front();
+      if (resp_error != pin.error || resp_data != pin.data)
+        fail($sformatf("%s: LOAD addr=%08h returned %032h error %0d, expected %032h error %0d", what, entry.addr,
+                       resp_data, resp_error, pin.data, pin.error));
+    end
     if (resp_error != entry.error)
       fail($sformatf("%s addr=%08h tag=%0d: resp_error %0d, expected %0d", op_name(entry.op), entry.addr,
                      entry.tag, resp_error, entry.error));
@@ -474,6 +493,8 @@ module andijan_lsu_tb;
     core_enter_time = $realtime;
     load_q.delete();
     gather_q.delete();
+    pinned_q.delete();
+    pinned_what.delete();
     nonclean_outstanding = 0;
     model.core_reset();
     model.mem = u_l2.mem;
@@ -581,7 +602,7 @@ module andijan_lsu_tb;
         void'(read_abandoned.pop_front());
       end
     end
-    if (!rst_n && !hresetn) begin
+    if (!rst_n && !hresetn && u_l2.drop_in_both_resets) begin
       read_beats_left.delete();
       read_abandoned.delete();
     end
@@ -2256,10 +2277,265 @@ module andijan_lsu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // failed refills, overlapping resets and interrupted register writes
+
+  // Return the 16 bytes at an address as the model holds them, from the cache or else from the L2
+  function automatic bit [127:0] expected_bytes(bit [31:0] addr);
+    bit [127:0] value;
+    bit [127:0] block;
+    bit [31:0] byte_addr;
+    for (int i = 0; i < 16; i++) begin
+      byte_addr = addr + 32'(i);
+      if (model.is_resident(byte_addr[31:6]))
+        value[8*i +: 8] = model.read_byte(byte_addr);
+      else begin
+        block = model.mem_read(byte_addr[31:4]);
+        value[8*i +: 8] = block[8*byte_addr[3:0] +: 8];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic bit [127:0] l2_block(bit [27:0] block);
+    if (u_l2.mem.exists(block))
+      return u_l2.mem[block];
+    return mem_default(block);
+  endfunction
+
+  task automatic check_l2_block(bit [27:0] block, bit [127:0] want, string what);
+    if (l2_block(block) != want)
+      fail($sformatf("%s: L2 block %07h holds %032h, expected %032h", what, block, l2_block(block), want));
+  endtask
+
+  // Queue a load whose result the test states itself, besides the model's prediction
+  function automatic void load_pinned(bit [31:0] addr, bit [127:0] data, bit error, string what);
+    pinned_t pin;
+    pin.addr = addr;
+    pin.data = data;
+    pin.error = error;
+    pinned_q.push_back(pin);
+    pinned_what.push_back(what);
+    load(addr);
+  endfunction
+
+  task automatic expect_reads(int reads_before, int reads, string what);
+    if (u_l2.reads_accepted - reads_before != reads)
+      fail($sformatf("%s: %0d L2 reads, expected %0d", what, u_l2.reads_accepted - reads_before, reads));
+  endtask
+
+  task automatic check_error_status(bit [31:0] addr, string what);
+    bit [31:0] value;
+    ahb_read(12'h008, value);
+    if (!value[1])
+      fail($sformatf("%s: STATUS reads %08h with L2_ERR clear", what, value));
+    ahb_read(12'h00C, value);
+    if (value != addr)
+      fail($sformatf("%s: ERROR_ADDR reads %08h, expected %08h", what, value, addr));
+  endtask
+
+  task automatic end_subcase();
+    if (pinned_q.size() != 0)
+      fail($sformatf("%0d stated loads were never answered", pinned_q.size()));
+    $display("  passed");
+    subcase = "";
+    u_l2.subcase = "";
+  endtask
+
+  task automatic start_subcase(string name);
+    subcase = name;
+    u_l2.subcase = name;
+    $display("sub-case: %s", name);
+  endtask
+
+  // A refill that fails after good beats must leave its victim way as it was
+  task automatic test_victim_error();
+    bit [31:0] victim;
+    bit [31:0] other;
+    bit [31:0] missing;
+    bit [127:0] victim_bytes[4];
+    bit dirty_victim;
+    int beat;
+    int set;
+    int reads_before;
+
+    set_l2(100, 2, 4, 1);
+    for (int round = 0; round < 8; round++) begin
+      dirty_victim = round % 2 == 1;
+      beat = (round / 2 + 2) % 4;
+      set = 20 + round;
+      victim = line_address(900, set);
+      other = line_address(901, set);
+      missing = line_address(902, set);
+      start_subcase($sformatf("victim_error, %s victim V, refill of X fails on beat %0d",
+                              dirty_victim ? "dirty" : "clean", beat));
+
+      // place V in way 0 as the least recently used line of its set
+      load(victim + 32'd5);
+      load(other + 32'd7);
+      if (dirty_victim) begin
+        store(victim + 32'd16, 16'hFFFF);
+        store(victim + 32'd40, 16'h0FF0);
+        load(other + 32'd20);
+      end
+      drain();
+      if (model.find_way(victim[31:6]) != 0 || model.victim_way(7'(set)) != 0
+          || model.is_dirty(victim[31:6]) != dirty_victim)
+        fail("the set-up did not leave V in way 0 as the victim");
+      for (int bank = 0; bank < 4; bank++)
+        victim_bytes[bank] = expected_bytes(victim + 32'(16 * bank));
+
+      $display("  load of X with an error on beat %0d", beat);
+      u_l2.error_beat = beat;
+      set_bad_line(missing, 1);
+      reads_before = u_l2.reads_accepted;
+      load_pinned(missing + 32'd9, '0, 1, "load of X whose refill fails");
+      drain();
+      expect_reads(reads_before, 1, "load of X whose refill fails");
+      check_error_status(missing + 32'd9, "after the failed refill");
+      for (int bank = 0; bank < 4; bank++)
+        check_l2_block({victim[31:6], 2'(bank)}, victim_bytes[bank], "V in the L2 after the failed refill");
+
+      $display("  CLEAN_ALL, then loads of V from the cache");
+      run_command(2'b10);
+      for (int bank = 0; bank < 4; bank++)
+        check_l2_block({victim[31:6], 2'(bank)}, victim_bytes[bank], "V in the L2 after CLEAN_ALL");
+      reads_before = u_l2.reads_accepted;
+      for (int bank = 0; bank < 4; bank++)
+        load_pinned(victim + 32'(16 * bank), victim_bytes[bank], 0, $sformatf("load of V bank %0d", bank));
+      load_pinned(victim + 32'd27, {victim_bytes[2][87:0], victim_bytes[1][127:88]}, 0, "unaligned load of V");
+      drain();
+      expect_reads(reads_before, 0, "loads of V after the failed refill");
+
+      $display("  X misses again");
+      reads_before = u_l2.reads_accepted;
+      load_pinned(missing + 32'd33, '0, 1, "second load of X while its line still fails");
+      drain();
+      expect_reads(reads_before, 1, "second load of X");
+
+      $display("  X refills cleanly, then V is evicted and comes back from the L2");
+      set_bad_line(missing, 0);
+      reads_before = u_l2.reads_accepted;
+      load_pinned(missing + 32'd48, l2_block({missing[31:6], 2'd3}), 0, "load of X after a good refill");
+      load(other + 32'd2);
+      load_pinned(victim + 32'd16, victim_bytes[1], 0, "load of V after its eviction");
+      drain();
+      expect_reads(reads_before, 3, "refills of X, W and V");
+      run_command(2'b10);
+      for (int bank = 0; bank < 4; bank++)
+        check_l2_block({victim[31:6], 2'(bank)}, victim_bytes[bank], "V in the L2 at the end");
+      write_register(12'h008, 32'h0000_0002);
+      check_registers("at the end");
+      end_subcase();
+    end
+    u_l2.error_beat = 2;
+  endtask
+
+  // A crossing store whose other line fails must change neither line
+  task automatic test_crossing_error();
+    bit [31:0] line_a;
+    bit [31:0] line_b;
+    bit [31:0] addr;
+    lsu_request request;
+    bit [127:0] old_a;
+    bit [127:0] old_b;
+    bit [127:0] new_a;
+    bit [127:0] new_b;
+    int state_a;
+    int state_b;
+    int bad;
+    int beat;
+    string state_name[3];
+
+    state_name[0] = "misses";
+    state_name[1] = "hits clean";
+    state_name[2] = "hits dirty";
+    set_l2(100, 2, 4, 1);
+    for (int round = 0; round < 9; round++) begin
+      // line states (miss, clean hit, dirty hit), the failing line (none, A, B) and its error beat
+      case (round)
+        0: begin state_a = 1; state_b = 0; bad = 2; beat = 2; end
+        1: begin state_a = 2; state_b = 0; bad = 2; beat = 0; end
+        2: begin state_a = 2; state_b = 0; bad = 2; beat = 3; end
+        3: begin state_a = 0; state_b = 1; bad = 1; beat = 1; end
+        4: begin state_a = 0; state_b = 2; bad = 1; beat = 2; end
+        5: begin state_a = 2; state_b = 1; bad = 0; beat = 0; end
+        6: begin state_a = 0; state_b = 0; bad = 2; beat = 1; end
+        7: begin state_a = 0; state_b = 0; bad = 1; beat = 3; end
+        default: begin state_a = 0; state_b = 0; bad = 0; beat = 0; end
+      endcase
+      line_a = line_address(920 + round, 40 + 2 * round);
+      line_b = line_a + 32'd64;
+      addr = line_a + 32'd60;
+      start_subcase($sformatf("crossing_error, line A %s, line B %s, %s", state_name[state_a], state_name[state_b],
+                              bad == 0 ? "no error" : $sformatf("error on beat %0d of line %s", beat, bad == 1 ? "A" : "B")));
+
+      // bring in the lines that hit
+      if (state_a == 1)
+        load(line_a + 32'd8);
+      if (state_a == 2)
+        store(line_a + 32'd48, 16'hFFFF);
+      if (state_b == 1)
+        load(line_b + 32'd8);
+      if (state_b == 2)
+        store(line_b, 16'hFFFF);
+      drain();
+      old_a = expected_bytes(line_a + 32'd48);
+      old_b = expected_bytes(line_b);
+
+      $display("  16-byte store at byte 60 of line A");
+      u_l2.error_beat = beat;
+      if (bad == 1)
+        set_bad_line(line_a, 1);
+      if (bad == 2)
+        set_bad_line(line_b, 1);
+      request = make(OP_STORE, addr);
+      request.wstrb = 16'hFFFF;
+      push(request);
+      drain();
+      if (bad != 0) begin
+        new_a = old_a;
+        new_b = old_b;
+        check_error_status(addr, "after the failed crossing store");
+      end else begin
+        new_a = {request.wdata[31:0], old_a[95:0]};
+        new_b = {old_b[127:96], request.wdata[127:32]};
+      end
+      check_registers("after the crossing store");
+      set_bad_line(line_a, 0);
+      set_bad_line(line_b, 0);
+
+      $display("  loads of both lines");
+      load_pinned(line_a + 32'd48, new_a, 0, "load of line A bytes 48 to 63");
+      load_pinned(line_b, new_b, 0, "load of line B bytes 0 to 15");
+      load_pinned(addr, {new_b[95:0], new_a[127:96]}, 0, "crossing load of the store's bytes");
+      drain();
+
+      $display("  CLEAN_ALL and the L2 image");
+      run_command(2'b10);
+      check_l2_block({line_a[31:6], 2'd3}, new_a, "line A bytes 48 to 63 after CLEAN_ALL");
+      check_l2_block({line_b[31:6], 2'd0}, new_b, "line B bytes 0 to 15 after CLEAN_ALL");
+      write_register(12'h008, 32'h0000_0002);
+      check_registers("at the end");
+      end_subcase();
+    end
+    u_l2.error_beat = 2;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run control
+
+  function automatic void reseed();
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    u_l2.random_state = random_state ^ 32'h5A5A_1234;
+  endfunction
 
   initial begin : main
     int run_cycles;
+    int first_seed;
+    int last_seed;
+    string seed_range;
     model = new();
     test_name = "workload";
     seed = 1;
@@ -2267,10 +2543,7 @@ module andijan_lsu_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     model.trace = trace;
-    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
-    if (random_state == 0)
-      random_state = 1;
-    u_l2.random_state = random_state ^ 32'h5A5A_1234;
+    reseed();
     $display("run %s seed %0d", test_name, seed);
 
     // power up with both resets asserted
@@ -2285,7 +2558,10 @@ module andijan_lsu_tb;
     $display("reset released at cycle %0d", cycle);
 
     case (test_name)
-      "workload": test_workload();
+      "workload": begin
+        test_latency();
+        test_workload();
+      end
       "latency": test_latency();
       "hazards": test_hazards();
       "gather": test_gather();
@@ -2293,7 +2569,27 @@ module andijan_lsu_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "ahb": test_ahb();
-      "random": test_random();
+      "random": begin
+        first_seed = seed;
+        last_seed = seed;
+        if ($value$plusargs("seeds=%s", seed_range)) begin
+          for (int i = 0; i < seed_range.len(); i++)
+            if (seed_range[i] == "-") begin
+              first_seed = seed_range.substr(0, i - 1).atoi();
+              last_seed = seed_range.substr(i + 1, seed_range.len() - 1).atoi();
+            end
+          if (first_seed < 1 || last_seed < first_seed)
+            fail($sformatf("seed range %s is not FIRST-LAST", seed_range));
+        end
+        for (int next_seed = first_seed; next_seed <= last_seed; next_seed++) begin
+          seed = next_seed;
+          reseed();
+          $display("random traffic with seed %0d", seed);
+          test_random();
+        end
+      end
+      "victim_error": test_victim_error();
+      "crossing_error": test_crossing_error();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

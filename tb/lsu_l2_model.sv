@@ -28,7 +28,10 @@ module lsu_l2_model (
   int first_beat_max;
   int beat_gap_max;
   bit hold_ready_low;
+  bit hold_beats;
+  bit drop_in_both_resets;
   bit [31:0] random_state;
+  string subcase;
 
   // reads in service, four beats each
   bit [127:0] beat_data[$];
@@ -53,6 +56,9 @@ module lsu_l2_model (
     first_beat_max = 2;
     beat_gap_max = 0;
     hold_ready_low = 0;
+    hold_beats = 0;
+    drop_in_both_resets = 1;
+    subcase = "";
     owed_beats = 0;
     prev_valid = 0;
     prev_ready = 0;
@@ -87,7 +93,7 @@ module lsu_l2_model (
   endfunction
 
   function automatic void fail(string reason);
-    $display("BENCH FAIL L2 model at %0t: %s", $time, reason);
+    $display("BENCH FAIL L2 model at %0t%s: %s", $time, subcase == "" ? "" : {" in ", subcase}, reason);
     $fatal(1, "L2 model: %s", reason);
   endfunction
 
@@ -133,8 +139,8 @@ module lsu_l2_model (
       end
     end
 
-    // drop everything owed while both resets are asserted
-    if (both_resets) begin
+    // drop everything owed while both resets are asserted, unless the test keeps the L2 running
+    if (both_resets && drop_in_both_resets) begin
       beat_data.delete();
       beat_error.delete();
       beat_wait.delete();
@@ -148,9 +154,9 @@ module lsu_l2_model (
     prev_data = l2_req_data;
 
     // drive the next beat once its wait is over
-    if (beat_wait.size() != 0 && beat_wait[0] > 0)
+    if (beat_wait.size() != 0 && beat_wait[0] > 0 && !hold_beats)
       beat_wait[0]--;
-    if (beat_wait.size() != 0 && beat_wait[0] == 0) begin
+    if (beat_wait.size() != 0 && beat_wait[0] == 0 && !hold_beats) begin
       l2_rsp_valid <= 1;
       l2_rsp_data <= beat_data[0];
       l2_rsp_error <= beat_error[0];
