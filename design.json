@@ -68,6 +68,7 @@
       "+test=ahb",
       "+test=random +seeds=1-3",
       "+test=victim_error",
+      "+test=reset_overlap",
       "+test=crossing_error"
     ]
   },

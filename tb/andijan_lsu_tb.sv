@@ -2521,6 +2521,99 @@ module andijan_lsu_tb;
     u_l2.error_beat = 2;
   endtask
 
+  // Start a fabric reset of a number of hclk edges and return at once
+  task automatic fabric_reset_start(int cycles);
+    fabric_reset_left = cycles;
+    hresetn = 0;
+  endtask
+
+  // Resets that meet while the L2 still owes the beats of a read must not lose their count
+  task automatic test_reset_overlap();
+    bit [31:0] line_x;
+    bit [31:0] line_y;
+    int reads_before;
+    int waited;
+    string name[4];
+
+    name[0] = "core reset, fabric reset asserted inside it";
+    name[1] = "fabric reset, core reset asserted inside it";
+    name[2] = "fabric reset alone";
+    name[3] = "core reset alone";
+    fill_gather_buffer();
+    for (int round = 0; round < 4; round++) begin
+      line_x = line_address(960 + round, 80 + round);
+      line_y = line_address(970 + round, 90 + round);
+      start_subcase({"reset_overlap, ", name[round]});
+      set_l2(100, 2, 4, 1);
+      u_l2.drop_in_both_resets = 0;
+
+      $display("  read of X accepted, its beats held back");
+      u_l2.hold_beats = 1;
+      reads_before = u_l2.reads_accepted;
+      load(line_x + 32'd20);
+      waited = 0;
+      while (u_l2.reads_accepted == reads_before) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200)
+          fail("the read of X was never accepted");
+      end
+      idle(2);
+
+      $display("  resets, then a load of Y");
+      fork
+        case (round)
+          0: begin
+            @(negedge clk);
+            rst_n = 0;
+            idle(4);
+            fabric_reset_start(5);
+            idle(14);
+            rst_n = 1;
+          end
+          1: begin
+            @(negedge hclk);
+            fabric_reset_start(6);
+            idle(3);
+            rst_n = 0;
+            idle(13);
+            rst_n = 1;
+          end
+          2: begin
+            @(negedge hclk);
+            fabric_reset_start(5);
+          end
+          default: core_reset_pulse(13);
+        endcase
+        begin
+          // present Y from inside the core reset, so that it is taken in the first cycle after it
+          if (round != 2) begin
+            while (!core_rst)
+              @(negedge clk);
+            @(negedge clk);
+          end
+          load_pinned(line_y + 32'd8, expected_bytes(line_y + 32'd8), 0, "first load after the resets, line Y");
+        end
+      join
+      while (!hresetn || fabric_reset_left != 0)
+        @(negedge clk);
+      wait_core_out_of_reset();
+      idle(8);
+
+      $display("  beats of X released");
+      u_l2.hold_beats = 0;
+      drain();
+      reads_before = u_l2.reads_accepted;
+      load_pinned(line_y + 32'd40, expected_bytes(line_y + 32'd40), 0, "second load of line Y");
+      load_pinned(line_x + 32'd20, expected_bytes(line_x + 32'd20), 0, "load of line X after the resets");
+      drain();
+      expect_reads(reads_before, round == 2 ? 0 : 1, "loads of Y and X after the resets");
+      check_registers("at the end");
+      u_l2.drop_in_both_resets = 1;
+      end_subcase();
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // run control
 
@@ -2589,6 +2682,7 @@ module andijan_lsu_tb;
         end
       end
       "victim_error": test_victim_error();
+      "reset_overlap": test_reset_overlap();
       "crossing_error": test_crossing_error();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
