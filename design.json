@@ -69,7 +69,8 @@
       "+test=random +seeds=1-3",
       "+test=victim_error",
       "+test=reset_overlap",
-      "+test=crossing_error"
+      "+test=crossing_error",
+      "+test=fabric_reset_csr"
     ]
   },
   "spec": "doc/interface.rst",

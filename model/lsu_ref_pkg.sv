@@ -482,6 +482,29 @@ package lsu_ref_pkg;
       return 0;
     endfunction
 
+    // Settle a register write that a fabric reset cut short. It takes effect whole or not at all, and a write
+    // that was answered OKAY has taken effect. Return 0 when the value read afterwards fits neither outcome.
+    // CTRL is left out, because a command changes the cache as well.
+    function bit interrupted_write(bit [11:0] offset, bit [31:0] value, bit [31:0] observed, bit answered);
+      bit [31:0] old_value;
+      bit saved_l2_err;
+      bit saved_rsvd_op;
+      bit [31:0] saved_counter[8];
+      if (offset == 12'h004)
+        return 0;
+      old_value = register_value(offset, 0);
+      saved_l2_err = l2_err;
+      saved_rsvd_op = rsvd_op;
+      saved_counter = counter;
+      void'(register_write(offset, value));
+      if (observed == register_value(offset, 0))
+        return 1;
+      l2_err = saved_l2_err;
+      rsvd_op = saved_rsvd_op;
+      counter = saved_counter;
+      return !answered && observed == old_value;
+    endfunction
+
   endclass
 
 endpackage

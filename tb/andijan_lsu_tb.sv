@@ -2614,6 +2614,126 @@ module andijan_lsu_tb;
     end
   endtask
 
+  // A fabric reset at any time around a register write changes that register whole or not at all
+  task automatic test_fabric_reset_csr();
+    bit [31:0] dirty_block[8];
+    bit [11:0] target;
+    bit [31:0] data;
+    bit [31:0] bad;
+    bit [31:0] value;
+    bit [31:0] previous;
+    real offset_ns;
+    real hclk_period;
+    real offsets[$];
+    realtime assert_time;
+    int write_id;
+    int read_id;
+    int reads_before;
+    int took;
+    int kept;
+
+    hclk_period = 3.0 * period_ns;
+
+    // Step through two hclk periods around the edge at which the core domain takes the write (near 4.2 ns at the
+    // nominal periods) in 0.1 ns, then more coarsely to the end of the acknowledge.
+    for (int step = 0; step < 67; step++)
+      offsets.push_back(1.05 + 0.1 * step);
+    for (int step = 0; step < 40; step++)
+      offsets.push_back(7.75 + 0.5 * step);
+    bad = line_address(990, 100);
+    set_l2(100, 2, 4, 1);
+    took = 0;
+    kept = 0;
+
+    $display("phase: dirty lines that a stray command would write back or drop");
+    for (int i = 0; i < 8; i++) begin
+      dirty_block[i] = line_address(980 + i % 2, 60 + i) + 32'(16 * (i % 4));
+      store(dirty_block[i], 16'hFFFF);
+    end
+    drain();
+
+    foreach (offsets[step]) begin
+      offset_ns = offsets[step];
+      case (step % 4)
+        0: target = 12'h010;
+        1: target = 12'h008;
+        2: target = 12'h01C;
+        default: target = 12'h028;
+      endcase
+      data = target == 12'h008 ? 32'h0000_0007 : 32'hA5C3_0003 ^ (32'(step) << 8);
+      start_subcase($sformatf("fabric_reset_csr step %0d, write %08h to %03h, hresetn %0.2f ns after its address phase",
+                              step, data, target, offset_ns));
+
+      // give the target a known value that the write changes
+      if (target == 12'h008) begin
+        set_bad_line(bad, 1);
+        if (!model.l2_err)
+          load(bad + 32'(step % 48));
+        if (!model.rsvd_op)
+          reserved();
+        drain();
+      end else
+        write_register(target, 32'h1000_0000 + 32'(step));
+
+      // post the write and assert hresetn at the chosen time after the edge that ends its address phase
+      @(negedge hclk);
+      write_id = ahb_post(1, target, data);
+      @(posedge hclk);
+      #(hclk_period + offset_ns);
+      assert_time = $realtime;
+      fabric_reset_start(5);
+
+      // queue the next access, so that its address phase is at the release edge
+      @(posedge hclk);
+      @(negedge hclk);
+      read_id = ahb_post(0, target, '0);
+      while (fabric_reset_left != 0)
+        @(negedge hclk);
+      ahb_wait(read_id);
+      ahb_wait(write_id);
+      if (trace)
+        $display("  write %s, address phase ended %0.3f ns before hresetn, register reads %08h",
+                 ahb_results[write_id].done ? "answered" : "abandoned",
+                 assert_time - ahb_results[write_id].start_time, ahb_results[read_id].rdata);
+      if (ahb_results[write_id].done && ahb_results[write_id].error)
+        fail("the write was answered ERROR");
+      if (ahb_results[read_id].error || ahb_results[read_id].abandoned)
+        fail("the first access after the fabric reset was not served");
+      if (ahb_results[read_id].start != fabric_release_hcycle + 1)
+        fail("the first access after the fabric reset was not taken at the release edge");
+      value = ahb_results[read_id].rdata;
+      previous = model.register_value(target, 0);
+      if (!model.interrupted_write(target, data, value, ahb_results[write_id].done))
+        fail($sformatf("register %03h reads %08h, expected %08h or the written value", target, value, previous));
+      if (value != previous)
+        took++;
+      else
+        kept++;
+
+      // every other register unchanged, no command run, the dirty lines still in the cache
+      check_registers("after the fabric reset");
+      reads_before = u_l2.reads_accepted;
+      load_pinned(dirty_block[step % 8], expected_bytes(dirty_block[step % 8]), 0, "load of a dirty line");
+      drain();
+      expect_reads(reads_before, 0, "load of a dirty line after the fabric reset");
+      end_subcase();
+    end
+    set_bad_line(bad, 0);
+    $display("%0d writes took effect, %0d left the register as it was", took, kept);
+
+    start_subcase("fabric_reset_csr, dirty lines after the sweep");
+    reads_before = u_l2.reads_accepted;
+    for (int i = 0; i < 8; i++)
+      load_pinned(dirty_block[i], expected_bytes(dirty_block[i]), 0, "load of a dirty line after the sweep");
+    drain();
+    expect_reads(reads_before, 0, "loads of the dirty lines after the sweep");
+    run_command(2'b10);
+    for (int i = 0; i < 8; i++)
+      check_l2_block(dirty_block[i][31:4], model.mem_read(dirty_block[i][31:4]), "dirty line after CLEAN_ALL");
+    check_registers("after CLEAN_ALL");
+    end_subcase();
+  endtask
+
   // ---------------------------------------------------------------------------
   // run control
 
@@ -2684,6 +2804,7 @@ module andijan_lsu_tb;
       "victim_error": test_victim_error();
       "reset_overlap": test_reset_overlap();
       "crossing_error": test_crossing_error();
+      "fabric_reset_csr": test_fabric_reset_csr();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
