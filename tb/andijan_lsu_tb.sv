@@ -29,6 +29,7 @@ module andijan_lsu_tb;
   logic l2_rsp_ready;
   logic [127:0] l2_rsp_data;
   logic l2_rsp_error;
+  logic l2_rst_n;
   logic ahb_hsel;
   logic [11:0] ahb_haddr;
   logic [1:0] ahb_htrans;
@@ -69,6 +70,7 @@ module andijan_lsu_tb;
     .l2_rsp_ready(l2_rsp_ready),
     .l2_rsp_data(l2_rsp_data),
     .l2_rsp_error(l2_rsp_error),
+    .l2_rst_n(l2_rst_n),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -91,14 +93,13 @@ module andijan_lsu_tb;
   logic checks_on;
   logic core_rst_q;
   logic core_rst_qq;
-  logic both_resets;
 
   lsu_l2_model u_l2 (
     .clk(clk),
     .checks_on(checks_on),
     .core_rst_q(core_rst_q),
     .core_rst_qq(core_rst_qq),
-    .both_resets(both_resets),
+    .l2_rst_n(l2_rst_n),
     .l2_req_valid(l2_req_valid),
     .l2_req_ready(l2_req_ready),
     .l2_req_write(l2_req_write),
@@ -190,9 +191,8 @@ module andijan_lsu_tb;
   int core_reset_epoch;
   realtime core_enter_time;
   realtime core_exit_time;
-  int rst_high_edges;
-  int hresetn_high_edges;
   bit just_left_reset;
+  bit l2_rst_sampled;
 
   // request driver
   lsu_request drive_q[$];
@@ -271,12 +271,10 @@ module andijan_lsu_tb;
     core_rst = 1;
     core_rst_q = 1;
     core_rst_qq = 1;
-    both_resets = 1;
+    l2_rst_sampled = 0;
     core_reset_epoch = 0;
     core_enter_time = 0;
     core_exit_time = 0;
-    rst_high_edges = 0;
-    hresetn_high_edges = 0;
     just_left_reset = 0;
     checks_on = 0;
     current = null;
@@ -310,6 +308,7 @@ module andijan_lsu_tb;
     l2_requests = 0;
     core_resets = 0;
     rst_n = 0;
+    l2_rst_n = 0;
     req_valid = 0;
     req_op = '0;
     req_addr = '0;
@@ -528,9 +527,11 @@ module andijan_lsu_tb;
     core_rst = !sync2;
     core_rst_qq <= core_rst_q;
     core_rst_q <= core_rst;
-    rst_high_edges = rst_n ? rst_high_edges + 1 : 0;
-    hresetn_high_edges = hresetn ? hresetn_high_edges + 1 : 0;
-    both_resets <= !rst_n && !hresetn;
+
+    // check that l2_rsp_ready follows l2_rst_n one cycle later, from power-up on
+    if (cycle >= 2 && l2_rsp_ready !== l2_rst_sampled)
+      fail($sformatf("l2_rsp_ready is %b, but l2_rst_n was %0d at the previous edge", l2_rsp_ready, l2_rst_sampled));
+    l2_rst_sampled = l2_rst_n;
     if (!checks_on && core_rst_prev && core_rst && cycle > 8)
       checks_on <= 1;
 
@@ -547,8 +548,6 @@ module andijan_lsu_tb;
         fail("l2_req_write, l2_req_addr or l2_req_data not zero while l2_req_valid is low");
       if (l2_req_valid && !l2_req_write && (l2_req_data != '0 || l2_req_addr[1:0] != 2'b00))
         fail($sformatf("read request addr=%07h with nonzero data or bank bits", l2_req_addr));
-      if (!l2_rsp_ready && (rst_high_edges >= 4 || hresetn_high_edges >= 4))
-        fail("l2_rsp_ready low while a reset is released");
 
       // check the first cycle after the core leaves reset
       if (just_left_reset && req_valid && !req_ready)
@@ -602,7 +601,7 @@ module andijan_lsu_tb;
         void'(read_abandoned.pop_front());
       end
     end
-    if (!rst_n && !hresetn && u_l2.drop_in_both_resets) begin
+    if (!l2_rst_n) begin
       read_beats_left.delete();
       read_abandoned.delete();
     end
@@ -2533,19 +2532,20 @@ module andijan_lsu_tb;
     bit [31:0] line_y;
     int reads_before;
     int waited;
-    string name[4];
+    string name[6];
 
     name[0] = "core reset, fabric reset asserted inside it";
     name[1] = "fabric reset, core reset asserted inside it";
     name[2] = "fabric reset alone";
     name[3] = "core reset alone";
+    name[4] = "core reset with l2_rst_n asserted inside it";
+    name[5] = "core and fabric resets with l2_rst_n asserted inside both";
     fill_gather_buffer();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 6; round++) begin
       line_x = line_address(960 + round, 80 + round);
       line_y = line_address(970 + round, 90 + round);
       start_subcase({"reset_overlap, ", name[round]});
       set_l2(100, 2, 4, 1);
-      u_l2.drop_in_both_resets = 0;
 
       $display("  read of X accepted, its beats held back");
       u_l2.hold_beats = 1;
@@ -2583,7 +2583,29 @@ module andijan_lsu_tb;
             @(negedge hclk);
             fabric_reset_start(5);
           end
-          default: core_reset_pulse(13);
+          3: core_reset_pulse(13);
+          4: begin
+            @(negedge clk);
+            rst_n = 0;
+            idle(4);
+            l2_rst_n = 0;
+            idle(4);
+            l2_rst_n = 1;
+            idle(6);
+            rst_n = 1;
+          end
+          default: begin
+            @(negedge clk);
+            rst_n = 0;
+            idle(2);
+            fabric_reset_start(6);
+            idle(4);
+            l2_rst_n = 0;
+            idle(3);
+            l2_rst_n = 1;
+            idle(8);
+            rst_n = 1;
+          end
         endcase
         begin
           // present Y from inside the core reset, so that it is taken in the first cycle after it
@@ -2600,7 +2622,11 @@ module andijan_lsu_tb;
       wait_core_out_of_reset();
       idle(8);
 
-      $display("  beats of X released");
+      // The L2 dropped X's read with l2_rst_n, so the read of Y must not wait for its beats.
+      if (round >= 4 && (u_l2.owed_beats != 4 || u_l2.reads_accepted != reads_before + 2))
+        fail("the read of Y was not sent after the L2 dropped the read of X");
+
+      $display("  L2 beats released");
       u_l2.hold_beats = 0;
       drain();
       reads_before = u_l2.reads_accepted;
@@ -2609,7 +2635,6 @@ module andijan_lsu_tb;
       drain();
       expect_reads(reads_before, round == 2 ? 0 : 1, "loads of Y and X after the resets");
       check_registers("at the end");
-      u_l2.drop_in_both_resets = 1;
       end_subcase();
     end
   endtask
@@ -2625,7 +2650,6 @@ module andijan_lsu_tb;
     real offset_ns;
     real hclk_period;
     real offsets[$];
-    realtime assert_time;
     int write_id;
     int read_id;
     int reads_before;
@@ -2680,7 +2704,6 @@ module andijan_lsu_tb;
       write_id = ahb_post(1, target, data);
       @(posedge hclk);
       #(hclk_period + offset_ns);
-      assert_time = $realtime;
       fabric_reset_start(5);
 
       // queue the next access, so that its address phase is at the release edge
@@ -2691,10 +2714,10 @@ module andijan_lsu_tb;
         @(negedge hclk);
       ahb_wait(read_id);
       ahb_wait(write_id);
-      if (trace)
-        $display("  write %s, address phase ended %0.3f ns before hresetn, register reads %08h",
-                 ahb_results[write_id].done ? "answered" : "abandoned",
-                 assert_time - ahb_results[write_id].start_time, ahb_results[read_id].rdata);
+      if (trace && ahb_results[write_id].done)
+        $display("  write answered, register reads %08h", ahb_results[read_id].rdata);
+      if (trace && !ahb_results[write_id].done)
+        $display("  write abandoned, register reads %08h", ahb_results[read_id].rdata);
       if (ahb_results[write_id].done && ahb_results[write_id].error)
         fail("the write was answered ERROR");
       if (ahb_results[read_id].error || ahb_results[read_id].abandoned)
@@ -2759,13 +2782,16 @@ module andijan_lsu_tb;
     reseed();
     $display("run %s seed %0d", test_name, seed);
 
-    // power up with both resets asserted
+    // power up with both resets and the L2 side of the port in reset, and release the L2 side first
     rst_n = 0;
+    l2_rst_n = 0;
     repeat (6) @(negedge hclk);
     fabric_reset_left = 1;
     while (fabric_reset_left != 0)
       @(negedge hclk);
     @(negedge clk);
+    l2_rst_n = 1;
+    repeat (2) @(negedge clk);
     rst_n = 1;
     wait_core_out_of_reset();
     $display("reset released at cycle %0d", cycle);

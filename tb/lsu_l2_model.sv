@@ -5,7 +5,7 @@ module lsu_l2_model (
   input  logic         checks_on,
   input  logic         core_rst_q,
   input  logic         core_rst_qq,
-  input  logic         both_resets,
+  input  logic         l2_rst_n,
   input  logic         l2_req_valid,
   output logic         l2_req_ready,
   input  logic         l2_req_write,
@@ -29,7 +29,6 @@ module lsu_l2_model (
   int beat_gap_max;
   bit hold_ready_low;
   bit hold_beats;
-  bit drop_in_both_resets;
   bit [31:0] random_state;
   string subcase;
 
@@ -49,6 +48,12 @@ module lsu_l2_model (
   int reads_accepted;
   int writes_accepted;
 
+  // The L2 side of the port in reset takes no request and sends no beat.
+  logic req_ready_q;
+  logic rsp_valid_q;
+  assign l2_req_ready = req_ready_q && l2_rst_n;
+  assign l2_rsp_valid = rsp_valid_q && l2_rst_n;
+
   initial begin
     error_beat = 2;
     ready_percent = 100;
@@ -57,7 +62,6 @@ module lsu_l2_model (
     beat_gap_max = 0;
     hold_ready_low = 0;
     hold_beats = 0;
-    drop_in_both_resets = 1;
     subcase = "";
     owed_beats = 0;
     prev_valid = 0;
@@ -67,8 +71,8 @@ module lsu_l2_model (
     prev_data = '0;
     reads_accepted = 0;
     writes_accepted = 0;
-    l2_req_ready = 0;
-    l2_rsp_valid = 0;
+    req_ready_q = 0;
+    rsp_valid_q = 0;
     l2_rsp_data = '0;
     l2_rsp_error = 0;
   end
@@ -139,8 +143,8 @@ module lsu_l2_model (
       end
     end
 
-    // drop everything owed while both resets are asserted, unless the test keeps the L2 running
-    if (both_resets && drop_in_both_resets) begin
+    // drop every read taken from this port while its L2 side is in reset
+    if (!l2_rst_n) begin
       beat_data.delete();
       beat_error.delete();
       beat_wait.delete();
@@ -157,17 +161,17 @@ module lsu_l2_model (
     if (beat_wait.size() != 0 && beat_wait[0] > 0 && !hold_beats)
       beat_wait[0]--;
     if (beat_wait.size() != 0 && beat_wait[0] == 0 && !hold_beats) begin
-      l2_rsp_valid <= 1;
+      rsp_valid_q <= 1;
       l2_rsp_data <= beat_data[0];
       l2_rsp_error <= beat_error[0];
     end else begin
-      l2_rsp_valid <= 0;
+      rsp_valid_q <= 0;
       l2_rsp_data <= {next_random(), next_random(), next_random(), next_random()};
       l2_rsp_error <= next_random() % 2 == 0;
     end
 
     // apply request back-pressure
-    l2_req_ready <= !hold_ready_low && int'(next_random() % 100) < ready_percent;
+    req_ready_q <= !hold_ready_low && int'(next_random() % 100) < ready_percent;
   end
 
 endmodule
