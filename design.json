@@ -45,6 +45,11 @@
       "port": "hresetn",
       "active": "low",
       "sync": true
+    },
+    {
+      "port": "l2_rst_n",
+      "active": "low",
+      "sync": true
     }
   ],
   "bench": {

@@ -58,13 +58,16 @@ Clocks and resets
      - active low, may change at any time, synchronized inside the block
    * - ``hresetn``
      - active low, released synchronously to ``hclk`` as AHB-Lite requires
+   * - ``l2_rst_n``
+     - active low, synchronous to ``clk``, low while the L2 side of the port is
+       reset, and only inside a core reset
    * - ``scan_en``
      - 0 in functional mode, 1 to shift
 
 Both clocks must keep running while either reset is asserted, for at least
 four cycles of each. Each reset may be asserted alone while the other domain
-runs. At power-up both resets must be asserted together for that time, because
-the L2 port's count of owed read beats is cleared only then. A core reset alone
+runs. At power-up both resets must be asserted together for that time, with
+``l2_rst_n`` low inside them. A core reset alone
 invalidates the cache and loses dirty data, so clean the cache through CTRL
 first if its contents matter.
 
@@ -113,12 +116,16 @@ The L2 must keep these rules for this port:
 * Treat a write as a whole 16-byte write. There is no byte mask.
 * Accept that ``l2_req_valid`` can fall without a handshake at the edge where
   the core domain enters reset, and treat that request as never sent.
-* Keep sending the beats owed for a read even when the core is reset. The
-  block accepts and drops them.
+* Keep sending the beats owed for a read even when the core or the fabric is
+  reset. The block accepts and drops them.
+* Drive ``l2_rst_n`` low whenever the L2 side of the port is reset and drops
+  the reads it has accepted, always at power-up. Assert it only while the
+  core domain is in reset, which starts two ``clk`` edges after ``rst_n`` is
+  sampled low. While it is low, accept no request and send no beat.
 
 The L2 may delay a request or a beat for any number of cycles. ``l2_rsp_ready``
-is high except while both resets are asserted, and at most one read is
-outstanding. An error beat (``l2_rsp_error``) fails the access that caused the
+is ``l2_rst_n`` delayed by one cycle, and at most one read is outstanding. An
+error beat (``l2_rsp_error``) fails the access that caused the
 refill.
 
 The L1 cache has no snoop port, so it is not coherent with other caches or

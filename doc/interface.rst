@@ -150,6 +150,11 @@ ports.
      - 1
      - ``clk``
      - the beat carries an error
+   * - ``l2_rst_n``
+     - in
+     - 1
+     - ``clk``
+     - the L2 side of the port is in reset, active low
    * - ``ahb_hsel`` ... ``ahb_hresp``
      - 
      - 
@@ -445,8 +450,18 @@ The port counts the read beats still owed, four for each accepted read. The
 count survives a core reset. No read is sent while any beat is owed, so at most
 one read is outstanding. A beat that arrives while no refill is in progress
 is accepted and dropped, so beats owed to a refill that a core reset abandoned
-never enter a later line. ``l2_rsp_ready`` is high except while both resets
-are asserted.
+never enter a later line.
+
+Neither the core reset nor the fabric reset clears the count, alone or
+together, because the L2 keeps serving the cluster and still answers the reads
+that it has taken. The count is cleared only by ``l2_rst_n``, which the cluster
+asserts, synchronously to ``clk``, whenever the L2 side of this port is reset
+and drops the reads it has accepted from it. It must be asserted at power-up,
+and otherwise only while the core domain is in reset (see `Core reset`_), so
+``l2_req_valid`` is low whenever ``l2_rst_n`` is. While ``l2_rst_n`` is low
+the L2 must neither accept a request nor send a beat. ``l2_rsp_ready`` is ``l2_rst_n``
+delayed by one ``clk`` cycle, so it is high except in the cycles that follow
+an edge at which ``l2_rst_n`` is sampled low.
 
 Control and status registers
 ----------------------------
@@ -568,9 +583,11 @@ Fabric reset
 ``hresetn`` resets the AHB slave directly, so the transfer whose address phase
 is at the first rising edge of ``hclk`` after ``hresetn`` is sampled high is
 served. ``ahb_hreadyout`` is high and ``ahb_hresp`` low during the reset. The
-``clk`` half of the register handshake and the owed-beat count of the L2 port
-are reset through a synchronized copy of ``hresetn``. The owed-beat count is
-cleared only while both resets are asserted, as at power-up.
+``clk`` half of the register handshake is reset through a synchronized copy
+of ``hresetn``.
 
 A fabric reset alone does not disturb loads, stores, gathers, the cache, the
 counters or the L2 port. A command that a CTRL write started keeps running.
+A register write that a fabric reset cuts short takes effect whole, with the
+address and data of its transfer, or not at all. It never reaches another
+register.

@@ -152,10 +152,12 @@ Each domain is reset alone, and the other keeps running.
   gather-buffer entries are not reset.
 * ``hresetn`` is used directly as the synchronous reset of the AHB slave, so
   the transfer in the first ``hclk`` cycle after its release is served.
-  ``u_fabric_reset_sync`` carries it to ``clk`` for the two groups of ``clk``
-  logic that must keep working through a core reset: the ``clk`` half of the
-  handshake, and the L2 port's owed-beat count. The count is cleared only while
-  both resets are asserted, as at power-up.
+  ``u_fabric_reset_sync`` carries it to ``clk`` for the ``clk`` half of the
+  handshake, which must keep working through a core reset.
+* ``l2_rst_n`` comes from the cluster, synchronous to ``clk``, and clears the
+  L2 port's owed-beat count. Neither of the other resets clears it, because the
+  L2 is not reset with the core or the fabric and still answers the reads it
+  has taken.
 
 No flip-flop has an asynchronous reset, so every one can become a scan flop.
 Clocks must run during a reset, as the interface specification requires.

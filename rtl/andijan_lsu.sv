@@ -33,6 +33,7 @@ module andijan_lsu import lsu_pkg::*; (
   output logic         l2_rsp_ready,
   input  logic [127:0] l2_rsp_data,
   input  logic         l2_rsp_error,
+  input  logic         l2_rst_n,
 
   // AHB-Lite slave
   input  logic         ahb_hsel,
@@ -418,7 +419,7 @@ module andijan_lsu import lsu_pkg::*; (
   lsu_l2_port u_l2_port (
     .clk           (clk),
     .rst           (rst),
-    .fabric_rst    (fabric_rst),
+    .l2_rst_n      (l2_rst_n),
     .l2_req_valid  (l2_req_valid),
     .l2_req_ready  (l2_req_ready),
     .l2_req_write  (l2_req_write),

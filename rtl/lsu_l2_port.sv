@@ -3,7 +3,7 @@
 module lsu_l2_port import lsu_pkg::*; (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    fabric_rst,
+  input  logic                    l2_rst_n,
 
   // L2 request channel
   output logic                    l2_req_valid,
@@ -69,15 +69,20 @@ module lsu_l2_port import lsu_pkg::*; (
   assign l2_req_addr = l2_req_valid ? addr_q : '0;
   assign l2_req_data = l2_req_valid ? data_q : 128'b0;
 
+  // Take beats except while the L2 side of the port is in reset
+  always_ff @(posedge clk) begin
+    l2_rsp_ready <= l2_rst_n;
+  end
+
   // Count the beats still owed. A read taken at the edge at which the core
-  // reset asserts is a real handshake, so the count takes it. Only the
-  // power-up case, both resets together, clears the count.
+  // reset asserts is a real handshake, so the count takes it. Neither the
+  // core nor the fabric reset clears the count, because the L2 still answers
+  // the reads it has taken. Only a reset of the L2 side drops them.
   assign read_accepted = handshake & ~write_q;
-  assign l2_rsp_ready = ~(rst & fabric_rst);
   assign beat_accepted = l2_rsp_valid & l2_rsp_ready;
 
   always_ff @(posedge clk) begin
-    if (rst && fabric_rst) begin
+    if (!l2_rst_n) begin
       owed <= 3'd0;
     end else if (read_accepted) begin
       owed <= 3'd4;

@@ -50,7 +50,7 @@ reason = "the core reset may change at any time and reaches the core domain only
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset_sync.meta"]
-reason = "the fabric reset is synchronous to hclk and reaches the clk half of the handshake and the owed-beat count through a synchronizer"
+reason = "the fabric reset is synchronous to hclk and reaches the clk half of the handshake through a synchronizer"
 
 # crossings: AHB request and acknowledge handshake
 [[crossing]]

@@ -28,6 +28,7 @@ module four_state_tb;
   logic l2_rsp_valid = 1'b0;
   logic [127:0] l2_rsp_data = '0;
   logic l2_rsp_error = 1'b0;
+  logic l2_rst_n = 1'b0;
   logic ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0] ahb_htrans = '0;
@@ -171,14 +172,17 @@ module four_state_tb;
   endtask
 
   initial begin
-    $display("four_state: both resets asserted");
+    $display("four_state: core, fabric and L2 resets asserted");
     repeat (8) @(posedge hclk);
 
     // Release the fabric reset after an hclk edge, then the core reset after a clk edge
     @(negedge hclk);
     hresetn = 1'b1;
     $display("four_state: %t hresetn released", $realtime);
-    repeat (4) @(negedge clk);
+    repeat (2) @(negedge clk);
+    l2_rst_n = 1'b1;
+    $display("four_state: %t l2_rst_n released", $realtime);
+    repeat (2) @(negedge clk);
     rst_n = 1'b1;
     $display("four_state: %t rst_n released", $realtime);
 

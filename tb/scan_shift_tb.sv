@@ -27,6 +27,7 @@ module scan_shift_tb;
   logic l2_rsp_valid = 1'b0;
   logic [127:0] l2_rsp_data = '0;
   logic l2_rsp_error = 1'b0;
+  logic l2_rst_n = 1'b1;
   logic ahb_hsel = 1'b0;
   logic [11:0] ahb_haddr = '0;
   logic [1:0] ahb_htrans = '0;

@@ -224,7 +224,7 @@ place_pin_span [bus_bits req_index] north $row_east [expr {$die_width - $margin}
 # Put the L2 pins on the south edge, refill and write-back data interleaved under the macro row
 set l2_data_pins {}
 foreach refill [bus_bits l2_rsp_data] writeback [bus_bits l2_req_data] { lappend l2_data_pins $refill $writeback }
-set l2_control_pins [concat l2_req_valid l2_req_ready l2_req_write l2_rsp_valid l2_rsp_ready l2_rsp_error \
+set l2_control_pins [concat l2_rst_n l2_req_valid l2_req_ready l2_req_write l2_rsp_valid l2_rsp_ready l2_rsp_error \
     [bus_bits l2_req_addr]]
 place_pin_span $l2_control_pins south $margin $row_west
 place_pin_span $l2_data_pins south $row_west $row_east
