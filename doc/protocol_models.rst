@@ -23,7 +23,9 @@ queue of two, serves them after any delay, answers each read with four beats
 after any delay, and can mark any beat as an error. Another agent can change
 any 16-byte chunk of the L2 at any time. A core reset can assert between any
 two events. It clears the miss unit, the cache way and ``l2_req_valid``, while
-the owed-beat count and the L2 keep their state.
+the owed-beat count and the L2 keep their state. Inside a core reset, a reset
+of the L2 side (``l2_rst_n``) can drop every request the L2 holds and clear
+the count.
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +68,18 @@ The model checks the following:
    * - a refill completes after every reset
      - liveness
 
-No error was found. The fabric reset is left out, so the case in which both
-resets are asserted and ``l2_rsp_ready`` falls is not covered. Deadlock
+No error was found. The fabric reset and ``l2_rst_n`` are left out. The
+owed-beat count is now cleared only by ``l2_rst_n``, which is asserted only
+inside a core reset while the L2 drops its reads, so a core reset in the model
+never clears it. The case in which the core and fabric resets overlap with
+beats owed is a bench case instead. Deadlock
 detection in the ordinary sense is weak here, because the reset and the other
 agent can always move. The two liveness properties take its place.
 
 Cases found with the checks relaxed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two variants show what the checks catch. Each trace is a bench case. In the
+Three variants show what the checks catch. Each trace is a bench case. In the
 bench, the cycle numbers depend on the L2 model's delays, so a case gives the
 order of events and the delays that produce it.
 
@@ -91,6 +96,15 @@ order of events and the delays that produce it.
    is accepted. The first old beat is written into the new refill ("stale beat
    enters a refill"). Bench: as case 1, with another write of line X to the L2
    model between the two reads. The second load must return the new data.
+3. Count cleared by overlapping core and fabric resets (the design before the
+   ``l2_rst_n`` input). A rule clears the count inside a core reset, while the
+   L2 still holds the read it accepted, and a beat that arrives with nothing
+   owed is dropped as in the RTL. A load of line 1 misses and its read is
+   accepted. The core reset asserts, the count is cleared, and the reset
+   releases. A load of line 0 misses and its read is sent at once, because
+   nothing appears owed. The L2 then answers line 1's read, and its first beat
+   is written into line 0's refill ("stale beat enters a refill", 68k states).
+   Bench: ``+test=reset_overlap``.
 
 Decisions in the L2 port model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -134,6 +134,21 @@ rule "core reset releases"
   in_reset := false;
 end;
 
+-- L2 side reset, only inside a core reset: the L2 drops every request it has
+-- taken from this port, and the port clears its count of owed beats
+
+rule "L2 side reset"
+  in_reset & (owed > 0 | queue_count > 0)
+==>
+  for q: QueueIndex do undefine queue[q]; end;
+  queue_count := 0;
+  beats_left := 0;
+  undefine beat_next;
+  undefine beat_id;
+  undefine beat_data;
+  owed := 0;
+end;
+
 -- pipeline side
 
 ruleset chunk: Chunk; value: Value do
