@@ -136,9 +136,69 @@ described in :doc:`protocol_models`.
        (the TC path at SS has 125.5 ps of slack, under the 135 ps reserve,
        so the routed run must show it after hold repair)
 
-The random runs (``+test=random`` with ``+seed=1`` to ``+seed=3``) mix every
+Second review
+-------------
+
+A second reading of the plan against the requirements worked four more cases
+by hand. Each was then written as a bench run and run on the design as it
+stood. Only R14 failed, and only R14 changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A refill that gets an error on a late beat, after its dirty victim was
+       written back, must not leave the victim valid over the new line's
+       bytes, or a later hit on the victim returns them and its next
+       write-back sends them to the victim's address.
+     - serious
+     - None needed. The beats are collected in a line buffer and the banks
+       and tag are written only after four good beats, so the victim keeps
+       its tag, data and state, as the interface specification states.
+     - ``+test=victim_error`` (errors on beats 0, 2 and 3, clean and dirty
+       victims, reload of both lines, L2 image after CLEAN_ALL), passing
+   * - R14
+     - The L2 has accepted a read when the core reset asserts and the fabric
+       reset asserts inside it. The overlap cleared the owed-beat count, so
+       the first miss after the resets sent its read at once and the old
+       line's four beats were written into the new line.
+     - serious
+     - The count is cleared only by the new input ``l2_rst_n``, which the
+       cluster drives low when the L2 side of the port is reset and drops
+       its reads, at power-up and only inside a core reset. The core and
+       fabric resets leave the count alone.
+     - ``+test=reset_overlap`` (both orders of overlap, each reset alone, and
+       an L2-side reset with beats owed), failing before the fix; the L2
+       port model's third relaxed variant
+   * - R15
+     - A 16-byte store across two lines, with line A a hit and line B a miss
+       whose refill fails, must write no byte of line A.
+     - serious
+     - None needed. The miss of the second pass in TC cancels the first
+       pass's bank write and dirty update in the same cycle, and the replay
+       drops the store whole.
+     - ``+test=crossing_error`` (error on either line, clean and dirty,
+       both lines hit and both miss), passing
+   * - R16
+     - A fabric reset that asserts while the core domain samples a CSR write
+       must not change the address or data on the way, or a partly cleared
+       address can start a command.
+     - serious
+     - None needed. The address, write data and direction registers of the
+       handshake have no reset and load only when a transfer is accepted.
+       Only the request and state flops are reset.
+     - ``+test=fabric_reset_csr`` (a write cut by 107 fabric resets swept
+       through the sampling window), passing
+
+The random run (``+test=random +seeds=1-3``) mixes every
 operation in a small address window with random L2 delays, errors and resets.
-They meet many of the cases above by chance, but no finding relies on them.
+It meets many of the cases above by chance, but no finding relies on it.
 
 A later change to the architecture gets the same kind of review, and its
 findings are added to this table.

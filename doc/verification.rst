@@ -20,8 +20,9 @@ You run the bench, coverage and mutants with the sign-off command::
 Bench runs
 ----------
 
-The bench has eleven runs, named by their plusargs. Together they simulate in
-about 1.3 s. R1 to R10 are the findings in :doc:`design_review`.
+The bench has twelve runs, named by their plusargs, which is as many as the
+sign-off command takes. Together they simulate in about 2.2 s. R1 to R16 are
+the findings in :doc:`design_review`.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +31,11 @@ about 1.3 s. R1 to R10 are the findings in :doc:`design_review`.
    * - Run
      - Contents
    * - ``test=workload``
-     - Streams of hit loads, gathers, hit stores and crossing loads, then mixed
-       traffic with misses. It prints the figures below and gives the activity
-       for power.
-   * - ``test=latency``
-     - Aligned, unaligned and crossing hit loads, plain and strided gathers,
-       and loads and gathers interleaved, each at its exact latency.
+     - First aligned, unaligned and crossing hit loads, plain and strided
+       gathers, and loads and gathers interleaved, each at its exact latency
+       (also alone as ``+test=latency``). Then streams of hit loads, gathers,
+       hit stores and crossing loads, and mixed traffic with misses. It prints
+       the figures below and gives the activity for power.
    * - ``test=hazards``
      - Accesses behind a dirty miss (R1), store miss then load and two misses
        in one set (R2), replayed loads against gathers (R3), a crossing store
@@ -61,10 +61,24 @@ about 1.3 s. R1 to R10 are the findings in :doc:`design_review`.
      - Reset values, W1C and read-only bits, ERROR responses, pipelined
        transfers, counters against traffic and at wrap, both commands against
        traffic, and core resets during AHB accesses (R8).
-   * - ``test=random +seed=1`` to ``3``
-     - Six phases of random operations, including reserved codes and the top
-       of the address space, with random L2 delays, errors and commands. The
-       run with seed 3 also applies a core or fabric reset in each phase.
+   * - ``test=random +seeds=1-3``
+     - Seeds 1 to 3 in turn (each also alone as ``+seed=N``), six phases of
+       random operations each, including reserved codes and the top of the
+       address space, with random L2 delays, errors and commands. Seed 3 also
+       applies a core or fabric reset in each phase.
+   * - ``test=victim_error``
+     - Refills that fail on beat 0, 1, 2 or 3 with a clean or dirty victim,
+       then loads of the victim and of the missing line and a CLEAN_ALL (R13).
+   * - ``test=reset_overlap``
+     - A read outstanding while the core and fabric resets overlap in either
+       order, each reset alone, and ``l2_rst_n`` inside a core reset with and
+       without a fabric reset (R14). ``l2_rsp_ready`` is checked every cycle.
+   * - ``test=crossing_error``
+     - A 16-byte store at byte 60 of a line, with an L2 error on either line,
+       clean and dirty, both lines hit and both miss (R15).
+   * - ``test=fabric_reset_csr``
+     - A counter or STATUS write cut by 107 fabric resets swept through the
+       window in which the core domain samples it (R16).
 
 Figures
 -------
