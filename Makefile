@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/andijan_lsu.toml
 SIGNOFF_CORES ?= 4
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 include flow/flow.mk
 include flow/backend.mk

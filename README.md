@@ -81,7 +81,7 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, mutants), then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
+| `make ci` | the test command: the function checks (lock, design, bench, mutants, coverage), then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `final`, `gds` | the back end, stage by stage |
 | `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC) |
