@@ -681,3 +681,26 @@ the synthesized design plus the buffers that placement adds. The value whose
 prediction is nearest to 48,000 is taken. When 128 entries still give fewer
 than 48,000, the value stays at 128. The ID register reports it, and the
 floorplan bands are recomputed from it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1c446f2, the first with the ``l2_rst_n`` input
+of review finding R14. At that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - die
+     - 334.80 x 83.70 um (core 330.48 x 79.38 um, 4:1)
+   * - GATHER_ENTRIES
+     - 128
+   * - RTL files
+     - ``rtl/*.sv`` as listed in ``design.json``
+
+A later change to the RTL needs a reason from a report, a review finding or a
+failing test, named in its commit message and in :doc:`design_review` or the
+run record that found it. The outline and the macro row do not change after
+the freeze.
