@@ -20,9 +20,10 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 pin_access
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 
-# Repair slew and capacitance on the routed parasitics
+# Repair slew and capacitance on the routed parasitics, with 20% in hand. The extracted wires of a routed run came out
+# up to 7% slower than this estimate on long high-fanout nets.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
