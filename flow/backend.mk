@@ -4,6 +4,7 @@
 # Settings by stage
 CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 HOLD_MARGIN_PS ?= 10
+ECO_HOLD_MARGIN_PS ?= 5
 GRT_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 ROUTE_END_ITERATION ?= 64
 
@@ -11,7 +12,7 @@ BACKEND_ENV = $(FLOW_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN_PS=$(HOLD_MAR
 	GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
 BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
-.PHONY: cts grt route final gds netlist routed-image
+.PHONY: cts grt route eco final gds netlist routed-image
 
 # Clock tree, with setup and hold repair on the propagated clocks
 $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/4_place.odb
@@ -48,11 +49,22 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
 
 route: $(FLOW_BUILD)/5_2_route.odb
 
-# Fill, supply ties, final database, DEF, netlist and extracted timing
-$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,)
+# Timing and electrical ECO on the extracted routed database, a copy when nothing fails
+$(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ROUTE_END_ITERATION))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_BUILD)/5_2_route.odb
+	$(BACKEND_ENV) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
+	@grep -E "^eco:" $(FLOW_LOGS)/5_3_eco.log
+
+eco: $(FLOW_BUILD)/5_3_eco.odb
+
+# Fill, supply ties, final database, DEF, netlist and extracted timing
+$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_3_eco.odb
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_3_eco.odb
 	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 	@cat $(FLOW_REPORTS)/final_tns.txt

@@ -1,7 +1,7 @@
 # Andijan-LSU final database, netlist and extracted timing
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(RESULT_DIR)/5_2_route.odb
+read_db $::env(RESULT_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] design_setup.tcl]
 set_propagated_clock [all_clocks]
