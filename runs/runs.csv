@@ -8,3 +8,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06_global_route,77813e4,global route,0.38,0,10.01,0,,12772,50580,platform's 25% on every layer; 85 hold buffers; on the placement copy
 06_detailed_route,6de412d,detailed route (stopped),,,,,2933,,,stopped by a 6000 s shell limit at 90% of repair iteration 2; no database written
 08_clock_tree_global_route,f9d6fb8,global route,1.67,0,10.01,0,,,,current RTL; 939 + 77 hold buffers; l2 port-register skew 36 ps against 30
+09_first_routed_database,47837f8,final (sign-off layout and timing),26.0,0,2.8,0,0,12673,46412,RTL before l2_rst_n; route 2 h 7 min at 8 threads; slew over on one 66-fanout net; figures from signoff
+10_route_oom,1c446f2,detailed route (killed),,,,,,,,RTL with l2_rst_n; killed by the out-of-memory handler in iteration 2 beside two other routers
