@@ -2,7 +2,8 @@ First routed database
 =====================
 
 ``make route`` ran detailed routing on the global route of run 08 (the RTL
-before ``l2_rst_n``, commit 47837f8 scripts), with 8 threads, for 2 hours and
+before ``l2_rst_n``, stages up to global route from the scripts of f9d6fb8,
+routing and final from those of 47837f8), with 8 threads, for 2 hours and
 7 minutes. The router's markers fell from iteration to iteration and reached
 zero, and antenna repair found nothing to do.
 
