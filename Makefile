@@ -31,12 +31,14 @@ model:
 
 .PHONY: signoff own-checks
 
-# Full sign-off from a clean checkout: the flow to GDS, the command, then the project's own checks
+# Full sign-off from a clean checkout: the flow to GDS, the command, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 FINAL_DB := build/andijan_lsu/6_final.odb
 
 signoff: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
