@@ -83,11 +83,12 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(BACKEND_SCRIPTS)/stream_g
 
 gds: $(FLOW_BUILD)/6_final.gds
 
-# Routed layout picture, committed as runs/routed.png
+# Routed layout picture, reduced to 32 colours and committed as runs/routed.png
 ROUTED_IMAGE_WIDTH ?= 1200
 routed-image: $(FLOW_BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=$(FLOW_BUILD) FLOW_THREADS=2 \
-		IMAGE_FILE=$(FLOW_ROOT)/runs/routed.png IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) \
+		IMAGE_FILE=$(FLOW_REPORTS)/routed_full.png IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH) \
 		$(OPENROAD_RUN) $(BACKEND_SCRIPTS)/routed_image.tcl > $(FLOW_LOGS)/6_image.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/6_image.log; exit 1; }
+	convert $(FLOW_REPORTS)/routed_full.png -colors 32 $(FLOW_ROOT)/runs/routed.png
 	@ls -l $(FLOW_ROOT)/runs/routed.png
