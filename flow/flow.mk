@@ -41,7 +41,7 @@ FORCE:
 # Kit
 $(FLOW_STAMPS)/kit.sha: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@{ sha256sum $(FLOW_ROOT)/scripts/kit_setup.sh; ls -lR $(FLOW_HOME)/platforms/asap7; } | sha256sum > $@.new
+	@{ sha256sum $(FLOW_ROOT)/scripts/kit_setup.sh | sed 's|$(FLOW_ROOT)/||'; ls -lR $(FLOW_HOME)/platforms/asap7; } | sha256sum > $@.new
 	@if cmp -s $@.new $@ && [ -f $(KIT_DIR)/SOURCE ]; then rm $@.new; else mv $@.new $@; fi
 
 $(KIT_DIR)/SOURCE: $(FLOW_STAMPS)/kit.sha
