@@ -51,9 +51,12 @@ route: $(FLOW_BUILD)/5_2_route.odb
 
 # Timing and electrical ECO on the extracted routed database, a copy when nothing fails
 $(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ROUTE_END_ITERATION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/eco_extract.tcl \
+		$(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ROUTE_END_ITERATION))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_BUILD)/5_2_route.odb
+	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco_extract.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_3_eco_extract.log; exit 1; }
 	$(BACKEND_ENV) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
 	@grep -E "^eco:" $(FLOW_LOGS)/5_3_eco.log

@@ -10,10 +10,8 @@ set report_dir $::env(REPORT_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Extract the routed wires and read them into each corner by name
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Read the routed wires' parasitics, extracted in a session of their own, into each corner by name
 set spef $::env(RESULT_DIR)/5_3_eco_in.spef
-write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 
@@ -99,8 +97,9 @@ if {[check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {
 global_connect
 write_db $::env(RESULT_DIR)/5_3_eco.odb
 
-# Judge the result on fresh parasitics
+# Judge the result on fresh parasitics, after the database is written
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(RESULT_DIR)/5_3_eco_out.spef
 write_spef $spef
 read_spef -corner ss $spef
 read_spef -corner ff $spef
