@@ -10,3 +10,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 08_clock_tree_global_route,f9d6fb8,global route,1.67,0,10.01,0,,,,current RTL; 939 + 77 hold buffers; l2 port-register skew 36 ps against 30
 09_first_routed_database,47837f8,final (sign-off layout and timing),26.0,0,2.8,0,0,12673,46412,RTL before l2_rst_n; route 2 h 7 min at 8 threads; slew over on one 66-fanout net; figures from signoff
 10_route_oom,1c446f2,detailed route (killed),,,,,,,,RTL with l2_rst_n; killed by the out-of-memory handler in iteration 2 beside two other routers
+11_frozen_rtl_signoff,f051d84,sign-off (whole run),14.2,0,0.5,0,0,12686,46740,frozen RTL 1c446f2; SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW; route 1 h 8 min at 12 threads

@@ -11,66 +11,73 @@ write-back port to the cluster L2, and control and status registers behind an
 AHB-Lite slave on the fabric clock. It is implemented flat on ASAP7 at 900 MHz
 in a 4:1 strip.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed design of run 04 (commit 6ef7d9b, `runs/04_placement.rst`): the five macro
-columns (bank 0, bank 1, tag RAM, bank 2, bank 3) on the south band, the
-pipeline above them, the AHB slave and CSRs at the west end and the gather
-buffer at the east end.
+The picture is the routed design of run 11 (commit f051d84, `runs/11_frozen_rtl_signoff.rst`): the five macro
+columns (bank 0, bank 1, tag RAM, bank 2, bank 3) in one row, the L2 port and
+miss unit on the south band, the pipeline above the row, the AHB slave and
+CSRs at the west end and the gather buffer at the east end.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through detailed placement exist and pass their
-checks, and CI runs them. The clock tree and global route of the current RTL
-meet timing with no overflow (run 08). The first detailed route, of an earlier
-placement, was stopped by a shell time limit
-before it wrote a database, so no routed database, GDS or whole sign-off run
-exists yet, and every figure of routing, extraction, power and IR drop is
-open.
+The RTL is frozen at commit 1c446f2, with a die of 334.80 x 83.70 um and
+GATHER_ENTRIES = 128 (`doc/plan.rst`, "RTL freeze"). A later RTL change needs
+a reason from a report, a review finding or a failing test.
+
+The flow's stages built the routed database and GDS of that RTL in a second
+checkout of the same scripts (run 11). Copied into this build folder, every
+stage was up to date by content, and `make signoff` then gave **SIGNOFF PASS**
+from the sign-off command: 28 checks passed, and frozen,
+antenna (no rules in the kit), rebuilt, levels, faults and record (first
+recording of `runs/signoff.csv`) had nothing to judge. The project's own
+checks then ran on the same database (see below). The RAM views are typical
+only, so every timing, power and IR figure that passes through a RAM is an
+estimate, and the drc check ran the kit's deck on 62 of the die's 306 windows,
+as the command samples them.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 900 MHz (1111 ps) | -2.9 ps WNS, ideal clocks, after placement | 7bd012a, run 07 |
-| Core clock, setup after the clock tree and global route | 1111 ps | +1.7 ps WNS, global-route parasitics | 5ea5833, run 08 |
-| Core clock, hold at FF, 10 ps uncertainty | met | +10.0 ps after global route (flow, both corners in one session) | 5ea5833, run 08 |
-| Fabric clock | 300 MHz, asynchronous | included in the two setup figures above (worst over both clocks) | runs 07 and 08 |
-| Hit load latency | at most 6 cycles | 6 | cf38bae, bench `+test=workload` |
-| Gather latency | at most 4 cycles | 4 | cf38bae, bench `+test=workload` |
-| Load bandwidth | 14.4 GB/s | 14.4 GB/s | cf38bae, bench `+test=workload` |
-| Gathers per cycle | 1.0 | 1.0 | cf38bae, bench `+test=workload` |
-| Store issue cycles | 2 | 2 | cf38bae, bench `+test=workload` |
-| Crossing load issue cycles | 2 | 2 | cf38bae, bench `+test=workload` |
-| Placed instances | about 48,000 | 48,076 (44,223 standard cells besides taps) | 7bd012a, run 07 |
-| Starting utilization | 47% | 47.0%, die 334.80 x 83.70 um | c45f9a6, run 02 |
-| Outline | 4:1 | 4.000:1 | c45f9a6, run 02 |
-| SLVT share | at most 25% of cells | 7.1% | 7bd012a, run 07 |
-| Static IR drop | within 3% per rail | not measured | |
-| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | `scripts/check_macro_shapes.tcl` on run 07's database |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | cf38bae, `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | cf38bae, `signoff --only mutants` |
-| Gate-level simulation | every run passes | 22 of 22 items on the synthesized and placed netlists | 7bd012a, run 07 |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps) | +14.2 ps WNS (func); shift +443 ps | f051d84, run 11, signoff |
+| Hold at FF, 10 ps uncertainty, extracted | met | +0.5 ps (func and shift) | f051d84, run 11, signoff |
+| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | f051d84, run 11, signoff |
+| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 16.4 ps | f051d84, run 11, signoff |
+| Hit load latency | at most 6 cycles | 6 | f051d84, run 11, signoff bench |
+| Gather latency | at most 4 cycles | 4 | f051d84, run 11, signoff bench |
+| Load bandwidth | 14.4 GB/s | 14.4 GB/s | f051d84, run 11, signoff bench |
+| Gathers per cycle | 1.0 | 1.0 | f051d84, run 11, signoff bench |
+| Store issue cycles | 2 | 2 | f051d84, run 11, signoff bench |
+| Crossing load issue cycles | 2 | 2 | f051d84, run 11, signoff bench |
+| Placed instances | about 48,000 | 50,593 (46,740 standard cells, 3,844 taps, 9 macros; fill aside) | f051d84, run 11 |
+| Utilization | 47% at the start | 46.9% at the floorplan, 48.4% routed | f051d84, run 11 |
+| Outline | 4:1 | 334.80 x 83.70 um (4.000:1) | f051d84, run 11 |
+| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 536,507 um of wire | f051d84, run 11, signoff |
+| Static IR drop | within 3% per rail | 1.56% (11.0 mV) at 70.6 mW | f051d84, run 11, signoff |
+| SLVT share | at most 25% of cells | 9.65% (4,512 of 46,740) | f051d84, run 11, `scripts/check_vt_mix.tcl` |
+| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | f051d84, run 11, `scripts/check_macro_shapes.tcl` |
+| Coverage | 90% of lines and branches | 98.5% lines, 98.0% branches | f051d84, run 11, signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | f051d84, run 11, signoff |
+| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | f051d84, run 11, signoff |
 
-Runs are the records under `runs/` (run 07 is
-`runs/07_placement_victim_reset.rst`), and `runs/runs.csv` holds the table of
-all runs. The bench figures come from `signoff run signoff/andijan_lsu.toml
---only bench,mutants,coverage` on the RTL. The RAM views are typical only, so
-every timing figure that passes through a RAM is an estimate.
+Runs are the records under `runs/`, and `runs/runs.csv` holds the table of
+all runs. `runs/signoff.csv` holds the figures that the sign-off command
+compares each later run with.
 
-Checks seen to fail and still open:
+Known weaknesses:
 
-- the `grid` check fails on a placed database, because the placement stage
-  writes cells added by repair without their supply connections (the final
-  stage connects them);
-- the clock tree of run 08 puts the `l2` port registers up to 36 ps from
-  their group's mean with the placement estimate, against the 30 ps bar;
-- the first detailed route (run 06) still had 2,933 markers at 90% of its
-  third iteration when it was stopped, 769 of them spacing on M1 after the
-  second, where only pin access is routed.
+- Hold at FF has only 0.5 ps of slack after extraction. The ECO stage repairs
+  only a negative slack, so no margin was added.
+- The equivalence and RTL checks compare only with `scan_en` = 0, and the RTL
+  check rests 9 of its 18,968 compare points (`u_ahb.csr_word` bits) on 20,000
+  random cycles instead of a proof.
+- Mutant survivor 92 (the AG index register enable) is argued equivalent by
+  hand in `doc/verification.rst`, without a proof.
+- Netlist simulations of the project's own scripts map every Vt to the kit's
+  RVT models.
 
 `make ci` took 25 to 29 minutes on this machine from a clean clone (synthesis 4,
 floorplan 3, grid 2, global placement 9, checks and the early sign-off 5, with
-the function checks alongside), over the 20 minutes aimed at.
+the function checks alongside), over the 20 minutes aimed at. Coverage has
+joined the function checks since then.
 
 ## Using it
 
@@ -83,7 +90,8 @@ Debian's `rumur`.
 |---|---|
 | `make ci` | the test command: the function checks (lock, design, bench, mutants, coverage), then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
-| `make cts`, `grt`, `route`, `final`, `gds` | the back end, stage by stage |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs only what fails on the extracted routed database) |
+| `make routed-image` | `runs/routed.png`, which also needs ImageMagick's `convert` |
 | `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC) |
 | `make signoff` | the flow to GDS, the whole sign-off command, then the project's own checks (`make own-checks`) |
 | `make model` | the two Murphi models (outside CI) |
