@@ -184,12 +184,14 @@ equivalent by the tool.
 Netlists
 --------
 
-The same eleven runs pass on netlists through the sign-off command's gate-level
+The twelve runs pass on netlists through the sign-off command's gate-level
 simulation, which starts every register and RAM word at random values or at
-all ones. On the synthesized and placed netlists of commit 7bd012a (run record
-"Placement after the victim way reset") all 22 items passed, and ``equiv`` and
-``rtl`` proved the placed netlist equal to the synthesized one and to the RTL
-with ``scan_en`` low.
+all ones. On the synthesized and final netlists of the frozen RTL (run record
+"Routed design of the frozen RTL and the whole sign-off") all 24 items
+passed. ``equiv`` proved the final netlist equal to the synthesized one, and
+``rtl`` matched it to the RTL with ``scan_en`` low, by proof except for 9 of
+18,968 compare points (``u_ahb.csr_word`` bits), which rest on 20,000 random
+cycles.
 
 Two checks of the project's own cover what the bench cannot see, and
 ``scripts/README`` says how each was shown to fail:
@@ -198,11 +200,8 @@ Two checks of the project's own cover what the bench cannot see, and
   and fails if a control output is unknown after reset. It failed on the first
   placed netlist, because the miss unit's victim way register had no reset and
   synthesis had merged its two uses into one gate. The register now has a
-  synchronous reset, and the placed netlist of commit 7bd012a passes.
+  synchronous reset, and the final netlist of the frozen RTL passes.
 - ``scripts/scan_shift_sim.sh`` traces the nine scan chains in a database and
-  shifts a pattern through all of them at once. It passes on the placed
-  database of commit 7bd012a, with 737 or 738 flops on each ``clk`` chain and
+  shifts a pattern through all of them at once. It passes on the final
+  database of the frozen RTL, with 737 or 738 flops on each ``clk`` chain and
   84 on the ``hclk`` chain.
-
-Gate-level runs on the routed netlist have not been made, because no routed
-database exists yet.
