@@ -127,12 +127,16 @@ miss or command in progress. The load bandwidth is taken at 900 MHz.
 Coverage
 --------
 
-All runs together reach 98.9% of the RTL's lines (531 of 537) and 98.4% of its
-branches (245 of 249). No exclusion is used. The branches not reached are the
-``default`` arms of the AHB and miss-unit state machines, which no legal state
-code reaches, a pending command with neither CTRL bit set, which the CSR
-never starts, and the miss unit waiting in ``DONE_WAIT`` for the command flag
-to fall, which it already has when that state is entered.
+All runs together reach 98.5% of the RTL's lines (536 of 544) and 98.0% of its
+branches (249 of 254), in the sign-off run of the frozen RTL. No exclusion is
+used. The branches not reached are the ``default`` arms of the AHB and
+miss-unit state machines, which no legal state code reaches, a pending command
+with neither CTRL bit set, which the CSR never starts, the miss unit waiting
+in ``DONE_WAIT`` for the command flag to fall, which it already has when that
+state is entered, and a combined CLEAN_ALL and INVALIDATE_ALL whose last set
+holds a dirty line, so that invalidation starts straight from the last
+write-back (``rtl/lsu_miss.sv`` line 139). The bench reached that last branch
+before the random seeds were merged into one run, and reaches it no longer.
 
 Mutants
 -------
