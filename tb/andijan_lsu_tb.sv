@@ -2136,6 +2136,9 @@ module andijan_lsu_tb;
     drain();
     check_registers("after a CTRL write while busy");
 
+    $display("phase: both command bits with dirty lines in the last set");
+    test_clean_invalidate_last_set();
+
     $display("phase: R8 core reset during an AHB write");
     for (int round = 0; round < 6; round++) begin
       write_register(12'h01C, 32'h0000_0000);
@@ -2167,6 +2170,122 @@ module andijan_lsu_tb;
     wait_core_out_of_reset();
     check_registers("after a long core reset");
     ahb_write(12'h004, 32'h0000_0000);
+  endtask
+
+  // L2 writes seen during a command
+  // Keep these at module level, because a process forked from an automatic task may see its own copy.
+  bit l2_watch;
+  bit [27:0] l2_write_order[$];
+
+  // Clean and invalidate together with dirty lines in the last set
+  // The invalidation then starts straight from the write-back of set 127.
+  task automatic test_clean_invalidate_last_set();
+    bit [31:0] dirty_lines[$];
+    bit [127:0] dirty_bytes[$];
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] other;
+    bit [31:0] clean;
+    bit [127:0] changed;
+    bit [31:0] value;
+    string dirty_ways;
+    int reads_before;
+    int writes_before;
+    int way;
+
+    for (int variant = 0; variant < 3; variant++) begin
+      first = line_address(600 + 4 * variant, 127);
+      second = line_address(601 + 4 * variant, 127);
+      other = line_address(602 + 4 * variant, 90 + variant);
+      clean = line_address(603 + 4 * variant, 126);
+      dirty_ways = variant == 2 ? "both ways" : $sformatf("way %0d", variant);
+      start_subcase($sformatf("clean and invalidate, set 127 with %s dirty", dirty_ways));
+
+      // fill set 127 and dirty the chosen ways
+      load(first + 32'(pick(0, 48)));
+      load(second + 32'(pick(0, 48)));
+      load(clean + 32'(pick(0, 48)));
+      if (variant != 1)
+        store(first + 32'(16 * pick(0, 3)), 16'(random_word()));
+      if (variant != 0)
+        store(second + 32'(16 * pick(0, 3)), 16'(random_word()));
+      store(other + 32'(16 * pick(0, 3)), 16'hFFFF);
+      drain();
+      if (model.find_way(first[31:6]) != 0 || model.find_way(second[31:6]) != 1
+          || model.is_dirty(first[31:6]) != (variant != 1) || model.is_dirty(second[31:6]) != (variant != 0)
+          || !model.is_dirty(other[31:6]) || !model.is_resident(clean[31:6]) || model.is_dirty(clean[31:6]))
+        fail("the set-up did not leave set 127 as intended");
+
+      // record the dirty lines as the cache holds them
+      dirty_lines.delete();
+      dirty_bytes.delete();
+      for (int set = 0; set < SETS; set++)
+        for (way = 0; way < WAYS; way++)
+          if (model.valid[set][way] && model.dirty[set][way])
+            dirty_lines.push_back({model.tags[set][way], 7'(set), 6'd0});
+      if (dirty_lines.size() != (variant == 2 ? 3 : 2))
+        fail($sformatf("%0d dirty lines before the command, expected %0d", dirty_lines.size(), variant == 2 ? 3 : 2));
+      foreach (dirty_lines[i])
+        for (int bank = 0; bank < 4; bank++)
+          dirty_bytes.push_back(expected_bytes(dirty_lines[i] + 32'(16 * bank)));
+
+      $display("  CTRL = 3 with %0d dirty lines", dirty_lines.size());
+      write_register(12'h028, 32'h0000_0000);
+      write_register(12'h014, 32'h0000_0000);
+      if (variant == 1)
+        set_l2(30, 2, 4, 0);
+      writes_before = u_l2.writes_accepted;
+      reads_before = u_l2.reads_accepted;
+      l2_write_order.delete();
+      l2_watch = 1;
+      fork
+        while (l2_watch) begin
+          @(negedge clk);
+          if (l2_watch && l2_req_valid && l2_req_ready && l2_req_write)
+            l2_write_order.push_back(l2_req_addr);
+        end
+      join_none
+      run_command(2'b11);
+      l2_watch = 0;
+      @(negedge clk);
+      set_l2(100, 2, 2, 0);
+      if (u_l2.writes_accepted - writes_before != 4 * dirty_lines.size())
+        fail($sformatf("%0d L2 writes, expected %0d", u_l2.writes_accepted - writes_before, 4 * dirty_lines.size()));
+      expect_reads(reads_before, 0, "the command");
+      foreach (l2_write_order[i])
+        if (i < 4 * dirty_lines.size() && l2_write_order[i] != {dirty_lines[i / 4][31:6], 2'(i % 4)})
+          fail($sformatf("L2 write %0d went to block %07h, expected %07h", i, l2_write_order[i],
+                         {dirty_lines[i / 4][31:6], 2'(i % 4)}));
+      foreach (dirty_lines[i])
+        for (int bank = 0; bank < 4; bank++)
+          check_l2_block({dirty_lines[i][31:6], 2'(bank)}, dirty_bytes[4 * i + bank],
+                         $sformatf("write-back of line %08h", dirty_lines[i]));
+      ahb_read(12'h008, value);
+      if (value != 32'h0000_0000)
+        fail($sformatf("STATUS reads %08h after the command, expected 0", value));
+      ahb_read(12'h028, value);
+      if (value != dirty_lines.size())
+        fail($sformatf("WRITEBACKS reads %0d after the command, expected %0d", value, dirty_lines.size()));
+
+      // every line must now refill from the L2
+      $display("  loads refill from the L2");
+      changed = random_data();
+      l2_change({clean[31:6], 2'd1}, changed);
+      reads_before = u_l2.reads_accepted;
+      foreach (dirty_lines[i])
+        for (int bank = 0; bank < 4; bank++)
+          load_pinned(dirty_lines[i] + 32'(16 * bank), dirty_bytes[4 * i + bank], 0,
+                      $sformatf("load of line %08h bank %0d", dirty_lines[i], bank));
+      load_pinned(clean + 32'd16, changed, 0, "load of the clean line changed in the L2");
+      drain();
+      expect_reads(reads_before, dirty_lines.size() + 1, "loads after the command");
+      ahb_read(12'h014, value);
+      if (value != dirty_lines.size() + 1)
+        fail($sformatf("LOAD_MISSES reads %0d, expected %0d", value, dirty_lines.size() + 1));
+      check_registers("after clean and invalidate");
+      run_command(2'b01);
+      end_subcase();
+    end
   endtask
 
   // Read a counter during traffic and bound it by the model before and after
