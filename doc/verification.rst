@@ -60,7 +60,8 @@ the findings in :doc:`design_review`.
    * - ``test=ahb``
      - Reset values, W1C and read-only bits, ERROR responses, pipelined
        transfers, counters against traffic and at wrap, both commands against
-       traffic, and core resets during AHB accesses (R8).
+       traffic, both commands at once with dirty lines in the last set, and
+       core resets during AHB accesses (R8).
    * - ``test=random +seeds=1-3``
      - Seeds 1 to 3 in turn (each also alone as ``+seed=N``), six phases of
        random operations each, including reserved codes and the top of the
@@ -127,16 +128,16 @@ miss or command in progress. The load bandwidth is taken at 900 MHz.
 Coverage
 --------
 
-All runs together reach 98.5% of the RTL's lines (536 of 544) and 98.0% of its
-branches (249 of 254), in the sign-off run of the frozen RTL. No exclusion is
-used. The branches not reached are the ``default`` arms of the AHB and
-miss-unit state machines, which no legal state code reaches, a pending command
-with neither CTRL bit set, which the CSR never starts, the miss unit waiting
-in ``DONE_WAIT`` for the command flag to fall, which it already has when that
-state is entered, and a combined CLEAN_ALL and INVALIDATE_ALL whose last set
-holds a dirty line, so that invalidation starts straight from the last
-write-back (``rtl/lsu_miss.sv`` line 139). The bench reached that last branch
-before the random seeds were merged into one run, and reaches it no longer.
+All runs together reach 98.9% of the RTL's lines (538 of 544) and 98.4% of its
+branches (250 of 254) on the frozen RTL. No exclusion is used. The branches
+not reached are the ``default`` arms of the AHB and miss-unit state machines,
+which no legal state code reaches, a pending command with neither CTRL bit
+set, which the CSR never starts, and the miss unit waiting in ``DONE_WAIT``
+for the command flag to fall, which it already has when that state is
+entered. When the random seeds were merged into one run, a combined CLEAN_ALL
+and INVALIDATE_ALL whose last set holds a dirty line was no longer reached
+(98.5% and 98.0% in the sign-off run of the frozen RTL). ``test=ahb`` now
+runs that case directly, in three variants.
 
 Mutants
 -------
