@@ -54,7 +54,7 @@ as the command samples them.
 | Static IR drop | within 3% per rail | 1.56% (11.0 mV) at 70.6 mW | f051d84, run 11, signoff |
 | SLVT share | at most 25% of cells | 9.65% (4,512 of 46,740) | f051d84, run 11, `scripts/check_vt_mix.tcl` |
 | Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | f051d84, run 11, `scripts/check_macro_shapes.tcl` |
-| Coverage | 90% of lines and branches | 98.5% lines, 98.0% branches | f051d84, run 11, signoff |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches (98.5% and 98.0% in run 11, before the new `+test=ahb` case) | c51343c, `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | f051d84, run 11, signoff |
 | Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | f051d84, run 11, signoff |
 
