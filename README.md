@@ -74,10 +74,10 @@ Known weaknesses:
 - Netlist simulations of the project's own scripts map every Vt to the kit's
   RVT models.
 
-`make ci` took 25 to 29 minutes on this machine from a clean clone (synthesis 4,
-floorplan 3, grid 2, global placement 9, checks and the early sign-off 5, with
-the function checks alongside), over the 20 minutes aimed at. Coverage has
-joined the function checks since then.
+`make ci` took 24 minutes on this machine from a clean clone of commit f9aeb72
+with an empty HOME, coverage included (25 to 29 minutes on earlier commits),
+over the 20 minutes aimed at. The flow through global placement sets the
+time, and the function checks run alongside it.
 
 ## Using it
 
