@@ -56,7 +56,7 @@ as the command samples them.
 | Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | f051d84, run 11, `scripts/check_macro_shapes.tcl` |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches (98.5% and 98.0% in run 11, before the new `+test=ahb` case) | c51343c, `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | f051d84, run 11, signoff |
-| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | f051d84, run 11, signoff |
+| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists (run 11, and again with the new `+test=ahb` case) | f051d84, run 11; c51343c, `signoff --only gatesim` |
 
 Runs are the records under `runs/`, and `runs/runs.csv` holds the table of
 all runs. `runs/signoff.csv` holds the figures that the sign-off command
