@@ -49,6 +49,6 @@ own-checks: gds
 	scripts/check_vt_mix.tcl $(FINAL_DB) || status=1; \
 	scripts/check_macro_shapes.tcl $(FINAL_DB) || status=1; \
 	CHECK_SPEF=build/andijan_lsu/6_final.spef scripts/report_clock_skew.tcl $(FINAL_DB) || status=1; \
-	FLOW_DB=$(abspath $(FINAL_DB)) $(FLOW_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
+	FLOW_DB=$(abspath $(FINAL_DB)) $(FLOW_ENV) FLOW_THREADS=4 $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
 	scripts/test_withdrawn_macro.sh || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status

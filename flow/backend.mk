@@ -4,22 +4,31 @@
 # Settings by stage
 CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
 HOLD_MARGIN_PS ?= 10
-ECO_HOLD_MARGIN_PS ?= 5
+# Global route repairs hold to a wider margin than the tree: on run 11 the worst hold path read +10.0 ps at global
+# route and +0.49 ps on the extracted routed wires, so the estimate there was about 9.5 ps too kind.
+GRT_HOLD_MARGIN_PS ?= 15
+# The ECO stage repairs every endpoint whose extracted slack lies below its margin, not only below zero. Hold: the
+# issue's aim is +5 ps at FF, and flat timing at the chip level read hold inside a block 4 to 6 ps worse than the
+# block alone, so the stage asks for 8. Setup: on run 11 the flow's extracted setup read 24.35 ps where the sign-off
+# command read 14.2 (both at SS), so 20 here aims at 10 there.
+ECO_HOLD_MARGIN_PS ?= 8
+ECO_SETUP_MARGIN_PS ?= 20
 GRT_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 ROUTE_END_ITERATION ?= 64
 
 BACKEND_ENV = $(FLOW_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)
+	GRT_HOLD_MARGIN_PS=$(GRT_HOLD_MARGIN_PS) GRT_ADJUSTMENTS="$(GRT_ADJUSTMENTS)" ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) \
+	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
 .PHONY: cts grt route eco final gds netlist routed-image
 
 # Clock tree, with setup and hold repair on the propagated clocks
 $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/4_place.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/4_place.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/cts.tcl,$(CTS_BUFFERS) $(HOLD_MARGIN_PS))
+	$(call content_stamp,$@,$(FLOW_BUILD)/4_place.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/cts.tcl,$(CTS_BUFFERS) $(HOLD_MARGIN_PS) threads $(CTS_THREADS))
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/4_place.odb
-	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 \
+	$(BACKEND_ENV) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_cts.log; exit 1; }
 	@cat $(FLOW_REPORTS)/cts_tns.txt
 	-PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/report_clock_skew.tcl $@ > $(FLOW_REPORTS)/cts_clock_skew.txt 2>&1
@@ -29,10 +38,10 @@ cts: $(FLOW_BUILD)/5_cts.odb
 
 # Global route with repair on its parasitics
 $(FLOW_STAMPS)/grt.sha: FORCE $(FLOW_BUILD)/5_cts.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/grt.tcl,$(GRT_ADJUSTMENTS) $(HOLD_MARGIN_PS))
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/grt.tcl,$(GRT_ADJUSTMENTS) $(GRT_HOLD_MARGIN_PS) threads $(GRT_THREADS))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/5_cts.odb
-	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/grt.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 \
+	$(BACKEND_ENV) FLOW_THREADS=$(GRT_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/grt.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }
 	@cat $(FLOW_REPORTS)/grt_tns.txt
 
@@ -40,10 +49,10 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 
 # Detailed route
 $(FLOW_STAMPS)/route.sha: FORCE $(FLOW_BUILD)/5_1_grt.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_1_grt.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/route.tcl,$(ROUTE_END_ITERATION))
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_1_grt.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/route.tcl,$(ROUTE_END_ITERATION) threads $(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
-	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
+	$(BACKEND_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
 	@grep -E "^route:" $(FLOW_LOGS)/5_2_route.log
 
@@ -52,12 +61,12 @@ route: $(FLOW_BUILD)/5_2_route.odb
 # Timing and electrical ECO on the extracted routed database, a copy when nothing fails
 $(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/eco_extract.tcl \
-		$(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ROUTE_END_ITERATION))
+		$(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ROUTE_END_ITERATION) threads $(ECO_THREADS))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_BUILD)/5_2_route.odb
-	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco_extract.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 \
+	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco_extract.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_3_eco_extract.log; exit 1; }
-	$(BACKEND_ENV) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
+	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
 	@grep -E "^eco:" $(FLOW_LOGS)/5_3_eco.log
 
@@ -65,10 +74,10 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 
 # Fill, supply ties, final database, DEF, netlist and extracted timing
 $(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_3_eco.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,)
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,threads $(FINAL_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_3_eco.odb
-	$(BACKEND_ENV) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
+	$(BACKEND_ENV) FLOW_THREADS=$(FINAL_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 	@cat $(FLOW_REPORTS)/final_tns.txt
 

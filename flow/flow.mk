@@ -11,8 +11,20 @@ KIT_DIR := $(FLOW_ROOT)/build/kit/asap7
 ORFS_RESULTS := $(FLOW_ROOT)/build/orfs/results/asap7/andijan_lsu/base
 FLOW_HOME ?= /opt/orfs/flow
 
+# Thread count of each stage, pinned for this machine (15 cores, 48 GB). A stage repeats exactly only at a fixed
+# count, so each count is part of its stage's stamp and is printed in its log: a database built at another count is
+# not the release database. Detailed routing at 12 threads peaked at about 20 GB in run 11; two routers and an ECO
+# session side by side ran out of memory in run 10, so one flow runs at a time, and 3 cores stay for simulations.
+SYNTH_THREADS := 1
+FLOORPLAN_THREADS := 12
+PLACE_THREADS := 12
+CTS_THREADS := 12
+GRT_THREADS := 12
+ROUTE_THREADS := 12
+ECO_THREADS := 12
+FINAL_THREADS := 12
+
 # Settings by stage
-FLOW_THREADS ?= 8
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 MACROS_FLUSH_SOUTH ?= 0
 PLACE_DENSITY ?= 0.60
@@ -23,7 +35,7 @@ SDC_FILES := $(FLOW_ROOT)/flow/sdc/flow.sdc $(FLOW_ROOT)/flow/sdc/func.sdc
 STAGE_SCRIPTS := $(FLOW_ROOT)/flow/scripts/libraries.tcl $(FLOW_ROOT)/flow/scripts/design_setup.tcl
 
 FLOW_ENV := PLATFORM_DIR=$(KIT_DIR) SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v FLOW_SDC=$(FLOW_ROOT)/flow/sdc/flow.sdc \
-	REPORT_DIR=$(FLOW_REPORTS) RESULT_DIR=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+	REPORT_DIR=$(FLOW_REPORTS) RESULT_DIR=$(FLOW_BUILD) \
 	MACROS_FLUSH_SOUTH=$(MACROS_FLUSH_SOUTH) PLACE_DENSITY=$(PLACE_DENSITY) SCAN_PLACEHOLDER=$(SCAN_PLACEHOLDER)
 OPENROAD_RUN := openroad -exit -no_init
 
@@ -51,13 +63,14 @@ kit: $(KIT_DIR)/SOURCE
 
 # Synthesis
 $(FLOW_STAMPS)/synth.sha: FORCE $(KIT_DIR)/SOURCE
-	$(call content_stamp,$@,$(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(KIT_DIR)/SOURCE,$(SYNTH_DONT_USE))
+	$(call content_stamp,$@,$(RTL_FILES) $(FLOW_ROOT)/flow/config.mk $(KIT_DIR)/SOURCE,$(SYNTH_DONT_USE) threads $(SYNTH_THREADS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sha $(KIT_DIR)/SOURCE
 	@mkdir -p $(FLOW_LOGS)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk clean_synth > /dev/null
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk NUM_CORES=1 \
-		"DONT_USE_CELLS=$(SYNTH_DONT_USE)" $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_LOGS)/1_synth.log 2>&1 \
+	echo "threads: $(SYNTH_THREADS)" > $(FLOW_LOGS)/1_synth.log
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk NUM_CORES=$(SYNTH_THREADS) \
+		"DONT_USE_CELLS=$(SYNTH_DONT_USE)" $(ORFS_RESULTS)/1_2_yosys.v >> $(FLOW_LOGS)/1_synth.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/1_synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(FLOW_ROOT)/build/orfs/reports/asap7/andijan_lsu/base/synth_stat.txt $(FLOW_REPORTS)/synth_stat.txt 2>/dev/null || true
@@ -67,11 +80,11 @@ synth: $(FLOW_BUILD)/1_synth.v
 # Floorplan, scan swap included
 $(FLOW_STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/1_synth.v
 	$(call content_stamp,$@,$(FLOW_BUILD)/1_synth.v $(STAGE_SCRIPTS) $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
-		$(FLOW_ROOT)/flow/scripts/floorplan.tcl,$(MACROS_FLUSH_SOUTH))
+		$(FLOW_ROOT)/flow/scripts/floorplan.tcl,$(MACROS_FLUSH_SOUTH) threads $(FLOORPLAN_THREADS))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_BUILD)/1_synth.v
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
-	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 \
+	$(FLOW_ENV) FLOW_THREADS=$(FLOORPLAN_THREADS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+.*(not found|matches nothing|no such)" $(FLOW_LOGS)/2_floorplan.log \
 		|| { echo "flow: the SDC names an object that does not exist"; rm -f $@; exit 1; }
@@ -81,10 +94,10 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 
 # Power grid
 $(FLOW_STAMPS)/pdn.sha: FORCE $(FLOW_BUILD)/2_floorplan.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/libraries.tcl $(FLOW_ROOT)/flow/scripts/pdn.tcl,)
+	$(call content_stamp,$@,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/libraries.tcl $(FLOW_ROOT)/flow/scripts/pdn.tcl,threads $(FLOORPLAN_THREADS))
 
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha $(FLOW_BUILD)/2_floorplan.odb
-	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/pdn.tcl > $(FLOW_LOGS)/3_pdn.log 2>&1 \
+	$(FLOW_ENV) FLOW_THREADS=$(FLOORPLAN_THREADS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/pdn.tcl > $(FLOW_LOGS)/3_pdn.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/3_pdn.log; exit 1; }
 	@grep -E "PSM-0040|^pdn:" $(FLOW_LOGS)/3_pdn.log
 
@@ -95,10 +108,10 @@ PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(FLOW_ROOT
 	$(FLOW_ROOT)/flow/scripts/place.tcl
 
 $(FLOW_STAMPS)/place.sha: FORCE $(FLOW_BUILD)/3_pdn.odb
-	$(call content_stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_PLACEHOLDER))
+	$(call content_stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_PLACEHOLDER) threads $(PLACE_THREADS))
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha $(FLOW_BUILD)/3_pdn.odb
-	$(FLOW_ENV) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/place.tcl > $(FLOW_LOGS)/4_place.log 2>&1 \
+	$(FLOW_ENV) FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/place.tcl > $(FLOW_LOGS)/4_place.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/4_place.log; exit 1; }
 	@cat $(FLOW_REPORTS)/place_wns.txt $(FLOW_REPORTS)/place_tns.txt
 
@@ -108,17 +121,17 @@ place: $(FLOW_BUILD)/4_place.odb
 # check_setup runs on the functional and flow constraints; in shift, OpenSTA passes no edge through a clock gate
 # whose SE is held at 1, so its gated registers would read as unclocked there.
 ci-flow: $(FLOW_BUILD)/3_pdn.odb
-	$(FLOW_ENV) STOP_AFTER_GLOBAL=1 $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/place.tcl > $(FLOW_LOGS)/4_gpl.log 2>&1 \
+	$(FLOW_ENV) FLOW_THREADS=$(PLACE_THREADS) STOP_AFTER_GLOBAL=1 $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/place.tcl > $(FLOW_LOGS)/4_gpl.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/4_gpl.log; exit 1; }
 	@for sdc in func flow shift; do \
-		$(FLOW_ENV) FLOW_DB=$(FLOW_BUILD)/4_gpl.odb MODE_SDC=$(FLOW_ROOT)/flow/sdc/$$sdc.sdc CHECK_SETUP=$$([ $$sdc = shift ] && echo 0 || echo 1) \
+		$(FLOW_ENV) FLOW_THREADS=$(PLACE_THREADS) FLOW_DB=$(FLOW_BUILD)/4_gpl.odb MODE_SDC=$(FLOW_ROOT)/flow/sdc/$$sdc.sdc CHECK_SETUP=$$([ $$sdc = shift ] && echo 0 || echo 1) \
 			$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/check_constraints.tcl > $(FLOW_LOGS)/check_$$sdc.log 2>&1; \
 		status=$$?; grep -E "^constraints:" $(FLOW_LOGS)/check_$$sdc.log; \
 		if grep -E "WARNING STA-[0-9]+.*(not found|matches nothing)" $(FLOW_LOGS)/check_$$sdc.log; then \
 			echo "flow: $$sdc.sdc names an object that does not exist"; exit 1; fi; \
 		[ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/check_$$sdc.log; exit 1; }; \
 	done
-	$(FLOW_ENV) FLOW_DB=$(FLOW_BUILD)/4_gpl.odb $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	$(FLOW_ENV) FLOW_THREADS=$(PLACE_THREADS) FLOW_DB=$(FLOW_BUILD)/4_gpl.odb $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # Layout picture of the placed block, committed as runs/placed.png
 PYTHON_EXE ?= python3

@@ -117,3 +117,8 @@ max = 2
 [[goal]]
 figure = "bench_crossing_load_cycles"
 max = 2
+
+# outline fixed at RTL freeze: 334.80 x 83.70 um, 4:1, 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28023

@@ -28,12 +28,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
-# Repair setup at SS, then hold at FF with the same margin as after the tree
+# Repair setup at SS, then hold at FF with the global-route margin
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 20
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement

@@ -37,3 +37,4 @@ foreach corner {ss ff} {
 }
 
 set_thread_count $::env(FLOW_THREADS)
+puts "threads: [thread_count]"
