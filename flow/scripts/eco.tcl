@@ -26,7 +26,7 @@ proc endpoints_below {path_delay margin file} {
     set handle [open $file]
     set count 0
     foreach line [split [read $handle] \n] {
-        if {[regexp {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s*\(?[A-Z]*\)?\s*$} $line]} { incr count }
+        if {[regexp {\((MET|VIOLATED)\)\s*$} $line]} { incr count }
     }
     close $handle
     return $count
@@ -114,14 +114,15 @@ global_connect
 # Route the changed nets. The router can stop on a pin without an access point (DRT-1231) on a net that was not
 # touched, next to a new cell: take that net's wires off too and route again, up to four times. After that, take
 # every signal wire off and route the whole block again on the kept guides.
+proc eco_detailed_route {} {
+    set ::eco_route_status [catch {
+        detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    } ::eco_route_error]
+}
+
 proc eco_route {attempt} {
     set log $::env(REPORT_DIR)/eco_route_$attempt.log
-    tee -file $log {
-        set ::eco_route_status [catch {
-            detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
-                -verbose 1
-        } ::eco_route_error]
-    }
+    tee -file $log eco_detailed_route
     if {$::eco_route_status == 0} { return {} }
     set handle [open $log]
     set text [read $handle]
