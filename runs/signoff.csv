@@ -6,16 +6,16 @@ andijan_lsu,bench_hit_latency_cycles,6
 andijan_lsu,bench_load_gbps,14.4
 andijan_lsu,bench_replay_delay_max_cycles,96
 andijan_lsu,bench_store_cycles,2
-andijan_lsu,cell_area_um2,6595.28
+andijan_lsu,cell_area_um2,6684.23
 andijan_lsu,core_area_um2,26233.5
 andijan_lsu,die_area_um2,28022.8
 andijan_lsu,excepted_endpoints,1323
 andijan_lsu,exceptions,14
-andijan_lsu,hold_slack_ns,0.000493
+andijan_lsu,hold_slack_ns,0.008933
 andijan_lsu,max_delays_ns,1.111
 andijan_lsu,period_ns,1.111
-andijan_lsu,power_mw,70.6337
-andijan_lsu,setup_slack_ns,0.014164
+andijan_lsu,power_mw,70.6491
+andijan_lsu,setup_slack_ns,0.011915
 andijan_lsu,synth_cells,46585
 andijan_lsu,timed_endpoints,25930
-andijan_lsu,wire_length_um,536507
+andijan_lsu,wire_length_um,536964
