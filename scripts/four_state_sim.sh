@@ -25,7 +25,7 @@ mkdir -p "$work"
 
 # Simulate one design: rtl, a database, a netlist or a single SystemVerilog top
 run() {
-    local input="$1" name sources=()
+    local input="$1" name status sources=()
     case "$input" in
         rtl)
             name=rtl
@@ -45,10 +45,18 @@ run() {
         *.v)
             name="${name:-$(basename "$input" .v)}"
             [ -r "$input" ] || { echo "four_state: no netlist at $input"; return 1; }
-            # Map every Vt onto the RVT models and drop the unconnected physical cells
-            sed -E -e '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$/d' \
-                -e 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' "$input" > "$work/$name.sim.v"
-            sources=("$work/$name.sim.v")
+            # Drop the unconnected physical cells, which have no model
+            sed -E '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$/d' "$input" > "$work/$name.sim.v"
+
+            # Compare each LVT and SLVT cell with its RVT twin, then write models named for each Vt
+            echo "four_state: $name: checking the LVT and SLVT cells against their RVT twins"
+            rm -rf "$work/$name.models"
+            python3 "$root/scripts/check_vt_twins.py" --models "$models" --write-models "$work/$name.models" "$work/$name.sim.v" \
+                > "$work/$name.vt_twins.log" 2>&1
+            status=$?
+            grep -vE "^vt_twins: read " "$work/$name.vt_twins.log" | sed "s/^/  /"
+            [ $status -eq 0 ] || { echo "four_state: $name: the Vt twin check failed (log $work/$name.vt_twins.log)"; return 1; }
+            sources=("$work/$name.models"/*.v "$work/$name.sim.v")
             ;;
         *.sv)
             name="$(basename "$input" .sv)"
@@ -64,7 +72,7 @@ run() {
     echo "four_state: $name: compiling"
     iverilog -g2012 -o "$work/$name.vvp" -s four_state_tb "${model_files[@]}" "$root"/tb/sram/*.sv "${sources[@]}" \
         "$root/tb/four_state_tb.sv" > "$work/$name.compile.log" 2>&1
-    local status=$?
+    status=$?
     grep -E ": error|^Error|syntax error|Unknown module" "$work/$name.compile.log" | head -10
     [ $status -eq 0 ] || { echo "four_state: $name did not compile (log $work/$name.compile.log)"; return 1; }
 

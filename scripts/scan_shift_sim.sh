@@ -16,7 +16,7 @@ fail() {
 }
 
 # Check the tools and inputs
-for tool in openroad iverilog vvp timeout; do
+for tool in openroad iverilog vvp timeout python3; do
     command -v "$tool" >/dev/null 2>&1 || fail "$tool not found"
 done
 [ -r "$input" ] || fail "no database or netlist at $input"
@@ -55,16 +55,24 @@ grep -E "^scan_chains:|^Error" "$work/chains.log"
 [ $status -eq 0 ] && grep -q "^scan_chains: PASS" "$work/chains.log" || fail "the chain trace failed (log $work/chains.log)"
 [ "$(wc -l < "$work/chains.txt")" -eq 9 ] || fail "the trace gave $(wc -l < "$work/chains.txt") chains, not 9"
 
-# Map every Vt onto the RVT models, which are the only ones that the kit ships, and drop the unconnected
-# tap, fill and decap cells, which have no model
-sed -E -e '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$/d' -e 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' \
-    "$netlist" > "$work/netlist_sim.v"
+# Drop the unconnected tap, fill and decap cells, which have no model
+sed -E '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\(\);$/d' "$netlist" > "$work/netlist_sim.v"
+
+# Compare each LVT and SLVT cell with its RVT twin, then write models named for each Vt
+echo "scan_shift: checking the LVT and SLVT cells against their RVT twins"
+python3 "$root/scripts/check_vt_twins.py" --models "$models" --write-models "$work/models" "$work/netlist_sim.v" \
+    > "$work/vt_twins.log" 2>&1
+status=$?
+grep -vE "^vt_twins: read " "$work/vt_twins.log" | sed "s/^/  /"
+[ $status -eq 0 ] || fail "the Vt twin check failed (log $work/vt_twins.log)"
 
 # Compile the netlist with the cell and RAM models
 echo "scan_shift: compiling"
 model_files=("$models"/asap7sc7p5t_*_RVT_*.v)
 [ ${#model_files[@]} -eq 5 ] || fail "expected five RVT model files in $models, found ${#model_files[@]}"
-iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb "${model_files[@]}" "$root"/tb/sram/*.sv \
+vt_model_files=("$work"/models/asap7sc7p5t_*_*LVT_*.v)
+[ ${#vt_model_files[@]} -eq 10 ] || fail "expected ten LVT and SLVT model files in $work/models, found ${#vt_model_files[@]}"
+iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb "${model_files[@]}" "${vt_model_files[@]}" "$root"/tb/sram/*.sv \
     "$work/netlist_sim.v" "$root/tb/scan_shift_tb.sv" > "$work/compile.log" 2>&1
 status=$?
 grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | head -20
