@@ -210,3 +210,69 @@ Two checks of the project's own cover what the bench cannot see, and
   shifts a pattern through all of them at once. It passes on the final
   database of the frozen RTL, with 737 or 738 flops on each ``clk`` chain and
   84 on the ``hclk`` chain.
+
+Cell models
+~~~~~~~~~~~
+
+Both scripts simulate the netlist with the kit's behavioural Verilog models of
+the standard cells. The platform ships these for RVT only
+(``platforms/asap7/verilog/stdcell``). Neither ``$FLOW_HOME`` nor the ASAP7
+PDK installation holds LVT or SLVT Verilog models, although both hold Liberty,
+LEF, GDS and CDL views of all three Vts. Each script therefore writes an LVT
+and an SLVT copy of the five RVT model files under its work folder, with every
+module renamed from the ``_R`` suffix to ``_L`` or ``_SL``. The netlist is
+simulated as written, and each cell binds to a model named for its own Vt.
+
+The copies are written only after ``scripts/check_vt_twins.py`` has matched
+every LVT and SLVT master of the netlist with its RVT twin, the RVT master of
+the same name. Both scripts run the check on the netlist they are about to
+simulate, and they fail when it fails. You can also run it on its own, on a
+netlist or a database::
+
+   scripts/check_vt_twins.py build/andijan_lsu/1_synth.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Source
+     - What must match
+   * - Every LVT, RVT and SLVT NLDM Liberty file of the kit, at FF, SS and TT
+     - Pins and directions, power pins, the ``function`` of each output
+       (compared as a truth table, so the operand order may differ),
+       ``three_state``, ``state_function`` and ``internal_node``, the ``ff``,
+       ``latch`` and ``statetable`` groups with all their attributes
+       (``clocked_on``, ``next_state``, ``clear``, ``preset`` and the like),
+       the clock gating attributes, and ``test_cell`` where present
+   * - RVT behavioural models
+     - A module for the twin, whose ports are the twin's Liberty pins less
+       the internal ones
+   * - CDL netlists of the PDK, one for each Vt
+     - The same ports and the same devices with the same fin counts, where
+       only the device model (``nmos_lvt`` against ``nmos_rvt``) may differ
+
+Timing, power, capacitance, voltage and area attributes are not compared. Any
+other attribute or group in a cell fails the check as unclassified, so a
+Liberty file with new content cannot pass unread. An unreadable file, a missing
+view or a netlist without standard cells also fails it.
+
+One difference in the kit is accepted. The RVT FF library leaves
+``driver_type`` off the outputs of ``TIEHIx1`` and ``TIELOx1``, where every
+other library gives ``open_drain`` and ``open_source``. The check prints the
+acceptance on every run whose netlist uses those cells.
+
+On a netlist that instantiates every LVT and SLVT cell name of the kit's
+Liberty files, 404 of the 422 masters match their twins. The other 18 are the
+multi-bit flops of the kit's ``FAKE`` Liberty files (``DFFHQNV2X``,
+``DFFHQNV4X`` and ``DFFHQNH2V2X``, sizes x1 to x3), which have neither a
+behavioural model nor a CDL netlist at any Vt. A netlist that uses them fails
+the check. The flow does not read those libraries, which belong to the
+platform's flop clustering, and that is off.
+
+The models are behavioural. Icarus ignores their ``specify`` blocks, because
+the scripts do not pass ``-gspecify``, and no SDF is annotated. These
+simulations are therefore timing-free and check function only. The Vt flavours of a cell differ only in timing and power,
+which these simulations do not use, so the renamed models test nothing about
+the Vt itself. Timing at every Vt is left to the static timing analysis of the
+sign-off command. That the RVT models implement the RVT Liberty functions is
+taken from the kit, and the check compares only their port names.

@@ -549,7 +549,8 @@ def main():
     try:
         failures, model_paths, twins_checked, corners = check(arguments)
         if failures:
-            say(f"FAIL ({len(failures)} masters differ from their RVT twins or have none)")
+            say(f"FAIL ({len(failures)} of {twins_checked} LVT and SLVT masters differ from their RVT twins "
+                f"or have none)")
             return 1
         if arguments.write_models:
             write_models(model_paths, arguments.write_models)

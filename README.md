@@ -71,8 +71,10 @@ Known weaknesses:
   random cycles instead of a proof.
 - Mutant survivor 92 (the AG index register enable) is argued equivalent by
   hand in `doc/verification.rst`, without a proof.
-- Netlist simulations of the project's own scripts map every Vt to the kit's
-  RVT models.
+- The kit has behavioural models for RVT cells only. The project's own
+  netlist simulations use LVT and SLVT copies renamed from them, after a check
+  that each cell matches its RVT twin in Liberty and CDL, so they are
+  timing-free and say nothing about the Vt itself.
 
 `make ci` took 24 minutes on this machine from a clean clone of commit f9aeb72
 with an empty HOME, coverage included (25 to 29 minutes on earlier commits),
