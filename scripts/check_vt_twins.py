@@ -13,7 +13,8 @@ TAG = "vt_twins"
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 VT_TAGS = {name: tag for tag, name in VT_NAMES.items()}
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_([A-Za-z]+)$")
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\((\s*\)\s*;)?", re.M)
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
 MODULE_NAME = re.compile(r"^\s*module\s+(\w+)", re.M)
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*\(([^)]*)\)\s*;", re.M)
 LIBERTY_FILE = re.compile(r"_(LVT|RVT|SLVT)_([A-Z]+)_nldm_\w+\.lib(\.gz)?$")
@@ -346,10 +347,18 @@ def netlist_masters(path):
     text = read_text(path)
     defined = set(MODULE_NAME.findall(text))
     counts = {}
-    for master in INSTANCE.findall(text):
+    physical = 0
+    for master, unconnected in INSTANCE.findall(text):
         if master in ("module", "macromodule", "primitive") or master in defined:
             continue
+
+        # Skip the tap, fill and decap cells without connections, as the simulations do
+        if unconnected and PHYSICAL.match(master):
+            physical += 1
+            continue
         counts[master] = counts.get(master, 0) + 1
+    if physical:
+        say(f"{path}: {physical} unconnected tap, fill and decap cells left out")
     return counts
 
 
@@ -454,13 +463,14 @@ def check(arguments):
 
     # Collect the standard cell masters of the netlist
     netlist = arguments.netlist
+    if not os.path.isfile(netlist):
+        raise CheckError(f"no netlist or database at {netlist}")
     if netlist.endswith(".odb"):
         say(f"writing the netlist of {netlist}")
-        scratch = tempfile.mkdtemp(prefix="vt_twins_")
-        netlist = write_netlist(netlist, scratch)
-    if not os.path.isfile(netlist):
-        raise CheckError(f"no netlist at {netlist}")
-    counts = netlist_masters(netlist)
+        with tempfile.TemporaryDirectory(prefix="vt_twins_") as scratch:
+            counts = netlist_masters(write_netlist(netlist, scratch))
+    else:
+        counts = netlist_masters(netlist)
     masters = {}
     others = []
     for master in counts:
