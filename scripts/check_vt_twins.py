@@ -540,7 +540,7 @@ def check(arguments):
     twins_checked = sum(1 for _, tag in masters.values() if tag in ("L", "SL"))
     say(f"compared {twins_checked} LVT and SLVT masters with their RVT twins and {compared - twins_checked} RVT "
         f"masters with their models at {', '.join(corners)}")
-    return failures, model_paths, twins_checked, corners
+    return failures, model_paths, len(masters), twins_checked, corners
 
 
 def main():
@@ -557,10 +557,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        failures, model_paths, twins_checked, corners = check(arguments)
+        failures, model_paths, master_count, twins_checked, corners = check(arguments)
         if failures:
-            say(f"FAIL ({len(failures)} of {twins_checked} LVT and SLVT masters differ from their RVT twins "
-                f"or have none)")
+            say(f"FAIL ({len(failures)} of {master_count} masters lack a model or twin, or differ from their twin)")
             return 1
         if arguments.write_models:
             write_models(model_paths, arguments.write_models)
