@@ -269,6 +269,25 @@ behavioural model nor a CDL netlist at any Vt. A netlist that uses them fails
 the check. The flow does not read those libraries, which belong to the
 platform's flop clustering, and that is off.
 
+With these models both scripts were run on the flow of commit 4c12999 before
+its routing. The results are below, and the final database has not been run
+with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Input
+     - LVT and SLVT cells
+     - Result
+   * - Synthesized netlist
+     - 6,918 and 9,573 of 61 masters
+     - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown
+   * - Placed database
+     - 11,248 and 4,230 of 68 masters
+     - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown.
+       ``scan_shift_sim.sh`` PASS, nine chains, no wrong bit
+
 The models are behavioural. Icarus ignores their ``specify`` blocks, because
 the scripts do not pass ``-gspecify``, and no SDF is annotated. These
 simulations are therefore timing-free and check function only. The Vt flavours of a cell differ only in timing and power,
