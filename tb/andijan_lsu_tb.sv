@@ -256,6 +256,21 @@ module andijan_lsu_tb;
   int hit_latency_max;
   int gather_latency_max;
   int replay_delay_max;
+  int replayed_loads;
+  int crossing_store_cycles;
+
+  // latency by access class
+  localparam int ALIGNED_HIT_LOAD = 0;
+  localparam int UNALIGNED_HIT_LOAD = 1;
+  localparam int CROSSING_HIT_LOAD = 2;
+  localparam int INDEX_GATHER = 3;
+  localparam int STRIDE_GATHER = 4;
+  localparam int ACCESS_CLASSES = 5;
+  string class_figure[ACCESS_CLASSES] = '{"aligned_hit_latency", "unaligned_hit_latency", "crossing_load_latency",
+                                          "index_gather_latency", "stride_gather_latency"};
+  int class_count[ACCESS_CLASSES];
+  int class_latency_min[ACCESS_CLASSES];
+  int class_latency_max[ACCESS_CLASSES];
   int clean_loads;
   int clean_crossing_loads;
   int gathers_seen;
@@ -301,6 +316,13 @@ module andijan_lsu_tb;
     hit_latency_max = 0;
     gather_latency_max = 0;
     replay_delay_max = 0;
+    replayed_loads = 0;
+    crossing_store_cycles = 0;
+    for (int i = 0; i < ACCESS_CLASSES; i++) begin
+      class_count[i] = 0;
+      class_latency_min[i] = 0;
+      class_latency_max[i] = 0;
+    end
     clean_loads = 0;
     clean_crossing_loads = 0;
     gathers_seen = 0;
@@ -415,6 +437,14 @@ module andijan_lsu_tb;
     end
   endtask
 
+  function automatic void note_latency(int access_class, int latency);
+    if (class_count[access_class] == 0 || latency < class_latency_min[access_class])
+      class_latency_min[access_class] = latency;
+    if (latency > class_latency_max[access_class])
+      class_latency_max[access_class] = latency;
+    class_count[access_class]++;
+  endfunction
+
   // Check one response against the oldest expected load or gather
   task automatic check_response();
     expect_t entry;
@@ -461,12 +491,16 @@ module andijan_lsu_tb;
                          latency, entry.latency));
         if (!is_crossing(entry.addr) && latency > hit_latency_max)
           hit_latency_max = latency;
-        if (is_crossing(entry.addr))
+        if (is_crossing(entry.addr)) begin
           clean_crossing_loads++;
-        else
+          note_latency(CROSSING_HIT_LOAD, latency);
+        end else begin
           clean_loads++;
+          note_latency(entry.addr[3:0] == '0 ? ALIGNED_HIT_LOAD : UNALIGNED_HIT_LOAD, latency);
+        end
       end else begin
         nonclean_outstanding--;
+        replayed_loads++;
         if (latency < entry.latency)
           fail($sformatf("replayed LOAD addr=%08h tag=%0d answered after %0d cycles", entry.addr, entry.tag,
                          latency));
@@ -480,6 +514,7 @@ module andijan_lsu_tb;
                        entry.tag, latency, entry.latency));
       if (latency > gather_latency_max)
         gather_latency_max = latency;
+      note_latency(entry.op == OP_GATHER ? INDEX_GATHER : STRIDE_GATHER, latency);
     end
   endtask
 
@@ -1264,6 +1299,10 @@ module andijan_lsu_tb;
 
     expect_count("clean hit loads", clean_loads, 100);
     expect_count("gathers", gathers_seen, 100);
+    expect_count("replayed loads", replayed_loads, 1);
+    for (int i = 0; i < ACCESS_CLASSES; i++)
+      expect_count(class_figure[i], class_count[i], 1);
+    $display("replayed loads: %0d, largest delay %0d cycles", replayed_loads, replay_delay_max);
     $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
     $display("FIGURE gather_latency_cycles %0d", gather_latency_max);
     $display("FIGURE load_gbps %0.3f", load_gbps);
@@ -1271,10 +1310,21 @@ module andijan_lsu_tb;
     $display("FIGURE store_cycles %0d", store_cycles);
     $display("FIGURE crossing_load_cycles %0d", crossing_load_cycles);
     $display("FIGURE replay_delay_max_cycles %0d", replay_delay_max);
+    $display("FIGURE crossing_store_cycles %0d", crossing_store_cycles);
+
+    // print each access class, largest latency and then smallest
+    for (int i = 0; i < ACCESS_CLASSES; i++) begin
+      $display("%s: %0d accesses, %0d to %0d cycles", class_figure[i], class_count[i], class_latency_min[i],
+               class_latency_max[i]);
+      $display("FIGURE %s_cycles %0d", class_figure[i], class_latency_max[i]);
+      $display("FIGURE %s_min_cycles %0d", class_figure[i], class_latency_min[i]);
+    end
   endtask
 
   task automatic test_latency();
     bit [31:0] base;
+    int count;
+    int cycles;
     $display("phase: warm");
     fill_gather_buffer();
     warm_region(40, 10, 8);
@@ -1297,6 +1347,14 @@ module andijan_lsu_tb;
     for (int offset = 49; offset <= 63; offset++)
       load(line_address(40 + offset % 2, 10 + offset % 7) + 32'(offset), pick(0, 2));
     drain();
+
+    $display("phase: back-to-back crossing hit stores");
+    start_stream();
+    for (int offset = 49; offset <= 63; offset++)
+      store(line_address(40 + offset % 2, 10 + offset % 7) + 32'(offset), 16'(random_word()));
+    end_stream();
+    cycles = stream_cycles("crossing store", 3, 3, count);
+    crossing_store_cycles = (cycles + count - 1) / count;
     idle(30);
 
     $display("phase: gathers and strided gathers");
@@ -1320,7 +1378,8 @@ module andijan_lsu_tb;
     expect_count("clean hit loads", clean_loads, 80);
     expect_count("clean crossing loads", clean_crossing_loads, 15);
     expect_count("gathers", gathers_seen, 48);
-    $display("largest hit latency %0d, gather latency %0d", hit_latency_max, gather_latency_max);
+    $display("largest hit latency %0d, gather latency %0d, crossing store issue cycles %0d", hit_latency_max,
+             gather_latency_max, crossing_store_cycles);
   endtask
 
   task automatic test_hazards();
