@@ -31,11 +31,12 @@ the findings in :doc:`design_review`.
    * - Run
      - Contents
    * - ``test=workload``
-     - First aligned, unaligned and crossing hit loads, plain and strided
-       gathers, and loads and gathers interleaved, each at its exact latency
-       (also alone as ``+test=latency``). Then streams of hit loads, gathers,
-       hit stores and crossing loads, and mixed traffic with misses. It prints
-       the figures below and gives the activity for power.
+     - First aligned, unaligned and crossing hit loads, a stream of crossing
+       hit stores, plain and strided gathers, and loads and gathers
+       interleaved, each at its exact latency (also alone as
+       ``+test=latency``). Then streams of hit loads, gathers, hit stores and
+       crossing loads, and mixed traffic with misses. It prints the figures
+       below and gives the activity for power.
    * - ``test=hazards``
      - Accesses behind a dirty miss (R1), store miss then load and two misses
        in one set (R2), replayed loads against gathers (R3), a crossing store
@@ -85,8 +86,14 @@ Figures
 -------
 
 The workload run prints these figures. Latency is counted as :doc:`interface`
-defines it, and the latency figures take only accesses accepted with no older
-miss or command in progress. The load bandwidth is taken at 900 MHz.
+defines it, from the cycle in which a request is accepted to the cycle in
+which its response is valid. A load latency figure takes every load accepted
+with no older miss or command in progress, over the whole run. A gather
+latency figure takes every gather, because a miss does not delay gathers.
+Stores have no
+response, so their figures are issue cycles per store, taken from a
+back-to-back stream in which every gap between acceptances must be exactly
+that long. The load bandwidth is taken at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -96,14 +103,6 @@ miss or command in progress. The load bandwidth is taken at 900 MHz.
      - Measured over
      - Limit
      - Measured
-   * - ``hit_latency_cycles``
-     - every hit load that is not a crossing one, largest value
-     - at most 6
-     - 6
-   * - ``gather_latency_cycles``
-     - every gather, largest value
-     - at most 4
-     - 4
    * - ``load_gbps``
      - 96 back-to-back hit loads, 16 bytes each
      - at least 14.4
@@ -112,18 +111,101 @@ miss or command in progress. The load bandwidth is taken at 900 MHz.
      - 96 back-to-back gathers, one in three strided
      - at least 1.0
      - 1.0
-   * - ``store_cycles``
-     - 48 back-to-back hit stores, issue cycles per store
-     - at most 2
+   * - ``hit_latency_cycles``
+     - every hit load that is not a crossing one, largest value
+     - at most 6
+     - 6
+   * - ``gather_latency_cycles``
+     - every gather, largest value
+     - at most 4
+     - 4
+
+Cycles by access class
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each class with a fixed latency prints its largest value under the name in
+the table and its smallest under the same name with ``_min`` before
+``_cycles`` (for example ``aligned_hit_latency_min_cycles``). The bench checks
+every access of these classes against its exact latency, so the two agree
+whenever the run passes. If no access of a class is answered, or no load is
+replayed, the run fails before it prints any figure. Note that
+``crossing_load_cycles`` counts issue cycles, and the latency of a crossing
+load is ``crossing_load_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 10 16 16
+
+   * - Class
+     - Figure
+     - Cycles
+     - Limit
+     - Accesses
+   * - LOAD hit, aligned
+     - ``aligned_hit_latency_cycles``
+     - 6
+     - 6
+     - 56
+   * - LOAD hit, unaligned within a line
+     - ``unaligned_hit_latency_cycles``
+     - 6
+     - 6
+     - 274
+   * - LOAD hit, crossing a line
+     - ``crossing_load_latency_cycles``
+     - 7
+     - 7
+     - 93
+   * - LOAD crossing a line, issue
+     - ``crossing_load_cycles``
      - 2
-   * - ``crossing_load_cycles``
-     - 48 back-to-back crossing hit loads, issue cycles per load
      - at most 2
+     - 48
+   * - GATHER
+     - ``index_gather_latency_cycles``
+     - 4
+     - 4
+     - 198
+   * - GATHER_STRIDE
+     - ``stride_gather_latency_cycles``
+     - 4
+     - 4
+     - 116
+   * - STORE within a line, issue
+     - ``store_cycles``
      - 2
-   * - ``replay_delay_max_cycles``
-     - loads that missed or were replayed, largest delay from acceptance
+     - at most 2
+     - 48
+   * - STORE crossing a line, issue
+     - ``crossing_store_cycles``
+     - 3
+     - 3
+     - 15
+   * - LOAD that missed or was replayed, largest delay from acceptance
+     - ``replay_delay_max_cycles``
+     - 86
      - none
-     - 74
+     - 231
+
+The limits of ``hit_latency_cycles``, ``gather_latency_cycles``,
+``load_gbps``, ``gathers_per_cycle``, ``store_cycles`` and
+``crossing_load_cycles`` are goals of the sign-off configuration. The other
+limits are the specification's and are checked by the bench alone. The
+figures above come from the ``test=workload`` run of the following command, on
+commit ``fcdb5ce`` with the frozen RTL::
+
+   signoff run signoff/andijan_lsu.toml --only bench -j 2
+
+The replay delay depends on the random L2 delays and on the order of the
+mixed traffic, so it moves whenever the workload changes (it was 96 before the
+crossing-store stream was added). The bench rows of ``runs/signoff.csv``
+were renewed from the same command with ``--record``.
+
+``tests/cases/bench_no_stride_gather.patch`` shows the class check failing.
+It makes the bench issue every strided gather as a plain one. With the patch
+applied to a copy of the project, the workload run ends with::
+
+   BENCH FAIL stride_gather_latency: only 0 seen, expected at least 1 (cycle 7176, 7973000)
 
 Coverage
 --------
