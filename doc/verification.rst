@@ -157,20 +157,23 @@ are now caught in ``test=l2``:
   store, then invalidated, and way 0 is refilled. A load of the old way 1
   line must miss and return the L2 data.
 
-One control mutant survives, because its proof in the tool does not finish
-within its limit. It changes no port value under any inputs, for the reasons
-below.
+One control mutant survives in the tool, because the tool's own proof of it
+does not finish within its limit. It changes no port value under any inputs,
+for the reasons below, and a proof of the project's own shows it equivalent.
 
 Survivor 92, the AG index register loaded in every cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant makes ``ag_index`` in ``lsu_issue`` load the issue-port index in
+The tool describes the mutant as ``u_issue.issue stuck at 1 as the condition
+of 'if (issue) begin', in the logic of u_issue.ag_index`` (line 287 of
+``rtl/lsu_issue.sv``). It makes ``ag_index`` load the issue-port index in
 every cycle instead of only when an operation issues. The register feeds only
 ``lsu_agen``, and there only two things:
 
 - the eight gather entry addresses, registered into ``tc_entry``. They reach
-  the gather-buffer read register, whose clock is enabled only by
-  ``tc_gather`` (a gather valid in TC);
+  the gather-buffer read register, whose clock is enabled by ``tc_gather`` (a
+  gather valid in TC) or by ``scan_en``. The response takes that register
+  only for a gather valid in DR;
 - the group ``ag_group``. It is used as the gather-buffer write group when a
   GB_WRITE is valid in AG, and after three register stages when a GB_FILL is
   valid in RO. The write group is read only with the write enable.
@@ -185,6 +188,82 @@ crossing loads and stores, which use neither the entry addresses nor the
 group. The enable therefore only saves power, and the mutant is equivalent.
 The AG write-data register under the same enable (mutant 91) was proved
 equivalent by the tool.
+
+Proof of survivor 92
+~~~~~~~~~~~~~~~~~~~~
+
+You prove the mutant equivalent with::
+
+   scripts/prove_mutant_92.sh
+
+The script copies ``rtl/lsu_issue.sv`` to ``build/formal/mutant_92/`` and
+applies ``formal/mutant_92/mutant_92.sed``, which moves the ``ag_index`` load
+out of ``if (issue)`` into a register of its own. This is the tool's change
+written in the source, since with the condition stuck at 1 the register loads
+``issue_index`` in every cycle. SymbiYosys then reads
+``formal/mutant_92/mutant_92.sby``, which builds two copies of the path in
+``formal/mutant_92/gather_path.sv``, one with the original issue stage and one
+with the mutant, and joins them into a miter whose assertion fails when any
+output differs. ABC proves the miter in two steps. Signal correspondence with
+six frames of induction merges the registers that both copies hold alike
+(6,677 latches of the AIG down to 3,438), and PDR proves the rest. The script
+ends with PASS only when the prover reports PASS, and fails on anything else,
+including a time-out after 1,200 s.
+
+The path holds the four modules that ``ag_index`` reaches (``lsu_issue``,
+``lsu_agen``, ``lsu_gather_buf`` and ``lsu_resp``), connected as in
+``andijan_lsu``. Its outputs are every net by which these modules drive the
+rest of the top, the response port included. ``ag_index``, the gather entry
+addresses, the write group and the gather-buffer contents are therefore
+compared only through what the rest of the design sees. Its inputs are every
+net that enters these modules, free in every cycle and equal in both copies.
+The result holds for the whole design, because as long as the outputs agree,
+the rest of the design returns the same values to both copies.
+
+The proof rests on these conditions:
+
+- Both copies start with every register at zero, as the sign-off command's own
+  proofs do. ``rst`` is a free input, so every reset sequence is covered,
+  including none.
+- ``scan_en`` is free as well, so the proof also covers the clock gates held
+  open for scan. The RTL has no scan chains, because they are stitched after
+  placement.
+- The kit's clock gate cell is modelled in ``formal/mutant_92/icg_model.sv``
+  by its Liberty function (``latch_posedge_precontrol``). Yosys
+  (``formalff -declockgate``) turns each gated register into a register of
+  ``clk`` with the gate's enable, which keeps its behaviour, and the setup
+  stops if a latch or another clock remains.
+- No input is constrained, apart from the single-clock model of ``clk``
+  itself.
+
+A run with ``tests/cases/ag_index_constant.sed``, which loads ``ag_index``
+with zero at every issue, must fail, and it does. The prover finds a
+counterexample in which a gather with non-zero indices issues in the first
+cycle and the mutant reads other entries, so ``resp_data`` differs four cycles
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutation
+     - Result
+     - Time (one process)
+   * - ``formal/mutant_92/mutant_92.sed``
+     - PASS, property proved
+     - 108 to 198 s in four runs
+   * - ``tests/cases/ag_index_constant.sed``
+     - FAIL, counterexample at step 4 (``resp_data``)
+     - 84 and 122 s in two runs
+
+The times were taken while a place-and-route run used 12 of the machine's 15
+cores. Signal correspondence takes most of the time, and PDR about 12 s. CI
+does not run the proof. Plain PDR gave no result in two earlier attempts. On
+a first version, which modelled the clock gates as latches on a free clock
+(9,470 latches), it ran for 15 minutes, and on the final miter it was stopped
+undecided after about four minutes. The sign-off command still counts the
+mutant as a survivor, because its own proof stays undecided, and the bars
+allow for it (19 of 20 control mutants caught).
 
 Netlists
 --------

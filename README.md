@@ -69,8 +69,10 @@ Known weaknesses:
 - The equivalence and RTL checks compare only with `scan_en` = 0, and the RTL
   check rests 9 of its 18,968 compare points (`u_ahb.csr_word` bits) on 20,000
   random cycles instead of a proof.
-- Mutant survivor 92 (the AG index register enable) is argued equivalent by
-  hand in `doc/verification.rst`, without a proof.
+- Mutant survivor 92 (the AG index register enable) stays a survivor in the
+  sign-off command, whose own proof of it times out. `scripts/prove_mutant_92.sh`
+  proves it equivalent at the outputs of the issue, gather and response path,
+  from a start with every register at zero.
 - Netlist simulations of the project's own scripts map every Vt to the kit's
   RVT models.
 
@@ -84,7 +86,8 @@ time, and the function checks run alongside it.
 You need the tools of the chip image: the `signoff` command (the project's
 sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 `read_slang`, Verilator, Icarus Verilog and KLayout. `make model` also needs
-Debian's `rumur`.
+Debian's `rumur`, and `scripts/prove_mutant_92.sh` needs SymbiYosys (`sby`)
+with ABC.
 
 | Command | What it does |
 |---|---|
