@@ -51,4 +51,5 @@ own-checks: gds
 	CHECK_SPEF=build/andijan_lsu/6_final.spef scripts/report_clock_skew.tcl $(FINAL_DB) || status=1; \
 	FLOW_DB=$(abspath $(FINAL_DB)) $(FLOW_ENV) FLOW_THREADS=4 $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
 	scripts/test_withdrawn_macro.sh || status=1; \
+	scripts/prove_mutant_92.sh || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status
