@@ -31,11 +31,12 @@ the findings in :doc:`design_review`.
    * - Run
      - Contents
    * - ``test=workload``
-     - First aligned, unaligned and crossing hit loads, plain and strided
-       gathers, and loads and gathers interleaved, each at its exact latency
-       (also alone as ``+test=latency``). Then streams of hit loads, gathers,
-       hit stores and crossing loads, and mixed traffic with misses. It prints
-       the figures below and gives the activity for power.
+     - First aligned, unaligned and crossing hit loads, a stream of crossing
+       hit stores, plain and strided gathers, and loads and gathers
+       interleaved, each at its exact latency (also alone as
+       ``+test=latency``). Then streams of hit loads, gathers, hit stores and
+       crossing loads, and mixed traffic with misses. It prints the figures
+       below and gives the activity for power.
    * - ``test=hazards``
      - Accesses behind a dirty miss (R1), store miss then load and two misses
        in one set (R2), replayed loads against gathers (R3), a crossing store
@@ -85,8 +86,14 @@ Figures
 -------
 
 The workload run prints these figures. Latency is counted as :doc:`interface`
-defines it, and the latency figures take only accesses accepted with no older
-miss or command in progress. The load bandwidth is taken at 900 MHz.
+defines it, from the cycle in which a request is accepted to the cycle in
+which its response is valid. A load latency figure takes every load accepted
+with no older miss or command in progress, over the whole run. A gather
+latency figure takes every gather, because a miss does not delay gathers.
+Stores have no
+response, so their figures are issue cycles per store, taken from a
+back-to-back stream in which every gap between acceptances must be exactly
+that long. The load bandwidth is taken at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -96,14 +103,6 @@ miss or command in progress. The load bandwidth is taken at 900 MHz.
      - Measured over
      - Limit
      - Measured
-   * - ``hit_latency_cycles``
-     - every hit load that is not a crossing one, largest value
-     - at most 6
-     - 6
-   * - ``gather_latency_cycles``
-     - every gather, largest value
-     - at most 4
-     - 4
    * - ``load_gbps``
      - 96 back-to-back hit loads, 16 bytes each
      - at least 14.4
@@ -112,18 +111,101 @@ miss or command in progress. The load bandwidth is taken at 900 MHz.
      - 96 back-to-back gathers, one in three strided
      - at least 1.0
      - 1.0
-   * - ``store_cycles``
-     - 48 back-to-back hit stores, issue cycles per store
-     - at most 2
+   * - ``hit_latency_cycles``
+     - every hit load that is not a crossing one, largest value
+     - at most 6
+     - 6
+   * - ``gather_latency_cycles``
+     - every gather, largest value
+     - at most 4
+     - 4
+
+Cycles by access class
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each class with a fixed latency prints its largest value under the name in
+the table and its smallest under the same name with ``_min`` before
+``_cycles`` (for example ``aligned_hit_latency_min_cycles``). The bench checks
+every access of these classes against its exact latency, so the two agree
+whenever the run passes. If no access of a class is answered, or no load is
+replayed, the run fails before it prints any figure. Note that
+``crossing_load_cycles`` counts issue cycles, and the latency of a crossing
+load is ``crossing_load_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 32 10 16 16
+
+   * - Class
+     - Figure
+     - Cycles
+     - Limit
+     - Accesses
+   * - LOAD hit, aligned
+     - ``aligned_hit_latency_cycles``
+     - 6
+     - 6
+     - 56
+   * - LOAD hit, unaligned within a line
+     - ``unaligned_hit_latency_cycles``
+     - 6
+     - 6
+     - 274
+   * - LOAD hit, crossing a line
+     - ``crossing_load_latency_cycles``
+     - 7
+     - 7
+     - 93
+   * - LOAD crossing a line, issue
+     - ``crossing_load_cycles``
      - 2
-   * - ``crossing_load_cycles``
-     - 48 back-to-back crossing hit loads, issue cycles per load
      - at most 2
+     - 48
+   * - GATHER
+     - ``index_gather_latency_cycles``
+     - 4
+     - 4
+     - 198
+   * - GATHER_STRIDE
+     - ``stride_gather_latency_cycles``
+     - 4
+     - 4
+     - 116
+   * - STORE within a line, issue
+     - ``store_cycles``
      - 2
-   * - ``replay_delay_max_cycles``
-     - loads that missed or were replayed, largest delay from acceptance
+     - at most 2
+     - 48
+   * - STORE crossing a line, issue
+     - ``crossing_store_cycles``
+     - 3
+     - 3
+     - 15
+   * - LOAD that missed or was replayed, largest delay from acceptance
+     - ``replay_delay_max_cycles``
+     - 86
      - none
-     - 74
+     - 231
+
+The limits of ``hit_latency_cycles``, ``gather_latency_cycles``,
+``load_gbps``, ``gathers_per_cycle``, ``store_cycles`` and
+``crossing_load_cycles`` are goals of the sign-off configuration. The other
+limits are the specification's and are checked by the bench alone. The
+figures above come from the ``test=workload`` run of the following command, on
+commit ``fcdb5ce`` with the frozen RTL::
+
+   signoff run signoff/andijan_lsu.toml --only bench -j 2
+
+The replay delay depends on the random L2 delays and on the order of the
+mixed traffic, so it moves whenever the workload changes (it was 96 before the
+crossing-store stream was added). The bench rows of ``runs/signoff.csv``
+were renewed from the same command with ``--record``.
+
+``tests/cases/bench_no_stride_gather.patch`` shows the class check failing.
+It makes the bench issue every strided gather as a plain one. With the patch
+applied to a copy of the project, the workload run ends with::
+
+   BENCH FAIL stride_gather_latency: only 0 seen, expected at least 1 (cycle 7176, 7973000)
 
 Coverage
 --------
@@ -157,20 +239,23 @@ are now caught in ``test=l2``:
   store, then invalidated, and way 0 is refilled. A load of the old way 1
   line must miss and return the L2 data.
 
-One control mutant survives, because its proof in the tool does not finish
-within its limit. It changes no port value under any inputs, for the reasons
-below.
+One control mutant survives in the tool, because the tool's own proof of it
+does not finish within its limit. It changes no port value under any inputs,
+for the reasons below, and a proof of the project's own shows it equivalent.
 
 Survivor 92, the AG index register loaded in every cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant makes ``ag_index`` in ``lsu_issue`` load the issue-port index in
+The tool describes the mutant as ``u_issue.issue stuck at 1 as the condition
+of 'if (issue) begin', in the logic of u_issue.ag_index`` (line 287 of
+``rtl/lsu_issue.sv``). It makes ``ag_index`` load the issue-port index in
 every cycle instead of only when an operation issues. The register feeds only
 ``lsu_agen``, and there only two things:
 
 - the eight gather entry addresses, registered into ``tc_entry``. They reach
-  the gather-buffer read register, whose clock is enabled only by
-  ``tc_gather`` (a gather valid in TC);
+  the gather-buffer read register, whose clock is enabled by ``tc_gather`` (a
+  gather valid in TC) or by ``scan_en``. The response takes that register
+  only for a gather valid in DR;
 - the group ``ag_group``. It is used as the gather-buffer write group when a
   GB_WRITE is valid in AG, and after three register stages when a GB_FILL is
   valid in RO. The write group is read only with the write enable.
@@ -185,6 +270,82 @@ crossing loads and stores, which use neither the entry addresses nor the
 group. The enable therefore only saves power, and the mutant is equivalent.
 The AG write-data register under the same enable (mutant 91) was proved
 equivalent by the tool.
+
+Proof of survivor 92
+~~~~~~~~~~~~~~~~~~~~
+
+You prove the mutant equivalent with::
+
+   scripts/prove_mutant_92.sh
+
+The script copies ``rtl/lsu_issue.sv`` to ``build/formal/mutant_92/`` and
+applies ``formal/mutant_92/mutant_92.sed``, which moves the ``ag_index`` load
+out of ``if (issue)`` into a register of its own. This is the tool's change
+written in the source, since with the condition stuck at 1 the register loads
+``issue_index`` in every cycle. SymbiYosys then reads
+``formal/mutant_92/mutant_92.sby``, which builds two copies of the path in
+``formal/mutant_92/gather_path.sv``, one with the original issue stage and one
+with the mutant, and joins them into a miter whose assertion fails when any
+output differs. ABC proves the miter in two steps. Signal correspondence with
+six frames of induction merges the registers that both copies hold alike
+(6,677 latches of the AIG down to 3,438), and PDR proves the rest. The script
+ends with PASS only when the prover reports PASS, and fails on anything else,
+including a time-out after 1,200 s.
+
+The path holds the four modules that ``ag_index`` reaches (``lsu_issue``,
+``lsu_agen``, ``lsu_gather_buf`` and ``lsu_resp``), connected as in
+``andijan_lsu``. Its outputs are every net by which these modules drive the
+rest of the top, the response port included. ``ag_index``, the gather entry
+addresses, the write group and the gather-buffer contents are therefore
+compared only through what the rest of the design sees. Its inputs are every
+net that enters these modules, free in every cycle and equal in both copies.
+The result holds for the whole design, because as long as the outputs agree,
+the rest of the design returns the same values to both copies.
+
+The proof rests on these conditions:
+
+- Both copies start with every register at zero, as the sign-off command's own
+  proofs do. ``rst`` is a free input, so every reset sequence is covered,
+  including none.
+- ``scan_en`` is free as well, so the proof also covers the clock gates held
+  open for scan. The RTL has no scan chains, because they are stitched after
+  placement.
+- The kit's clock gate cell is modelled in ``formal/mutant_92/icg_model.sv``
+  by its Liberty function (``latch_posedge_precontrol``). Yosys
+  (``formalff -declockgate``) turns each gated register into a register of
+  ``clk`` with the gate's enable, which keeps its behaviour, and the setup
+  stops if a latch or another clock remains.
+- No input is constrained, apart from the single-clock model of ``clk``
+  itself.
+
+A run with ``tests/cases/ag_index_constant.sed``, which loads ``ag_index``
+with zero at every issue, must fail, and it does. The prover finds a
+counterexample in which a gather with non-zero indices issues in the first
+cycle and the mutant reads other entries, so ``resp_data`` differs four cycles
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutation
+     - Result
+     - Time (one process)
+   * - ``formal/mutant_92/mutant_92.sed``
+     - PASS, property proved
+     - 108 to 198 s in four runs
+   * - ``tests/cases/ag_index_constant.sed``
+     - FAIL, counterexample at step 4 (``resp_data``)
+     - 84 and 122 s in two runs
+
+The times were taken while a place-and-route run used 12 of the machine's 15
+cores. Signal correspondence takes most of the time, and PDR about 12 s. CI
+does not run the proof. Plain PDR gave no result in two earlier attempts. On
+a first version, which modelled the clock gates as latches on a free clock
+(9,470 latches), it ran for 15 minutes, and on the final miter it was stopped
+undecided after about four minutes. The sign-off command still counts the
+mutant as a survivor, because its own proof stays undecided, and the bars
+allow for it (19 of 20 control mutants caught).
 
 Netlists
 --------
@@ -210,3 +371,88 @@ Two checks of the project's own cover what the bench cannot see, and
   shifts a pattern through all of them at once. It passes on the final
   database of the frozen RTL, with 737 or 738 flops on each ``clk`` chain and
   84 on the ``hclk`` chain.
+
+Cell models
+~~~~~~~~~~~
+
+Both scripts simulate the netlist with the kit's behavioural Verilog models of
+the standard cells. The platform ships these for RVT only
+(``platforms/asap7/verilog/stdcell``). Neither ``$FLOW_HOME`` nor the ASAP7
+PDK installation holds LVT or SLVT Verilog models, although both hold Liberty,
+LEF, GDS and CDL views of all three Vts. Each script therefore writes an LVT
+and an SLVT copy of the five RVT model files under its work folder, with every
+module renamed from the ``_R`` suffix to ``_L`` or ``_SL``. The netlist is
+simulated as written, and each cell binds to a model named for its own Vt.
+
+The copies are written only after ``scripts/check_vt_twins.py`` has matched
+every LVT and SLVT master of the netlist with its RVT twin, the RVT master of
+the same name. Both scripts run the check on the netlist they are about to
+simulate, and they fail when it fails. You can also run it on its own, on a
+netlist or a database::
+
+   scripts/check_vt_twins.py build/andijan_lsu/1_synth.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Source
+     - What must match
+   * - Every LVT, RVT and SLVT NLDM Liberty file of the kit, at FF, SS and TT
+     - Pins and directions, power pins, the ``function`` of each output
+       (compared as a truth table, so the operand order may differ),
+       ``three_state``, ``state_function`` and ``internal_node``, the ``ff``,
+       ``latch`` and ``statetable`` groups with all their attributes
+       (``clocked_on``, ``next_state``, ``clear``, ``preset`` and the like),
+       the clock gating attributes, and ``test_cell`` where present
+   * - RVT behavioural models
+     - A module for the twin, whose ports are the twin's Liberty pins less
+       the internal ones
+   * - CDL netlists of the PDK, one for each Vt
+     - The same ports and the same devices with the same fin counts, where
+       only the device model (``nmos_lvt`` against ``nmos_rvt``) may differ
+
+Timing, power, capacitance, voltage and area attributes are not compared. Any
+other attribute or group in a cell fails the check as unclassified, so a
+Liberty file with new content cannot pass unread. An unreadable file, a missing
+view or a netlist without standard cells also fails it.
+
+One difference in the kit is accepted. The RVT FF library leaves
+``driver_type`` off the outputs of ``TIEHIx1`` and ``TIELOx1``, where every
+other library gives ``open_drain`` and ``open_source``. The check prints the
+acceptance on every run whose netlist uses those cells.
+
+On a netlist that instantiates every LVT and SLVT cell name of the kit's
+Liberty files, 404 of the 422 masters match their twins. The other 18 are the
+multi-bit flops of the kit's ``FAKE`` Liberty files (``DFFHQNV2X``,
+``DFFHQNV4X`` and ``DFFHQNH2V2X``, sizes x1 to x3), which have neither a
+behavioural model nor a CDL netlist at any Vt. A netlist that uses them fails
+the check. The flow does not read those libraries, which belong to the
+platform's flop clustering, and that is off.
+
+With these models both scripts were run on the flow of commit 4c12999 before
+its routing. The results are below, and the final database has not been run
+with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Input
+     - LVT and SLVT cells
+     - Result
+   * - Synthesized netlist
+     - 6,918 and 9,573 of 61 masters
+     - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown
+   * - Placed database
+     - 11,248 and 4,230 of 68 masters
+     - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown.
+       ``scan_shift_sim.sh`` PASS, nine chains, no wrong bit
+
+The models are behavioural. Icarus ignores their ``specify`` blocks, because
+the scripts do not pass ``-gspecify``, and no SDF is annotated. These
+simulations are therefore timing-free and check function only. The Vt flavours of a cell differ only in timing and power,
+which these simulations do not use, so the renamed models test nothing about
+the Vt itself. Timing at every Vt is left to the static timing analysis of the
+sign-off command. That the RVT models implement the RVT Liberty functions is
+taken from the kit, and the check compares only their port names.
