@@ -37,7 +37,8 @@ $(HANDOFF_WORK)/func_model.sdc: $(FLOW_ROOT)/flow/sdc/func.sdc
 
 # Parasitics and timing model, one corner to a session
 $(FLOW_STAMPS)/timing_views.sha: FORCE $(HANDOFF_DB)
-	$(call content_stamp,$@,$(HANDOFF_DB) $(FLOW_ROOT)/flow/scripts/timing_views.tcl $(KIT_DIR)/SOURCE,)
+	$(call content_stamp,$@,$(HANDOFF_DB) $(FLOW_ROOT)/flow/scripts/timing_views.tcl \
+		$(FLOW_ROOT)/flow/scripts/corner_libraries.tcl $(KIT_DIR)/SOURCE,)
 
 $(HANDOFF_DIR)/andijan_lsu_%.spef $(HANDOFF_DIR)/andijan_lsu_%.lib: $(FLOW_STAMPS)/timing_views.sha $(HANDOFF_WORK)/func_model.sdc
 	@mkdir -p $(HANDOFF_DIR)
@@ -46,11 +47,36 @@ $(HANDOFF_DIR)/andijan_lsu_%.spef $(HANDOFF_DIR)/andijan_lsu_%.lib: $(FLOW_STAMP
 		|| { tail -20 $(HANDOFF_WORK)/timing_$*.log; rm -f $(HANDOFF_DIR)/andijan_lsu_$*.spef $(HANDOFF_DIR)/andijan_lsu_$*.lib; exit 1; }
 	@grep -E "^(views:|worst slack)" $(HANDOFF_WORK)/timing_$*.log
 
-# Constraints of each mode, layout, database and kit set-up, as copies
-$(HANDOFF_DIR)/andijan_lsu_%.sdc: $(FLOW_ROOT)/flow/sdc/%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Draft of each mode's hand-off constraints, the port delays counted from zero
+HANDOFF_SDC_SCRIPT := $(FLOW_ROOT)/flow/scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/%_draft.sdc: $(FLOW_ROOT)/flow/sdc/%.sdc $(HANDOFF_SDC_SCRIPT) $(FLOW_STAMPS)/views.sha
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DB=$(abspath $(HANDOFF_DB)) VIEW_MODE=$* SOURCE_SDC=$< OUTPUT_SDC=$@ \
+		$(OPENROAD_RUN) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/$*_draft.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$*_draft.log; rm -f $@; exit 1; }
 
+# Mean clock arrival at the registers, one mode and corner to a session
+define arrival_rule
+$(HANDOFF_WORK)/arrival_$(1)_$(2).tcl: $(HANDOFF_WORK)/$(1)_draft.sdc $(HANDOFF_DIR)/andijan_lsu_$(2).spef \
+		$(FLOW_ROOT)/flow/scripts/clock_arrival.tcl $(FLOW_ROOT)/flow/scripts/corner_libraries.tcl
+	$$(VIEWS_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) DRAFT_SDC=$$< ARRIVAL_FILE=$$@ \
+		$$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/clock_arrival.tcl > $(HANDOFF_WORK)/arrival_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/arrival_$(1)_$(2).log; rm -f $$@; exit 1; }
+	@grep -E "^clock_arrival:" $(HANDOFF_WORK)/arrival_$(1)_$(2).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arrival_rule,$(mode),$(corner)))))
+
+# Constraints of each mode in plain SDC, read back alone before they count as built
+$(HANDOFF_DIR)/andijan_lsu_%.sdc: $(FLOW_ROOT)/flow/sdc/%.sdc $(HANDOFF_WORK)/arrival_%_ss.tcl $(HANDOFF_WORK)/arrival_%_ff.tcl \
+		$(HANDOFF_SDC_SCRIPT) $(LAYOUT_VIEWS) $(FLOW_ROOT)/scripts/check_handoff_sdc.sh $(FLOW_ROOT)/scripts/read_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DB=$(abspath $(HANDOFF_DB)) VIEW_MODE=$* SOURCE_SDC=$< OUTPUT_SDC=$@ \
+		ARRIVAL_FILES="$(HANDOFF_WORK)/arrival_$*_ss.tcl $(HANDOFF_WORK)/arrival_$*_ff.tcl" \
+		$(OPENROAD_RUN) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/$*_sdc.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$*_sdc.log; rm -f $@; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/check_handoff_sdc.sh $@ || { rm -f $@; exit 1; }
+
+# Layout, database and kit set-up, as copies
 $(HANDOFF_DIR)/andijan_lsu.gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
@@ -62,6 +88,29 @@ $(HANDOFF_DIR)/andijan_lsu.odb: $(HANDOFF_DB)
 $(HANDOFF_DIR)/kit_setup.sh: $(FLOW_ROOT)/scripts/kit_setup.sh
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# Small views, which are committed under handoff/, staged for comparison with those
+SMALL_VIEWS := $(HANDOFF_DIR)/andijan_lsu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/andijan_lsu_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/andijan_lsu_$(mode).sdc)
+VIEWS_STAGE ?= $(FLOW_ROOT)/build/handoff_stage
+
+.PHONY: handoff-views handoff-checks
+
+handoff-views: $(SMALL_VIEWS)
+	@rm -rf $(VIEWS_STAGE) && mkdir -p $(VIEWS_STAGE)
+	@cp $^ $(VIEWS_STAGE)/
+	@cd $(VIEWS_STAGE) && for file in $(notdir $^); do \
+		if [ ! -f $(FLOW_ROOT)/handoff/$$file ]; then echo "handoff-views: $$file staged, not committed"; \
+		elif cmp -s $$file $(FLOW_ROOT)/handoff/$$file; then echo "handoff-views: $$file equals the committed view"; \
+		else echo "handoff-views: $$file differs from the committed view"; fi; done
+	@echo "handoff-views: $(words $^) views in $(VIEWS_STAGE)"
+
+# Hand-off constraints against the sign-off constraints, and the timing model against the block
+handoff-checks: $(HANDOFF_FILES)
+	@status=0; \
+	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/compare_handoff_sdc.sh || status=1; \
+	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/check_timing_model.sh || status=1; \
+	exit $$status
 
 # Every view, each present and not empty
 handoff: $(HANDOFF_FILES)

@@ -1,0 +1,20 @@
+# Andijan-LSU libraries of one corner
+
+# Read one corner only. With both loaded, a view or a measurement at FF would take the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set kit_corner [dict get {ss SS ff FF} $corner]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners $corner
+
+# Read the cells of each Vt and the two macros
+foreach vt {LVT RVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_128x64.lib

@@ -1,0 +1,189 @@
+# Andijan-LSU hand-off constraints
+
+# The mode's own SDC is rewritten command by command into plain SDC. Its object variables become explicit port
+# lists, and each port delay that it counts from at_mean_arrival becomes a number against the clock. Without
+# ARRIVAL_FILES the numbers count from zero, which gives the draft that the arrivals are measured under.
+read_db $::env(HANDOFF_DB)
+set mode $::env(VIEW_MODE)
+set source_sdc $::env(SOURCE_SDC)
+set output $::env(OUTPUT_SDC)
+set arrival_files {}
+if {[info exists ::env(ARRIVAL_FILES)]} { set arrival_files $::env(ARRIVAL_FILES) }
+
+# Read the measured arrivals, -max from SS and -min from FF
+set arrivals {}
+foreach path $arrival_files {
+    set handle [open $path]
+    set arrivals [dict merge $arrivals [read $handle]]
+    close $handle
+}
+if {[llength $arrival_files] && ![dict exists $arrivals ss] && ![dict exists $arrivals ff]} {
+    puts "handoff_sdc: no SS and FF arrivals in $arrival_files"
+    exit 1
+}
+
+# Name ports as whole buses where every bit is in the list
+proc port_list {ports} {
+    set bits {}
+    foreach port $ports {
+        set name [get_name $port]
+        if {[regexp {^(.+)\[(\d+)\]$} $name -> bus index]} {
+            dict lappend bits $bus $index
+        } else {
+            dict set bits $name {}
+        }
+    }
+    set names {}
+    foreach bus [lsort -dictionary [dict keys $bits]] {
+        set indices [dict get $bits $bus]
+        if {![llength $indices]} {
+            lappend names $bus
+        } elseif {[llength $indices] == [llength [get_ports $bus\[*\]]]} {
+            lappend names "$bus\[*\]"
+        } else {
+            foreach index [lsort -integer $indices] { lappend names "$bus\[$index\]" }
+        }
+    }
+    return "\[get_ports {[join $names " "]}\]"
+}
+
+# Replace each port query in the text by its explicit list
+proc expand_queries {text} {
+    set result ""
+    while {[set start [string first {[get_ports } $text]] >= 0} {
+        set end $start
+        while {[set end [string first \] $text [expr {$end + 1}]]] >= 0} {
+            if {[info complete [string range $text $start $end]]} break
+        }
+        if {$end < 0} { error "unbalanced port query in: $text" }
+        set query [string range $text [expr {$start + 1}] [expr {$end - 1}]]
+        append result [string range $text 0 [expr {$start - 1}]] [port_list [uplevel #0 $query]]
+        set text [string range $text [expr {$end + 1}] end]
+    }
+    return $result$text
+}
+
+# Wrap a long command at its spaces
+proc wrap {line} {
+    set out {}
+    set indent ""
+    while {[string length $indent$line] > 118} {
+        set cut [string last " " $line [expr {117 - [string length $indent]}]]
+        if {$cut <= 0} break
+        lappend out "$indent[string range $line 0 [expr {$cut - 1}]] \\"
+        set line [string range $line [expr {$cut + 1}] end]
+        set indent "    "
+    }
+    lappend out $indent$line
+    return [join $out \n]
+}
+
+set clock_of {}
+set objects {}
+set written {}
+set referenced {}
+
+proc rewrite {lines} {
+    global clock_of objects written referenced arrivals
+    set command ""
+    foreach line $lines {
+        if {$command eq ""} {
+            set trimmed [string trim $line]
+            if {$trimmed eq "" || [string index $trimmed 0] eq "#"} {
+                lappend written $trimmed
+                continue
+            }
+        }
+        append command $line \n
+        if {![info complete $command]} continue
+        set text [string trim $command]
+        set command ""
+
+        # Drop the sign-off helper
+        if {[regexp {^source\s} $text]} continue
+
+        # Note which clock each arrival variable stands for
+        if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $text -> name clock]} {
+            dict set clock_of $name $clock
+            lappend written "@ARRIVALS@"
+            continue
+        }
+
+        # Keep an object variable as its query, with port queries made explicit
+        if {[regexp {^set (\w+) (\[.*\])$} $text -> name query]} {
+            foreach variable [dict keys $objects] { set query [string map [list \$$variable [dict get $objects $variable]] $query] }
+            dict set objects $name [expand_queries $query]
+            continue
+        }
+
+        # Take the body of a condition that holds in a session of the integrator's
+        if {[regexp {^if \{(.*?)\} \{\n(.*)\}$} $text -> condition body]} {
+            if {[uplevel #0 [list expr $condition]]} { rewrite [split [string trimright $body] \n] }
+            continue
+        }
+
+        # Put each arrival variable's clock in its place, and the objects of each variable
+        set clock ""
+        foreach {name value} $clock_of {
+            if {[string first "{*}\$$name " $text] >= 0} {
+                set clock $value
+                set text [string map [list "{*}\$$name " "-clock $value "] $text]
+            }
+        }
+        foreach variable [lsort -decreasing [dict keys $objects]] {
+            set text [string map [list \$$variable [dict get $objects $variable]] $text]
+        }
+        set text [expand_queries $text]
+        if {[regexp {[$]|\{\*\}} $text]} { error "cannot write plain SDC for: $text" }
+
+        # Turn a budget against the mean arrival into a number against the clock
+        if {$clock ne ""} {
+            if {![regexp {^(set_input_delay|set_output_delay) (.*) -(max|min) ([-0-9.]+) (.*)$} $text -> verb before side budget after]} {
+                error "cannot read the budget of: $text"
+            }
+            set corner [dict get {max ss min ff} $side]
+            set arrival 0.0
+            if {[dict size $arrivals]} { set arrival [dict get $arrivals $corner $clock mean] }
+            set delay [expr {$verb eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+            set text "$verb $before -$side [format %.1f $delay] $after"
+            dict set referenced $clock 1
+        }
+        lappend written [wrap $text]
+    }
+}
+
+set handle [open $source_sdc]
+set lines [split [string trimright [read $handle]] \n]
+close $handle
+
+# Title and generator, then the rewritten commands
+set title [string trim [string range [lindex $lines 0] 1 end]]
+set written [list "# $title, hand-off constraints" \
+    "# Generated by flow/scripts/handoff_sdc.tcl from flow/sdc/[file tail $source_sdc] and the final database; do not edit." \
+    ""]
+rewrite [lrange $lines 1 end]
+
+# Say where the arrivals came from
+set note [list "# Time the routed block on its own clock tree" "set_propagated_clock \[all_clocks\]" "" \
+    "# Port delays count from the mean clock arrival at the registers, written out in each delay. Each register's" \
+    "# arrival is taken midway between its early and late arrival, with the derates above, on the routed database and" \
+    "# its extracted parasitics in a session of one corner, and averaged over every register of the clock. The SRAMs" \
+    "# and clock gates are left out. An input delay is its budget plus the arrival, an output delay its budget less" \
+    "# the arrival. -max delays take the SS arrival and -min delays the FF arrival:"]
+foreach clock [dict keys $referenced] {
+    if {[dict size $arrivals]} {
+        lappend note [format "#   %s: %.1f ps at SS, %.1f ps at FF, over %d registers" $clock \
+            [dict get $arrivals ss $clock mean] [dict get $arrivals ff $clock mean] [dict get $arrivals ss $clock registers]]
+    } else {
+        lappend note "#   $clock: not measured, zero in this draft"
+    }
+}
+set position [lsearch $written @ARRIVALS@]
+set written [lsearch -all -inline -not [lreplace $written $position $position {*}$note] @ARRIVALS@]
+
+# Collapse repeated blank lines and write the file
+set text [regsub -all {\n{3,}} [join $written \n] "\n\n"]
+set handle [open $output w]
+puts $handle [string trim $text]
+close $handle
+puts "handoff_sdc: wrote [file tail $output], [llength [split $text \n]] lines"

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Hand-off constraints check
+# Each SDC is read in a fresh OpenROAD session that holds only the kit's cell and RAM views and the hand-off netlist.
+# Any warning or error from the moment the SDC is read fails it, and so does any line that is not plain SDC.
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
+kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
+log_dir="$root/build/own_checks"
+corner="${CHECK_CORNER:-ss}"
+[ $# -gt 0 ] || set -- "$handoff_dir/andijan_lsu_func.sdc" "$handoff_dir/andijan_lsu_shift.sdc"
+
+fail() { echo "handoff_sdc_check: $1"; echo "handoff_sdc_check: FAIL"; exit 1; }
+
+command -v openroad > /dev/null || fail "openroad is not installed"
+[ -d "$kit_dir/lib" ] || fail "no kit copy at $kit_dir (run scripts/kit_setup.sh)"
+[ -s "$handoff_dir/andijan_lsu.v" ] || fail "no hand-off netlist in $handoff_dir (run make handoff)"
+mkdir -p "$log_dir"
+
+status=0
+for sdc in "$@"; do
+    name="$(basename "$sdc" .sdc)"
+    log="$log_dir/handoff_sdc_$name.log"
+    [ -s "$sdc" ] || { echo "handoff_sdc_check: $sdc is missing or empty"; status=1; continue; }
+    echo "handoff_sdc_check: $name in a fresh session at $corner"
+
+    # Read it alone, then take every line from the start of read_sdc
+    CHECK_SDC="$(realpath "$sdc")" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" FLOW_ROOT="$root" \
+        VIEW_CORNER="$corner" timeout 900 openroad -exit -no_init -threads 2 "$root/scripts/read_handoff_sdc.tcl" \
+        > "$log" 2>&1
+    session=$?
+    grep -E "^handoff_sdc_check: line" "$log"
+    problems="$(sed -n '/^handoff_sdc_check: reading/,$p' "$log" | grep -E "WARNING|ERROR|^Error")"
+    if [ -n "$problems" ]; then
+        echo "$problems" | head -20
+        echo "handoff_sdc_check: $name: $(echo "$problems" | wc -l) lines of warnings or errors"
+        status=1
+    elif [ $session -ne 0 ] || ! grep -q "^handoff_sdc_check: read " "$log"; then
+        grep -q "^handoff_sdc_check: line" "$log" || tail -5 "$log"
+        echo "handoff_sdc_check: $name did not read to the end (exit $session)"
+        status=1
+    else
+        echo "handoff_sdc_check: $name reads with no warning"
+    fi
+done
+
+[ $status -eq 0 ] && echo "handoff_sdc_check: PASS" || echo "handoff_sdc_check: FAIL"
+exit $status

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Hand-off constraints against the sign-off constraints
+# The routed block is timed on its extracted parasitics with each mode's sign-off SDC and with its hand-off SDC, one
+# mode and corner to a session. Every worst slack must agree within SLACK_TOLERANCE_PS (0.5 ps).
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/.." && pwd)"
+handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
+kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
+log_dir="$root/build/own_checks"
+tolerance="${SLACK_TOLERANCE_PS:-0.5}"
+
+fail() { echo "handoff_sdc_compare: $1"; echo "handoff_sdc_compare: FAIL"; exit 1; }
+
+command -v openroad > /dev/null || fail "openroad is not installed"
+[ -d "$kit_dir/lib" ] || fail "no kit copy at $kit_dir (run scripts/kit_setup.sh)"
+for file in andijan_lsu.odb andijan_lsu_ss.spef andijan_lsu_ff.spef andijan_lsu_func.sdc andijan_lsu_shift.sdc; do
+    [ -s "$handoff_dir/$file" ] || fail "no $file in $handoff_dir (run make handoff)"
+done
+mkdir -p "$log_dir"
+
+# Time the flat block with one SDC at one corner; the log keeps the slack lines
+run() {
+    local log="$log_dir/handoff_sdc_compare_$1_$2_$3.log"
+    SLACK_DESIGN=flat SLACK_SDC="$4" SIGNOFF_SDC="$5" VIEW_CORNER="$2" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" \
+        FLOW_ROOT="$root" timeout 1200 openroad -exit -no_init -threads 2 "$root/scripts/port_slacks.tcl" > "$log" 2>&1
+    local session=$?
+    if [ $session -ne 0 ] || ! grep -q "^slacks: done" "$log"; then
+        tail -5 "$log"
+        fail "$1 $2 with the $3 SDC did not finish (exit $session)"
+    fi
+    grep -q "WARNING STA" "$log" && { grep "WARNING STA" "$log" | head -5; fail "$1 $2 with the $3 SDC gave warnings"; }
+    grep "^slacks: " "$log" | grep -v done | awk '{print $2, $3}'
+}
+
+status=0
+printf "handoff_sdc_compare: %-6s %-6s %-14s %10s %10s %8s\n" mode corner slack sign-off hand-off diff
+for mode in func shift; do
+    for corner in ss ff; do
+        echo "handoff_sdc_compare: timing $mode at $corner"
+        signoff_slacks="$(run "$mode" "$corner" signoff "$root/flow/sdc/$mode.sdc" 1)" || { echo "$signoff_slacks"; exit 1; }
+        handoff_slacks="$(run "$mode" "$corner" handoff "$handoff_dir/andijan_lsu_$mode.sdc" 0)" || { echo "$handoff_slacks"; exit 1; }
+        while read -r label value; do
+            other="$(echo "$handoff_slacks" | awk -v label="$label" '$1 == label {print $2}')"
+            verdict="$(awk -v a="$value" -v b="$other" -v limit="$tolerance" 'BEGIN {
+                if (a == "none" && b == "none") { print "- ok"; exit }
+                if (a !~ /^-?[0-9.]+$/ || b !~ /^-?[0-9.]+$/) { print "? FAIL"; exit }
+                d = b - a; printf "%.3f %s\n", d, (d <= limit && d >= -limit) ? "ok" : "FAIL" }')"
+            printf "handoff_sdc_compare: %-6s %-6s %-14s %10s %10s %8s %s\n" "$mode" "$corner" "$label" "$value" "$other" $verdict
+            [[ "$verdict" == *FAIL ]] && status=1
+        done <<< "$signoff_slacks"
+    done
+done
+
+[ $status -eq 0 ] && echo "handoff_sdc_compare: PASS" || echo "handoff_sdc_compare: FAIL"
+exit $status
