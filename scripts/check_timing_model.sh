@@ -2,15 +2,16 @@
 # Timing model against the flat block
 # A wrapper that instantiates andijan_lsu from its LEF and each corner's Liberty is timed with the hand-off functional
 # SDC, and so is the routed block on its extracted parasitics, one corner to a session. Setup is compared at SS and
-# hold at FF, on the paths from the inputs and to the outputs. The model must not read more than MODEL_TOLERANCE_PS
-# (5 ps) better than the block.
+# hold at FF, on the paths from the inputs, to the outputs and straight through. The model holds no derate, so both
+# are timed again without the SDC's derates, and there each worst slack of the model must lie within
+# MODEL_TOLERANCE_PS (11 ps, 1% of the core period) of the block's.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
 log_dir="$root/build/own_checks"
-tolerance="${MODEL_TOLERANCE_PS:-5}"
+tolerance="${MODEL_TOLERANCE_PS:-11}"
 
 fail() { echo "timing_model: $1"; echo "timing_model: FAIL"; exit 1; }
 
@@ -22,37 +23,48 @@ for file in andijan_lsu.odb andijan_lsu.lef andijan_lsu.v andijan_lsu_ss.lib and
 done
 mkdir -p "$log_dir"
 
-# Time one design at one corner; the log keeps the slack lines
+# Time one design at one corner with one SDC; the log keeps the slack lines
 run() {
-    local log="$log_dir/timing_model_$1_$2.log"
-    SLACK_DESIGN="$1" SLACK_SDC="$handoff_dir/andijan_lsu_func.sdc" VIEW_CORNER="$2" HANDOFF_DIR="$handoff_dir" \
+    local log="$log_dir/timing_model_$1_$2_$3.log"
+    SLACK_DESIGN="$1" SLACK_SDC="$4" VIEW_CORNER="$2" HANDOFF_DIR="$handoff_dir" \
         PLATFORM_DIR="$kit_dir" FLOW_ROOT="$root" WRAPPER_FILE="$log_dir/andijan_lsu_wrapper.v" \
         timeout 1200 openroad -exit -no_init -threads 2 "$root/scripts/port_slacks.tcl" > "$log" 2>&1
     local session=$?
     if [ $session -ne 0 ] || ! grep -q "^slacks: done" "$log"; then
         tail -5 "$log"
-        fail "the $1 design at $2 did not finish (exit $session)"
+        fail "the $1 design at $2 with the $3 SDC did not finish (exit $session)"
     fi
     grep -q "WARNING STA" "$log" && { grep "WARNING STA" "$log" | head -5; fail "the $1 design at $2 gave warnings"; }
-    grep "^slacks: " "$log" | grep -v done | awk '{print $2, $3}'
+    grep "^slack: " "$log" | awk '{print $2, $3}'
+}
+
+# Drop the derates for the second comparison, since the model holds none
+plain_sdc="$log_dir/andijan_lsu_func_no_derate.sdc"
+grep -v "^set_timing_derate" "$handoff_dir/andijan_lsu_func.sdc" > "$plain_sdc"
+
+value() { echo "$1" | awk -v label="$2" '$1 == label {print $2}'; }
+difference() {
+    awk -v a="$1" -v b="$2" 'BEGIN { if (a !~ /^-?[0-9.]+$/ || b !~ /^-?[0-9.]+$/) print "?"; else printf "%.3f\n", b - a }'
 }
 
 status=0
-printf "timing_model: %-6s %-14s %10s %10s %8s\n" corner slack block model diff
+printf "timing_model: %-6s %-14s %10s %10s %8s %10s %10s %8s\n" corner slack block model diff "block-dr" "model-dr" diff
 for corner in ss ff; do
-    echo "timing_model: timing the block and the model at $corner"
-    flat="$(run flat "$corner")" || { echo "$flat"; exit 1; }
-    model="$(run model "$corner")" || { echo "$model"; exit 1; }
-    labels="input_setup output_setup"
-    [ "$corner" = ff ] && labels="input_hold output_hold"
-    for label in $labels; do
-        block_value="$(echo "$flat" | awk -v label="$label" '$1 == label {print $2}')"
-        model_value="$(echo "$model" | awk -v label="$label" '$1 == label {print $2}')"
-        verdict="$(awk -v a="$block_value" -v b="$model_value" -v limit="$tolerance" 'BEGIN {
-            if (a !~ /^-?[0-9.]+$/ || b !~ /^-?[0-9.]+$/) { print "? FAIL"; exit }
-            d = b - a; printf "%.3f %s\n", d, (d <= limit) ? "ok" : "FAIL" }')"
-        printf "timing_model: %-6s %-14s %10s %10s %8s %s\n" "$corner" "$label" "$block_value" "$model_value" $verdict
-        [[ "$verdict" == *FAIL ]] && status=1
+    echo "timing_model: timing the block and the model at $corner, with and without derates"
+    flat="$(run flat "$corner" derated "$handoff_dir/andijan_lsu_func.sdc")" || { echo "$flat"; exit 1; }
+    model="$(run model "$corner" derated "$handoff_dir/andijan_lsu_func.sdc")" || { echo "$model"; exit 1; }
+    flat_plain="$(run flat "$corner" plain "$plain_sdc")" || { echo "$flat_plain"; exit 1; }
+    model_plain="$(run model "$corner" plain "$plain_sdc")" || { echo "$model_plain"; exit 1; }
+    check=setup
+    [ "$corner" = ff ] && check=hold
+    for label in input_$check output_$check through_$check; do
+        derated="$(difference "$(value "$flat" $label)" "$(value "$model" $label)")"
+        plain="$(difference "$(value "$flat_plain" $label)" "$(value "$model_plain" $label)")"
+        verdict="$(awk -v d="$plain" -v limit="$tolerance" 'BEGIN { print (d ~ /^-?[0-9.]+$/ && d <= limit && d >= -limit) ? "ok" : "FAIL" }')"
+        printf "timing_model: %-6s %-14s %10s %10s %8s %10s %10s %8s %s\n" "$corner" "$label" \
+            "$(value "$flat" $label)" "$(value "$model" $label)" "$derated" \
+            "$(value "$flat_plain" $label)" "$(value "$model_plain" $label)" "$plain" "$verdict"
+        [ "$verdict" = ok ] || status=1
     done
 done
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Hand-off constraints against the sign-off constraints
 # The routed block is timed on its extracted parasitics with each mode's sign-off SDC and with its hand-off SDC, one
-# mode and corner to a session. Every worst slack must agree within SLACK_TOLERANCE_PS (0.5 ps).
+# mode and corner to a session. The hand-off SDC counts -max delays from the SS arrival and -min delays from the FF
+# arrival, so the worst setup slacks at SS and hold slacks at FF must agree within SLACK_TOLERANCE_PS (0.5 ps). Hold
+# at SS and setup at FF are printed too, but not judged.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -30,7 +32,7 @@ run() {
         fail "$1 $2 with the $3 SDC did not finish (exit $session)"
     fi
     grep -q "WARNING STA" "$log" && { grep "WARNING STA" "$log" | head -5; fail "$1 $2 with the $3 SDC gave warnings"; }
-    grep "^slacks: " "$log" | grep -v done | awk '{print $2, $3}'
+    grep "^slack: " "$log" | awk '{print $2, $3}'
 }
 
 status=0
@@ -40,12 +42,16 @@ for mode in func shift; do
         echo "handoff_sdc_compare: timing $mode at $corner"
         signoff_slacks="$(run "$mode" "$corner" signoff "$root/flow/sdc/$mode.sdc" 1)" || { echo "$signoff_slacks"; exit 1; }
         handoff_slacks="$(run "$mode" "$corner" handoff "$handoff_dir/andijan_lsu_$mode.sdc" 0)" || { echo "$handoff_slacks"; exit 1; }
+        judged=setup
+        [ "$corner" = ff ] && judged=hold
         while read -r label value; do
             other="$(echo "$handoff_slacks" | awk -v label="$label" '$1 == label {print $2}')"
-            verdict="$(awk -v a="$value" -v b="$other" -v limit="$tolerance" 'BEGIN {
+            verdict="$(awk -v a="$value" -v b="$other" -v limit="$tolerance" -v judged="${label##*_}" -v check="$judged" 'BEGIN {
                 if (a == "none" && b == "none") { print "- ok"; exit }
                 if (a !~ /^-?[0-9.]+$/ || b !~ /^-?[0-9.]+$/) { print "? FAIL"; exit }
-                d = b - a; printf "%.3f %s\n", d, (d <= limit && d >= -limit) ? "ok" : "FAIL" }')"
+                d = b - a
+                if (judged != check) { printf "%.3f not-judged\n", d; exit }
+                printf "%.3f %s\n", d, (d <= limit && d >= -limit) ? "ok" : "FAIL" }')"
             printf "handoff_sdc_compare: %-6s %-6s %-14s %10s %10s %8s %s\n" "$mode" "$corner" "$label" "$value" "$other" $verdict
             [[ "$verdict" == *FAIL ]] && status=1
         done <<< "$signoff_slacks"

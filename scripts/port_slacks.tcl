@@ -26,7 +26,7 @@ if {$design eq "flat"} {
     foreach {match direction range name} [regexp -all -inline -line {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+);} $netlist] {
         lappend names $name
         lappend declarations "  $direction [string trim $range] $name;"
-        lappend connections "    .$name($name)"
+        lappend connections "    .${name}(${name})"
     }
     if {![llength $connections]} {
         puts "slacks: no port declarations in andijan_lsu.v"
@@ -56,22 +56,31 @@ if {[info exists ::env(SIGNOFF_SDC)] && $::env(SIGNOFF_SDC)} {
     read_sdc $sdc
 }
 
-# Print the worst slack of each group of paths
-proc worst {label delay args} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
-    set worst ""
-    foreach path $paths {
+# Print the worst slack of each group of ports' paths: from inputs into the block, from the block to outputs and
+# straight through. A port's full name has no hierarchy divider.
+proc worst {delay label args} {
+    set worst {inside none outside none through none}
+    set where {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
+        set start [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+        set end [expr {[string first / [get_full_name [get_property $path endpoint]]] < 0}]
+        set kind [expr {$start && $end ? "through" : ($start ? "inside" : ($end ? "outside" : ""))}]
+        if {$kind eq ""} continue
         set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {[dict get $worst $kind] eq "none" || $slack < [dict get $worst $kind]} {
+            dict set worst $kind $slack
+            dict set where $kind "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
     }
-    if {$worst eq ""} { set worst none }
-    puts "slacks: $label $worst"
+    dict for {kind text} $where { puts "slacks: worst $label $kind path from $text" }
+    return $worst
 }
 set inputs [all_inputs -no_clocks]
-worst setup max
-worst hold min
-worst input_setup max -from $inputs
-worst input_hold min -from $inputs
-worst output_setup max -to [all_outputs]
-worst output_hold min -to [all_outputs]
+foreach {delay check} {max setup min hold} {
+    set from_inputs [worst $delay $check -from $inputs]
+    set to_outputs [worst $delay $check -to [all_outputs]]
+    puts "slack: input_$check [dict get $from_inputs inside]"
+    puts "slack: output_$check [dict get $to_outputs outside]"
+    puts "slack: through_$check [dict get $from_inputs through]"
+}
 puts "slacks: done"

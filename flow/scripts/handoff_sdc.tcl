@@ -142,8 +142,9 @@ proc rewrite {lines} {
                 error "cannot read the budget of: $text"
             }
             set corner [dict get {max ss min ff} $side]
+            set edge [dict get {max reference_late min reference_early} $side]
             set arrival 0.0
-            if {[dict size $arrivals]} { set arrival [dict get $arrivals $corner $clock mean] }
+            if {[dict size $arrivals]} { set arrival [dict get $arrivals $corner $clock $edge] }
             set delay [expr {$verb eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
             set text "$verb $before -$side [format %.1f $delay] $after"
             dict set referenced $clock 1
@@ -165,19 +166,30 @@ rewrite [lrange $lines 1 end]
 
 # Say where the arrivals came from
 set note [list "# Time the routed block on its own clock tree" "set_propagated_clock \[all_clocks\]" "" \
-    "# Port delays count from the mean clock arrival at the registers, written out in each delay. Each register's" \
-    "# arrival is taken midway between its early and late arrival, with the derates above, on the routed database and" \
-    "# its extracted parasitics in a session of one corner, and averaged over every register of the clock. The SRAMs" \
-    "# and clock gates are left out. An input delay is its budget plus the arrival, an output delay its budget less" \
-    "# the arrival. -max delays take the SS arrival and -min delays the FF arrival:"]
+    "# Port budgets count from the clock at the register nearest the mean clock arrival, as in the block's own" \
+    "# constraints, and that arrival is written into each delay. It was measured on the routed database with its" \
+    "# extracted parasitics, in a session of one mode and corner, with the derates above. Each register's arrival is" \
+    "# taken midway between early and late, and the mean is over every register of the clock, SRAMs and registers" \
+    "# behind a held clock gate left out. A -max delay counts from that register's late arrival at SS and a -min" \
+    "# delay from its early arrival at FF, which is how the timer reads a reference pin. An input delay is its budget" \
+    "# plus the arrival, an output delay its budget less the arrival. Setup at SS and hold at FF are therefore timed" \
+    "# as the block's own constraints time them. Hold at SS and setup at FF are not."]
+if {[dict size $arrivals]} {
+    lappend note [format "#   %-6s %-7s %9s %8s %8s %8s  %s" clock corner registers mean early late "register nearest the mean"]
+}
 foreach clock [dict keys $referenced] {
-    if {[dict size $arrivals]} {
-        lappend note [format "#   %s: %.1f ps at SS, %.1f ps at FF, over %d registers" $clock \
-            [dict get $arrivals ss $clock mean] [dict get $arrivals ff $clock mean] [dict get $arrivals ss $clock registers]]
-    } else {
+    if {![dict size $arrivals]} {
         lappend note "#   $clock: not measured, zero in this draft"
+        continue
+    }
+    foreach corner {ss ff} {
+        set figures [dict get $arrivals $corner $clock]
+        lappend note [format "#   %-6s %-7s %9d %8.1f %8.1f %8.1f  %s" $clock [string toupper $corner] \
+            [dict get $figures registers] [dict get $figures mean] [dict get $figures reference_early] \
+            [dict get $figures reference_late] [dict get $figures reference]]
     }
 }
+
 set position [lsearch $written @ARRIVALS@]
 set written [lsearch -all -inline -not [lreplace $written $position $position {*}$note] @ARRIVALS@]
 
