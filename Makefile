@@ -36,7 +36,8 @@ model:
 SIGNOFF_FLAGS ?=
 FINAL_DB := build/andijan_lsu/6_final.odb
 
-signoff: gds
+# The committed hand-off views are compared with those rebuilt here, so they are built before the command runs
+signoff: gds handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -51,4 +52,5 @@ own-checks: gds
 	CHECK_SPEF=build/andijan_lsu/6_final.spef scripts/report_clock_skew.tcl $(FINAL_DB) || status=1; \
 	FLOW_DB=$(abspath $(FINAL_DB)) $(FLOW_ENV) FLOW_THREADS=4 $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
 	scripts/test_withdrawn_macro.sh || status=1; \
+	$(MAKE) handoff-checks || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status

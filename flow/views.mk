@@ -55,6 +55,8 @@ $(HANDOFF_WORK)/%_draft.sdc: $(FLOW_ROOT)/flow/sdc/%.sdc $(HANDOFF_SDC_SCRIPT) $
 		$(OPENROAD_RUN) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/$*_draft.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/$*_draft.log; rm -f $@; exit 1; }
 
+.PRECIOUS: $(HANDOFF_WORK)/%_draft.sdc
+
 # Mean clock arrival at the registers, one mode and corner to a session
 define arrival_rule
 $(HANDOFF_WORK)/arrival_$(1)_$(2).tcl: $(HANDOFF_WORK)/$(1)_draft.sdc $(HANDOFF_DIR)/andijan_lsu_$(2).spef \

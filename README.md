@@ -92,8 +92,10 @@ Debian's `rumur`.
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs only what fails on the extracted routed database) |
 | `make routed-image` | `runs/routed.png`, which also needs ImageMagick's `convert` |
-| `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC) |
-| `make signoff` | the flow to GDS, the whole sign-off command, then the project's own checks (`make own-checks`) |
+| `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode) |
+| `make handoff-views` | the small views (LEF, Liberty, SDC), staged in `build/handoff_stage/` and compared with those committed in `handoff/` |
+| `make handoff-checks` | the hand-off SDC against the sign-off SDC, and the timing model against the routed block |
+| `make signoff` | the flow to GDS and the small hand-off views, the whole sign-off command, then the project's own checks (`make own-checks`) |
 | `make model` | the two Murphi models (outside CI) |
 
 Build results go to `build/`, which you can make a link to a cache folder.
@@ -110,5 +112,6 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | `scripts/` | kit set-up and the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface, design review, protocol models, verification, integration notes |
+| `handoff/` | the small hand-off views of the release database (abstract, timing models, constraints), as `make handoff-views` writes them |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs that the project's own checks are shown failing on |
