@@ -147,32 +147,48 @@ Hand-off views
 
 ``make handoff`` builds every view from the final routed database
 (``build/andijan_lsu/6_final.odb``) and writes it to ``build/handoff/``. It
-runs the flow to GDS first if the database is out of date. None of the views is
-committed.
+runs the flow to GDS first if the database is out of date. The small views
+(abstract, timing models and constraints) are also committed under
+``handoff/``, so you can read them without a build. Each begins with a line
+that names its generator, and holds nothing that changes from one build of
+the same database to the next. ``make handoff-views`` builds them and stages
+a copy in ``build/handoff_stage/`` with a note of whether each equals the
+committed file. The sign-off run compares the committed files with the ones
+it has just rebuilt.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Committed
    * - routed database
      - ``andijan_lsu.odb``
+     - no
    * - layout
      - ``andijan_lsu.gds``
+     - no
    * - abstract
      - ``andijan_lsu.lef``
+     - yes
    * - netlist, for timing and simulation
      - ``andijan_lsu.v``
+     - no
    * - netlist with supply pins, taps and endcaps, for LVS
      - ``andijan_lsu_pg.v``
+     - no
    * - parasitics, slow and fast corners
      - ``andijan_lsu_ss.spef``, ``andijan_lsu_ff.spef``
+     - no
    * - timing model, slow and fast corners
      - ``andijan_lsu_ss.lib``, ``andijan_lsu_ff.lib``
+     - yes
    * - constraints, by mode
      - ``andijan_lsu_func.sdc``, ``andijan_lsu_shift.sdc``
+     - yes
    * - kit set-up script
      - ``kit_setup.sh``
+     - no (``scripts/kit_setup.sh``)
 
 The abstract blocks M1 to M9 over the block's area, so the chip routes only to
 the pins.
@@ -185,12 +201,8 @@ input drivers are left out, so an arc holds no delay of the driving cell. The
 arcs include the clock tree (propagated from ``clk`` and ``hclk``), so do not
 add the block's insertion delay again at the top. They hold no on-chip
 variation derate. A model written without the constraints' derates is
-identical, so apply the chip's own derate to them.
-
-The constraint files are the block's own. Their port delays refer to the mean
-clock arrival at the block's registers through ``at_mean_arrival``, a procedure
-of the sign-off tool that each file sources, so read them where that tool is
-installed.
+identical, so apply the chip's own derate to them. The model leaves out more
+than the derate, as shown under "Timing model against the block" below.
 
 Build the chip against the same kit copy that the block used, which
 ``kit_setup.sh`` makes from the installed ASAP7 platform. It removes every
@@ -202,6 +214,254 @@ The kit provides no layout for its SRAM macros. The GDS therefore holds empty
 cells named fakeram_256x64 and fakeram7_128x64, and their layout must be merged
 at the chip level. The kit also has only one timing view of each macro, at a
 typical corner, so the SRAM arcs in the timing model are estimates.
+
+Constraints
+~~~~~~~~~~~
+
+The constraint files are plain SDC and need nothing beyond the libraries and
+the block's netlist. They set the same clocks, uncertainties, case analysis,
+drivers, loads, derates and exceptions as the block's own constraints
+(``flow/sdc/func.sdc`` and ``shift.sdc``), and they also set the clocks as
+propagated. The block's own files count each port budget from the clock at the
+register nearest the mean clock arrival, through a procedure of the sign-off
+tool. The hand-off files give that arrival as a number in each port delay
+instead, so an input delay is its budget plus the arrival and an output delay
+its budget less the arrival. ``flow/scripts/clock_arrival.tcl`` measures it on
+the routed database with its extracted parasitics, in a session for each mode
+and corner. Each register's arrival is taken midway between early and late,
+with the constraints' derates, and the mean is over every register of the
+clock. The SRAMs, and registers behind a clock gate that the mode holds, are
+left out. ``flow/scripts/handoff_sdc.tcl`` then rewrites the block's own files
+with these numbers, and each file states them in a comment.
+
+The arrival depends on the corner, and one file serves both corners. A
+``-max`` delay counts from the late arrival, at SS, of the register nearest
+the mean, and a ``-min`` delay from its early arrival at FF, because the timer
+reads the reference pin of the block's own files in the same way. Time setup
+at SS and hold at FF with these files. There they give the same worst slacks
+as the block's own constraints. Hold at SS and setup at FF are not exact,
+because the clock arrives about 137 ps later at SS than at FF. With these
+files, hold at SS reads up to 127 ps worse on the inputs and 44 ps better on
+the outputs than with the block's own constraints, and setup at FF 147 ps
+worse on the inputs and 147 ps better on the outputs. Time those two checks
+with the block's own constraints.
+
+The figures below come from run 12's final database, each in its own session.
+
+.. list-table:: Clock arrival written into the constraints (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Early
+     - Late
+   * - func
+     - ``clk``
+     - SS
+     - 5,903
+     - 346.8
+     - 323.2
+     - 370.4
+   * - func
+     - ``clk``
+     - FF
+     - 5,903
+     - 210.0
+     - 196.6
+     - 223.5
+   * - func, shift
+     - ``hclk``
+     - SS
+     - 84
+     - 84.3
+     - 77.5
+     - 91.1
+   * - func, shift
+     - ``hclk``
+     - FF
+     - 84
+     - 47.5
+     - 43.9
+     - 51.1
+   * - shift
+     - ``clk``
+     - SS
+     - 3,726
+     - 341.9
+     - 318.5
+     - 365.3
+   * - shift
+     - ``clk``
+     - FF
+     - 3,726
+     - 206.4
+     - 193.2
+     - 219.5
+
+Early and late are those of the register nearest the mean. In the shift mode
+2,186 ``clk`` registers sit behind clock gates that the mode holds, so the
+mean is over the other 3,726.
+
+.. list-table:: Worst slack of the routed block, block's own against hand-off constraints (ps, ``scripts/compare_handoff_sdc.sh``)
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Paths
+     - Block's own
+     - Hand-off
+   * - func
+     - setup at SS
+     - from inputs
+     - 11.91
+     - 11.87
+   * - func
+     - setup at SS
+     - to outputs
+     - 59.45
+     - 59.50
+   * - func
+     - setup at SS
+     - straight through
+     - 35.84
+     - 35.84
+   * - func
+     - hold at FF
+     - from inputs
+     - 20.00
+     - 20.02
+   * - func
+     - hold at FF
+     - to outputs
+     - 40.52
+     - 40.50
+   * - func
+     - hold at FF
+     - straight through
+     - 72.35
+     - 72.35
+   * - shift
+     - setup at SS
+     - from inputs
+     - 677.47
+     - 677.46
+   * - shift
+     - setup at SS
+     - to outputs
+     - 6,390.00
+     - 6,390.01
+   * - shift
+     - hold at FF
+     - from inputs
+     - 16.63
+     - 16.62
+   * - shift
+     - hold at FF
+     - to outputs
+     - 49.01
+     - 48.99
+
+Every pair agrees within 0.05 ps, the rounding of the written arrival to
+0.1 ps.
+
+Each file was read in a fresh OpenROAD session that held only the kit's cell
+and RAM Liberty of one corner and the hand-off netlist, with no warning
+(``scripts/check_handoff_sdc.sh``, which ``make handoff`` runs on every
+constraint file it writes).
+
+Timing model against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_timing_model.sh`` times a wrapper that instantiates
+``andijan_lsu`` from its LEF and the Liberty of one corner, with the
+functional hand-off SDC, and the routed block on its extracted parasitics with
+the same file, one corner to a session. It compares setup at SS and hold at
+FF, on paths from the inputs into the block, from the block to the outputs
+and straight through (``req_op`` to ``req_ready``). It then times both again
+without the file's derates, and there the model must lie within 11 ps (1% of
+the core period) of the block.
+
+.. list-table:: Worst port slacks, routed block against timing model (ps, run 12's final database)
+   :header-rows: 1
+
+   * - Check
+     - Paths
+     - Block
+     - Model
+     - Block, no derate
+     - Model, no derate
+   * - setup at SS
+     - from inputs
+     - 11.87
+     - 43.13
+     - 48.29
+     - 44.66
+   * - setup at SS
+     - to outputs
+     - 59.50
+     - 54.94
+     - 99.36
+     - 95.01
+   * - setup at SS
+     - straight through
+     - 35.84
+     - 25.04
+     - 48.46
+     - 38.18
+   * - hold at FF
+     - from inputs
+     - 20.02
+     - 34.15
+     - 33.89
+     - 34.79
+   * - hold at FF
+     - to outputs
+     - 40.50
+     - 62.70
+     - 53.50
+     - 68.84
+   * - hold at FF
+     - straight through
+     - 72.35
+     - 85.48
+     - 76.68
+     - 90.50
+
+Port by port, without derates, the model is within 11 ps of the block at most
+ports but not at all of them, so the check fails: 46 of 776 ports at SS and
+338 of 775 at FF lie further off. The worst-slack figures above hide this,
+because a different port is the worst one in each design.
+
+The model leaves out the following, so allow for them at the top:
+
+* The on-chip variation derate. The arcs are nominal. A cell derate at the
+  top scales the clock-to-output arcs, but the setup and hold arcs of the
+  inputs take none, so input setup at SS reads 31 ps better than in the
+  block.
+* The shortest path to each output. Every clock-to-output arc holds the
+  longest path, at FF as well, so hold at an output reads better than in the
+  block by 76 to 251 ps on ``resp_*``, 65 to 196 ps on ``l2_req_*`` and 13 to
+  21 ps on the ``hclk`` outputs and ``scan_out``. The worst case is
+  ``resp_data[114]`` (67.0 ps in the block, 318.3 ps in the model). Time hold
+  at the outputs on the block's netlist and parasitics, not on the model.
+* The exceptions. The ``set_max_delay`` bounds that cover ``rst_n`` and the
+  paths from ``hresetn`` into the ``clk`` domain are lost, and setup from
+  those two pins reads about 300 ps better than in the block.
+* The shift mode. The model is written in the functional mode only, with
+  ``scan_en`` held at 0.
+* Smaller differences, whose cause was not traced. The ``hclk`` outputs and
+  ``scan_out`` read 17 to 24 ps worse at SS, and ``req_op`` to ``req_ready``
+  about 10 ps worse. Note that each pin of the model is a lumped capacitance.
+  On the clock-tree database, a BUFx2 drove the model's ``clk`` pin 5.7 ps
+  faster than it drove the block's extracted clock port wire.
+* The SRAM arcs, which rest on typical-only views and are estimates.
+
+Until the model carries the shortest clock-to-output paths,
+``scripts/check_timing_model.sh`` fails, and with it ``make own-checks``.
+This is an open miss of the hand-off.
 
 Status
 ------

@@ -3,7 +3,7 @@
 # A wrapper that instantiates andijan_lsu from its LEF and each corner's Liberty is timed with the hand-off functional
 # SDC, and so is the routed block on its extracted parasitics, one corner to a session. Setup is compared at SS and
 # hold at FF, on the paths from the inputs, to the outputs and straight through. The model holds no derate, so both
-# are timed again without the SDC's derates, and there each worst slack of the model must lie within
+# are timed again without the SDC's derates, and there the worst slack of each port in the model must lie within
 # MODEL_TOLERANCE_PS (11 ps, 1% of the core period) of the block's.
 set -uo pipefail
 
@@ -38,6 +38,29 @@ run() {
     grep "^slack: " "$log" | awk '{print $2, $3}'
 }
 
+# Compare the plain runs port by port: setup at SS, hold at FF
+compare_ports() {
+    awk -v column="$2" -v limit="$tolerance" -v corner="$1" '
+        FNR == 1 { file++ }
+        /^port: / { value[file, $2] = $(column + 2); names[$2] = 1 }
+        END {
+            worst = -1; count = 0; over = 0
+            for (name in names) {
+                a = value[1, name]; b = value[2, name]
+                numeric_a = (a ~ /^-?[0-9.]+$/); numeric_b = (b ~ /^-?[0-9.]+$/)
+                if (!numeric_a && !numeric_b || a == "unconnected") continue
+                if (numeric_a != numeric_b) { printf "timing_model: %s %s timed in only one of block (%s) and model (%s)\n", corner, name, a, b; over++; continue }
+                count++
+                d = b - a; size = d < 0 ? -d : d
+                if (size > limit) over++
+                if (size > worst) { worst = size; worst_name = name; worst_block = a; worst_model = b }
+            }
+            printf "timing_model: %s %d ports compared, %d beyond %s ps; largest difference %s (block %s, model %s, %+.3f ps)\n", \
+                corner, count, over, limit, worst_name, worst_block, worst_model, worst_model - worst_block
+            exit (over > 0 || count == 0)
+        }' "$log_dir/timing_model_flat_$1_plain.log" "$log_dir/timing_model_model_$1_plain.log"
+}
+
 # Drop the derates for the second comparison, since the model holds none
 plain_sdc="$log_dir/andijan_lsu_func_no_derate.sdc"
 grep -v "^set_timing_derate" "$handoff_dir/andijan_lsu_func.sdc" > "$plain_sdc"
@@ -60,12 +83,11 @@ for corner in ss ff; do
     for label in input_$check output_$check through_$check; do
         derated="$(difference "$(value "$flat" $label)" "$(value "$model" $label)")"
         plain="$(difference "$(value "$flat_plain" $label)" "$(value "$model_plain" $label)")"
-        verdict="$(awk -v d="$plain" -v limit="$tolerance" 'BEGIN { print (d ~ /^-?[0-9.]+$/ && d <= limit && d >= -limit) ? "ok" : "FAIL" }')"
-        printf "timing_model: %-6s %-14s %10s %10s %8s %10s %10s %8s %s\n" "$corner" "$label" \
+        printf "timing_model: %-6s %-14s %10s %10s %8s %10s %10s %8s\n" "$corner" "$label" \
             "$(value "$flat" $label)" "$(value "$model" $label)" "$derated" \
-            "$(value "$flat_plain" $label)" "$(value "$model_plain" $label)" "$plain" "$verdict"
-        [ "$verdict" = ok ] || status=1
+            "$(value "$flat_plain" $label)" "$(value "$model_plain" $label)" "$plain"
     done
+    compare_ports "$corner" "$([ "$corner" = ff ] && echo 2 || echo 1)" || status=1
 done
 
 [ $status -eq 0 ] && echo "timing_model: PASS" || echo "timing_model: FAIL"

@@ -83,4 +83,12 @@ foreach {delay check} {max setup min hold} {
     puts "slack: output_$check [dict get $to_outputs outside]"
     puts "slack: through_$check [dict get $from_inputs through]"
 }
+# Print every data port's own worst setup and hold slack. A port that reaches no pin of the block has none.
+foreach port [concat $inputs [all_outputs]] {
+    if {$design eq "flat" && [llength [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms]] == 0} {
+        puts "port: [get_full_name $port] unconnected unconnected"
+        continue
+    }
+    puts "port: [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+}
 puts "slacks: done"
