@@ -67,3 +67,24 @@ reason = "held stable while the request is up; clk samples them only once the sy
 scheme = "qualified"
 from = ["u_csr.ahb_err", "u_csr.ahb_rdata"]
 reason = "held stable while the acknowledge is up; hclk samples them only once the synchronized acknowledge has risen"
+
+# hand-off views, committed from the release database and rebuilt by make signoff
+[[rebuilt]]
+committed = "handoff/andijan_lsu.lef"
+built = "build/handoff/andijan_lsu.lef"
+
+[[rebuilt]]
+committed = "handoff/andijan_lsu_ss.lib"
+built = "build/handoff/andijan_lsu_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/andijan_lsu_ff.lib"
+built = "build/handoff/andijan_lsu_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/andijan_lsu_func.sdc"
+built = "build/handoff/andijan_lsu_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/andijan_lsu_shift.sdc"
+built = "build/handoff/andijan_lsu_shift.sdc"
