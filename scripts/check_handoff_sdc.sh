@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
 # Hand-off constraints check
-# Each SDC is read in a fresh OpenROAD session that holds only the kit's cell and RAM views and the hand-off netlist.
-# Any warning or error from the moment the SDC is read fails it, and so does any line that is not plain SDC.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -25,7 +23,7 @@ for sdc in "$@"; do
     [ -s "$sdc" ] || { echo "handoff_sdc_check: $sdc is missing or empty"; status=1; continue; }
     echo "handoff_sdc_check: $name in a fresh session at $corner"
 
-    # Read it alone, then take every line from the start of read_sdc
+    # Read it alone, and fail on any warning or error from the start of read_sdc
     CHECK_SDC="$(realpath "$sdc")" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" FLOW_ROOT="$root" \
         VIEW_CORNER="$corner" timeout 900 openroad -exit -no_init -threads 2 "$root/scripts/read_handoff_sdc.tcl" \
         > "$log" 2>&1

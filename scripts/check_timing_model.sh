@@ -1,16 +1,12 @@
 #!/usr/bin/env bash
 # Timing model against the flat block
-# A wrapper that instantiates andijan_lsu from its LEF and each corner's Liberty is timed with the hand-off functional
-# SDC, and so is the routed block on its extracted parasitics, one corner to a session. Setup is compared at SS and
-# hold at FF, on the paths from the inputs, to the outputs and straight through. The model holds no derate, so both
-# are timed again without the SDC's derates, and there the worst slack of each port in the model must lie within
-# MODEL_TOLERANCE_PS (11 ps, 1% of the core period) of the block's.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
 log_dir="$root/build/own_checks"
+# Judge each port without derates, which the model does not hold, to 1% of the core period
 tolerance="${MODEL_TOLERANCE_PS:-11}"
 
 fail() { echo "timing_model: $1"; echo "timing_model: FAIL"; exit 1; }

@@ -1,15 +1,12 @@
 #!/usr/bin/env bash
 # Hand-off constraints against the sign-off constraints
-# The routed block is timed on its extracted parasitics with each mode's sign-off SDC and with its hand-off SDC, one
-# mode and corner to a session. The hand-off SDC counts -max delays from the SS arrival and -min delays from the FF
-# arrival, so the worst setup slacks at SS and hold slacks at FF must agree within SLACK_TOLERANCE_PS (0.5 ps). Hold
-# at SS and setup at FF are printed too, but not judged.
 set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
 log_dir="$root/build/own_checks"
+# The hand-off SDC takes -max delays from SS and -min delays from FF, so only setup at SS and hold at FF must agree
 tolerance="${SLACK_TOLERANCE_PS:-0.5}"
 
 fail() { echo "handoff_sdc_compare: $1"; echo "handoff_sdc_compare: FAIL"; exit 1; }

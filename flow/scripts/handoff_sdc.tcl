@@ -17,7 +17,7 @@ foreach path $arrival_files {
     set arrivals [dict merge $arrivals [read $handle]]
     close $handle
 }
-if {[llength $arrival_files] && ![dict exists $arrivals ss] && ![dict exists $arrivals ff]} {
+if {[llength $arrival_files] && !([dict exists $arrivals ss] && [dict exists $arrivals ff])} {
     puts "handoff_sdc: no SS and FF arrivals in $arrival_files"
     exit 1
 }
