@@ -36,10 +36,12 @@ model:
 SIGNOFF_FLAGS ?=
 FINAL_DB := build/andijan_lsu/6_final.odb
 
-signoff: gds
+# The committed hand-off views are compared with those rebuilt here, so they are built before the command runs
+signoff: gds handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff-checks && echo "handoff checks: PASS" || { echo "handoff checks: FAIL"; status=1; }; \
 	exit $$status
 
 own-checks: gds
