@@ -14,6 +14,7 @@ buffer, built on ASAP7.
    protocol_models
    verification
    integration
+   handoff
 
 :doc:`plan`
    The implementation: data flow, units, pipeline, memories, floorplan,
@@ -35,3 +36,7 @@ buffer, built on ASAP7.
 :doc:`integration`
    Notes for the chip team: pins, clocks, the AHB window, L2 port rules and the
    hand-off views.
+
+:doc:`handoff`
+   Macro placement, latency by access class, sign-off figures and views, for
+   the engineer who places the block.

@@ -1,11 +1,22 @@
 name,figure,value
+andijan_lsu,bench_aligned_hit_latency_cycles,6
+andijan_lsu,bench_aligned_hit_latency_min_cycles,6
 andijan_lsu,bench_crossing_load_cycles,2
+andijan_lsu,bench_crossing_load_latency_cycles,7
+andijan_lsu,bench_crossing_load_latency_min_cycles,7
+andijan_lsu,bench_crossing_store_cycles,3
 andijan_lsu,bench_gather_latency_cycles,4
 andijan_lsu,bench_gathers_per_cycle,1
 andijan_lsu,bench_hit_latency_cycles,6
+andijan_lsu,bench_index_gather_latency_cycles,4
+andijan_lsu,bench_index_gather_latency_min_cycles,4
 andijan_lsu,bench_load_gbps,14.4
-andijan_lsu,bench_replay_delay_max_cycles,96
+andijan_lsu,bench_replay_delay_max_cycles,86
 andijan_lsu,bench_store_cycles,2
+andijan_lsu,bench_stride_gather_latency_cycles,4
+andijan_lsu,bench_stride_gather_latency_min_cycles,4
+andijan_lsu,bench_unaligned_hit_latency_cycles,6
+andijan_lsu,bench_unaligned_hit_latency_min_cycles,6
 andijan_lsu,cell_area_um2,6684.23
 andijan_lsu,core_area_um2,26233.5
 andijan_lsu,die_area_um2,28022.8
@@ -14,7 +25,7 @@ andijan_lsu,exceptions,14
 andijan_lsu,hold_slack_ns,0.008933
 andijan_lsu,max_delays_ns,1.111
 andijan_lsu,period_ns,1.111
-andijan_lsu,power_mw,70.6491
+andijan_lsu,power_mw,70.6864
 andijan_lsu,setup_slack_ns,0.011915
 andijan_lsu,synth_cells,46585
 andijan_lsu,timed_endpoints,25930

@@ -1,0 +1,192 @@
+Hand-off note
+=============
+
+This note is for the engineer who places Andijan-LSU in the vision DSP
+cluster. It gives the macro placement, the measured latency of each access
+class, the sign-off figures and the views that you receive. :doc:`integration`
+has the pin, clock, reset and L2 rules, and :doc:`interface` the protocol.
+
+Macro placement
+---------------
+
+The block is a 334.80 x 83.70 um strip (4:1). Its nine RAMs stand in one row
+across the middle of the core, with the L2 logic in a south band under them
+and the request, tag compare, align and response logic in a north band above
+them. The gather buffer fills the east end and the AHB slave and CSRs the
+west end. The picture is the routed block of run 12.
+
+.. image:: ../runs/routed.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Instance
+     - Lower left (um)
+     - Orientation
+   * - bank 0, low half
+     - ``u_data.g_bank[0].u_lo.u_macro``
+     - 29.324, 10.416
+     - MY
+   * - bank 0, high half
+     - ``u_data.g_bank[0].u_hi.u_macro``
+     - 56.044, 10.416
+     - R0
+   * - bank 1, low half
+     - ``u_data.g_bank[1].u_lo.u_macro``
+     - 76.764, 10.416
+     - MY
+   * - bank 1, high half
+     - ``u_data.g_bank[1].u_hi.u_macro``
+     - 103.484, 10.416
+     - R0
+   * - tag RAM
+     - ``u_tags.u_tag_ram.u_macro``
+     - 130.204, 30.816
+     - R0
+   * - bank 2, low half
+     - ``u_data.g_bank[2].u_lo.u_macro``
+     - 150.924, 10.416
+     - MY
+   * - bank 2, high half
+     - ``u_data.g_bank[2].u_hi.u_macro``
+     - 177.644, 10.416
+     - R0
+   * - bank 3, low half
+     - ``u_data.g_bank[3].u_lo.u_macro``
+     - 198.364, 10.416
+     - MY
+   * - bank 3, high half
+     - ``u_data.g_bank[3].u_hi.u_macro``
+     - 225.084, 10.416
+     - R0
+
+The RAMs have all their pins on one edge (west in R0). The low half of each
+bank is mirrored, so that both halves face a common channel of 10 um, which
+holds the bank's read-modify-write merge, its hold buffers and its read
+select. Neighbouring banks are 4 um apart, and every RAM has a 2 um halo. The
+tag RAM sits in the middle of the row, so the tag-to-bank address paths are
+equal and short, and it is aligned to the north edge of the row, next to the
+tag compare. Standard cells fill the space under it.
+
+The row sits 10.4 um above the die's south edge, which leaves the south band
+for the L2 port and miss unit and for the two 128-bit buses that run along it
+to the bank channels. The RAMs use M1 to M4, and the block routes signals on
+M2 to M7 and its supplies on M8 and M9. The chip sees the block's abstract,
+which blocks M1 to M9 over its whole area, so nothing of the chip is routed
+over it.
+
+Latency by access class
+-----------------------
+
+Latencies are counted in ``clk`` cycles, from the cycle in which a request is
+accepted to the cycle in which its response is valid, for accesses that meet
+no older miss or command. They come from the workload run of the testbench
+(``+test=workload``) on the frozen RTL at commit fcdb5ce of the bench. Every
+access of a class took the same number of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access class
+     - Figure
+     - Cycles
+   * - aligned hit load
+     - ``aligned_hit_latency_cycles``
+     - 6
+   * - unaligned hit load within a line
+     - ``unaligned_hit_latency_cycles``
+     - 6
+   * - line-crossing hit load
+     - ``crossing_load_latency_cycles``
+     - 7
+   * - index gather
+     - ``index_gather_latency_cycles``
+     - 4
+   * - stride gather
+     - ``stride_gather_latency_cycles``
+     - 4
+   * - store within a line, issue cycles
+     - ``store_cycles``
+     - 2
+   * - line-crossing store, issue cycles
+     - ``crossing_store_cycles``
+     - 3
+   * - line-crossing load, issue cycles
+     - ``crossing_load_cycles``
+     - 2
+   * - largest delay of a replayed load
+     - ``replay_delay_max_cycles``
+     - 86
+
+Stores return no response, so their figures are the cycles between
+back-to-back issues. A replayed load's delay includes its own miss, the
+write-back of a dirty victim and the refill, and depends on the L2 model's
+random delays, so it changes with the workload.
+
+Sign-off figures
+----------------
+
+From run 12 (run record "Release database and its sign-off" under ``runs/``),
+on the extracted routed database, with one corner loaded at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup at SS, ``func`` and ``shift``
+     - +11.9 ps and +440 ps
+   * - hold at FF, both modes
+     - +8.9 ps
+   * - port registers from their mean clock arrival
+     - 16.4 ps
+   * - mean register clock arrival at SS (``clk``, ``hclk``)
+     - 347 ps, 84 ps
+   * - power (workload), static IR drop
+     - 70.6 mW, 1.56%
+   * - placed instances
+     - 47,608 standard cells, 3,844 taps, 9 RAMs
+
+The RAM views are typical only, so timing, power and IR drop through the RAMs
+are estimates.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff/`` from the final
+database. The LEF, the Liberty of each corner and the SDC of each mode are also
+committed under ``handoff/``, and the sign-off command's ``rebuilt`` check
+shows each equal to the one built from the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is made
+   * - database, GDS
+     - copies of the final database and its stream (the RAMs as empty cells)
+   * - LEF abstract
+     - ``write_abstract_lef``, every used layer blocked over the block
+   * - netlists
+     - ``write_verilog`` without and with supply pins
+   * - SPEF, SS and FF
+     - OpenRCX with the kit's rules, one corner to a session
+   * - Liberty, SS and FF
+     - ``write_timing_model``, one corner to a session, from the functional
+       constraints without input drivers
+   * - SDC, ``func`` and ``shift``
+     - plain SDC; the port delays are numbers against the clock with the
+       mean register arrival written out (see :doc:`integration`)
+   * - kit set-up script
+     - ``scripts/kit_setup.sh``
+
+Open items
+----------
+
+- The fast timing model holds only the longest clock-to-output path of each
+  output, so hold at the block's outputs reads up to 251 ps better from the
+  model than from the routed netlist. Time hold at the outputs on the netlist
+  and SPEF. :doc:`integration` lists every difference.
+- Each mode's SDC is exact for setup at SS and hold at FF only.
+- The RAMs' layout is not in the GDS and must be merged at the chip level.
