@@ -15,6 +15,7 @@ buffer, built on ASAP7.
    verification
    integration
    handoff
+   release_notes
 
 :doc:`plan`
    The implementation: data flow, units, pipeline, memories, floorplan,
@@ -40,3 +41,6 @@ buffer, built on ASAP7.
 :doc:`handoff`
    Macro placement, latency by access class, sign-off figures and views, for
    the engineer who places the block.
+
+:doc:`release_notes`
+   What each release holds.

@@ -460,8 +460,9 @@ The model leaves out the following, so allow for them at the top:
 * The SRAM arcs, which rest on typical-only views and are estimates.
 
 Until the model carries the shortest clock-to-output paths,
-``scripts/check_timing_model.sh`` fails, and with it ``make own-checks``.
-This is an open miss of the hand-off.
+``scripts/check_timing_model.sh`` fails, and with it ``make handoff-checks``,
+which ``make signoff`` runs after the project's own checks. This is an open
+miss of the hand-off, listed in ``signoff/pending``.
 
 Status
 ------

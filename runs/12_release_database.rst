@@ -266,3 +266,35 @@ the survivor-92 proof joined the own checks. On the same final database,
 ``scripts/scan_shift_sim.sh`` and ``scripts/four_state_sim.sh`` passed with
 the per-Vt models (84 LVT and SLVT masters matched to their RVT twins), and
 ``scripts/prove_mutant_92.sh`` passed.
+
+At the release commit
+---------------------
+
+The hand-off views were then built from this database, committed under
+``handoff/`` with the access-class bench figures and the renewed bench and
+power rows of ``runs/signoff.csv`` (release commit a035776). On the same
+build folder, where every stage was up to date by content, ``make signoff``
+gave:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  record       33 of 33 items passed
+   SIGNOFF PASS andijan_lsu: 30 passed; not applicable: frozen, antenna, levels, faults
+   prove_mutant_92: PASS
+   own checks: PASS
+   handoff_sdc_compare: PASS
+   timing_model: ss 776 ports compared, 46 beyond 11 ps; largest difference rst_n (block 284.980103, model 592.724915, +307.745 ps)
+   timing_model: ff 775 ports compared, 338 beyond 11 ps; largest difference resp_data[114] (block 67.013718, model 318.349457, +251.336 ps)
+   timing_model: FAIL
+   handoff checks: FAIL
+
+The timing model check fails because the model's clock-to-output arcs hold
+only the longest path, at FF as well; the integration notes give every
+difference. It is listed in ``signoff/pending``. ``signoff run
+signoff/andijan_lsu.toml --release -j 8`` then ran on the same build in 24
+minutes, beside a place-and-route run:
+
+.. code-block:: text
+
+   SIGNOFF PASS andijan_lsu: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09_first_routed_database,47837f8,final (sign-off layout and timing),26.0,0,2.8,0,0,12673,46412,RTL before l2_rst_n; route 2 h 7 min at 8 threads; slew over on one 66-fanout net; figures from signoff
 10_route_oom,1c446f2,detailed route (killed),,,,,,,,RTL with l2_rst_n; killed by the out-of-memory handler in iteration 2 beside two other routers
 11_frozen_rtl_signoff,f051d84,sign-off (whole run),14.2,0,0.5,0,0,12686,46740,frozen RTL 1c446f2; SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW; route 1 h 8 min at 12 threads
+12_release_database,1350ad1,sign-off (whole run),11.9,0,8.9,0,0,12775,47608,from an empty build folder at the pinned thread counts (12; synthesis 1); route 52 min; ECO to hold 8 ps and setup 20 ps margins (21 cells); SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW

@@ -1,0 +1,71 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is commit a035776. It holds the frozen RTL of Andijan-LSU
+(commit 1c446f2), its testbench and reference model, the flow that builds the
+routed database and GDS from it, the sign-off configuration with the locked
+limits, and the small hand-off views of the release database.
+
+@STATUS@
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, top ``andijan_lsu``
+     - ``rtl/``
+   * - testbench (twelve runs), L2 model, RAM models, reference model
+     - ``tb/``, ``model/``
+   * - Murphi models of the L2 port and the pipeline
+     - ``model/``
+   * - flow: synthesis settings, constraints by mode, stages to GDS, the
+       scripted ECO stage, pinned thread counts
+     - ``flow/``
+   * - the project's own checks and their failing cases
+     - ``scripts/``, ``formal/``, ``tests/cases/``
+   * - sign-off configuration and locked limits
+     - ``signoff/``
+   * - hand-off views: abstract, timing models at SS and FF, plain SDC of the
+       ``func`` and ``shift`` modes
+     - ``handoff/``
+   * - plan, interface, design review, protocol models, verification,
+       integration notes, hand-off note
+     - ``doc/``
+   * - run table, run records, sign-off record, layout pictures
+     - ``runs/``
+
+``make signoff`` builds the routed database, GDS, netlists and SPEF, which are
+not committed, and ``make handoff`` writes all the views into
+``build/handoff/``.
+
+Figures
+~~~~~~~
+
+From run 12, the sign-off command on the release database: setup +11.9 ps at
+SS, hold +8.9 ps at FF, port registers within 16.4 ps of their mean clock
+arrival, 70.6 mW with 1.56% static IR drop, 0 router markers and 0 drc
+violations, 51,461 instances (47,608 standard cells, 3,844 taps, 9 RAMs) on a
+334.80 x 83.70 um die. The bench meets every frozen latency and throughput
+(hit load 6 cycles, gather 4, 14.4 GB/s, one gather a cycle, stores 2 issue
+cycles, crossing loads 2). :doc:`handoff` gives the latency of each access
+class.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The fast timing model holds only the longest clock-to-output paths, so it
+  reads hold at the outputs up to 251 ps better than the routed netlist
+  (``signoff/pending``, :doc:`integration`). Time hold at the outputs on the
+  netlist and SPEF.
+- Each hand-off SDC is exact for setup at SS and hold at FF only.
+- The RAM views are typical only, so timing, power and IR drop through the
+  RAMs are estimates, and the GDS holds the RAMs as empty cells.
+- The drc check judged 62 of the die's 306 windows.
+- The equivalence and RTL checks compare with ``scan_en`` = 0 only.

@@ -13,59 +13,71 @@ in a 4:1 strip.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run 11 (commit f051d84, `runs/11_frozen_rtl_signoff.rst`): the five macro
+The picture is the routed release database (run 12, `runs/12_release_database.rst`): the five macro
 columns (bank 0, bank 1, tag RAM, bank 2, bank 3) in one row, the L2 port and
 miss unit on the south band, the pipeline above the row, the AHB slave and
 CSRs at the west end and the gather buffer at the east end.
 
-## Status
+## Release 1.0
+
+Release 1.0 is commit a035776. On the release database of run 12, at that
+commit, `make signoff` gave **SIGNOFF PASS** (30 checks passed, rebuilt and
+record among them; frozen, antenna, levels and faults had nothing to judge),
+the project's own checks passed, and `make handoff-checks` failed on the
+timing model (see the open items below). The whole sign-off then ran again
+with `--release` on the same build and gave **SIGNOFF PASS** with the same 30
+checks (run record "Release database and its sign-off", `runs/12_release_database.rst`).
+A second build of the release commit from an empty build folder in a clean
+clone (run 13) is in progress; its database so far equals run 12's byte for
+byte (placement and clock tree).
 
 The RTL is frozen at commit 1c446f2, with a die of 334.80 x 83.70 um and
-GATHER_ENTRIES = 128 (`doc/plan.rst`, "RTL freeze"). A later RTL change needs
-a reason from a report, a review finding or a failing test.
-
-The flow's stages built the routed database and GDS of that RTL in a second
-checkout of the same scripts (run 11). Copied into this build folder, every
-stage was up to date by content, and `make signoff` then gave **SIGNOFF PASS**
-from the sign-off command: 28 checks passed, and frozen,
-antenna (no rules in the kit), rebuilt, levels, faults and record (first
-recording of `runs/signoff.csv`) had nothing to judge. The project's own
-checks then ran on the same database (see below). The RAM views are typical
-only, so every timing, power and IR figure that passes through a RAM is an
-estimate, and the drc check ran the kit's deck on 62 of the die's 306 windows,
-as the command samples them.
+GATHER_ENTRIES = 128 (`doc/plan.rst`, "RTL freeze"). The release database is
+the one that `make signoff` builds from a clean checkout, with each stage at
+its pinned thread count (`flow/flow.mk`): run 12 built it from an empty build
+folder and the sign-off command gave **SIGNOFF PASS** on it. `doc/handoff.rst`
+is the hand-off note and `doc/release_notes.rst` lists what the release holds.
+The RAM views are typical only, so every timing, power and IR figure that
+passes through a RAM is an estimate, and the drc check ran the kit's deck on
+62 of the die's 306 windows, as the command samples them.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps) | +14.2 ps WNS (func); shift +443 ps | f051d84, run 11, signoff |
-| Hold at FF, 10 ps uncertainty, extracted | met | +0.5 ps (func and shift) | f051d84, run 11, signoff |
-| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | f051d84, run 11, signoff |
-| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 16.4 ps | f051d84, run 11, signoff |
-| Hit load latency | at most 6 cycles | 6 | f051d84, run 11, signoff bench |
-| Gather latency | at most 4 cycles | 4 | f051d84, run 11, signoff bench |
-| Load bandwidth | 14.4 GB/s | 14.4 GB/s | f051d84, run 11, signoff bench |
-| Gathers per cycle | 1.0 | 1.0 | f051d84, run 11, signoff bench |
-| Store issue cycles | 2 | 2 | f051d84, run 11, signoff bench |
-| Crossing load issue cycles | 2 | 2 | f051d84, run 11, signoff bench |
-| Placed instances | about 48,000 | 50,593 (46,740 standard cells, 3,844 taps, 9 macros; fill aside) | f051d84, run 11 |
-| Utilization | 47% at the start | 46.9% at the floorplan, 48.4% routed | f051d84, run 11 |
-| Outline | 4:1 | 334.80 x 83.70 um (4.000:1) | f051d84, run 11 |
-| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 536,507 um of wire | f051d84, run 11, signoff |
-| Static IR drop | within 3% per rail | 1.56% (11.0 mV) at 70.6 mW | f051d84, run 11, signoff |
-| SLVT share | at most 25% of cells | 9.65% (4,512 of 46,740) | f051d84, run 11, `scripts/check_vt_mix.tcl` |
-| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | f051d84, run 11, `scripts/check_macro_shapes.tcl` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches (98.5% and 98.0% in run 11, before the new `+test=ahb` case) | c51343c, `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | f051d84, run 11, signoff |
-| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists (run 11, and again with the new `+test=ahb` case) | f051d84, run 11; c51343c, `signoff --only gatesim` |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps); aim +10 ps | +11.9 ps WNS (func); shift +440 ps | 1350ad1, run 12, signoff |
+| Hold at FF, 10 ps uncertainty, extracted | met; aim +5 ps | +8.9 ps (func and shift) | 1350ad1, run 12, signoff |
+| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | 1350ad1, run 12, signoff |
+| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 16.4 ps | 1350ad1, run 12, signoff |
+| Hit load latency | at most 6 cycles | 6 (aligned 6, unaligned within a line 6, line-crossing 7) | a035776, signoff bench |
+| Gather latency | at most 4 cycles | 4 (index 4, stride 4) | a035776, signoff bench |
+| Load bandwidth | 14.4 GB/s | 14.4 GB/s | a035776, signoff bench |
+| Gathers per cycle | 1.0 | 1.0 | a035776, signoff bench |
+| Store issue cycles | 2 | 2 (line-crossing store 3) | a035776, signoff bench |
+| Crossing load issue cycles | 2 | 2 | a035776, signoff bench |
+| Placed instances | about 48,000 | 51,461 (47,608 standard cells, 3,844 taps, 9 macros; fill aside) | 1350ad1, run 12 |
+| Utilization | 47% at the start | 46.9% at the floorplan, 48.7% routed (cells and macros over the core) | 1350ad1, run 12 |
+| Outline | 4:1, die at most 28,023 um2 | 334.80 x 83.70 um (4.000:1), 28,022.76 um2 | 1350ad1, run 12, signoff goals |
+| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 536,964 um of wire | 1350ad1, run 12, signoff |
+| Static IR drop | within 3% per rail | 1.56% (11.0 mV) at 70.6 mW | 1350ad1, run 12, signoff |
+| SLVT share | at most 25% of cells | 9.49% (4,517 of 47,608) | 1350ad1, run 12, `scripts/check_vt_mix.tcl` |
+| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | 1350ad1, run 12, `scripts/check_macro_shapes.tcl` |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | 1350ad1, run 12, signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor proved equivalent by `scripts/prove_mutant_92.sh` | 1350ad1, run 12, signoff; a035776 |
+| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | 1350ad1, run 12, signoff |
+| Hand-off views | rebuilt equal to the committed ones | LEF, Liberty SS and FF, SDC func and shift: 5 of 5 equal | a035776, run 12 database, signoff rebuilt |
 
 Runs are the records under `runs/`, and `runs/runs.csv` holds the table of
 all runs. `runs/signoff.csv` holds the figures that the sign-off command
 compares each later run with.
 
-Known weaknesses:
+Open, and known weaknesses:
 
-- Hold at FF has only 0.5 ps of slack after extraction. The ECO stage repairs
-  only a negative slack, so no margin was added.
+- The fast timing model's clock-to-output arcs hold only the longest path, so
+  hold at the block's outputs reads up to 251 ps better from the model than on
+  the routed netlist. `scripts/check_timing_model.sh` fails on it, so
+  `make handoff-checks`, and with it the exit status of `make signoff`, fail.
+  It is listed in `signoff/pending`, and `doc/integration.rst` gives every
+  difference and what the model leaves out.
+- Each mode's hand-off SDC is exact for setup at SS and hold at FF only.
 - The equivalence and RTL checks compare only with `scan_en` = 0, and the RTL
   check rests 9 of its 18,968 compare points (`u_ahb.csr_word` bits) on 20,000
   random cycles instead of a proof.
@@ -77,11 +89,13 @@ Known weaknesses:
   netlist simulations use LVT and SLVT copies renamed from them, after a check
   that each cell matches its RVT twin in Liberty and CDL, so they are
   timing-free and say nothing about the Vt itself.
+- The flow's own timing, with both corners in one session, reads setup on the
+  input-port paths about 11 ps better than the sign-off command does, so the
+  ECO stage's setup margin (20 ps) is set for that gap.
 
-`make ci` took 24 minutes on this machine from a clean clone of commit f9aeb72
-with an empty HOME, coverage included (25 to 29 minutes on earlier commits),
-over the 20 minutes aimed at. The flow through global placement sets the
-time, and the function checks run alongside it.
+`make ci` took 18.5 minutes from a clean clone of commit a035776 with an
+empty HOME, coverage and mutants included, while a place-and-route run used 12
+of the machine's 15 cores.
 
 ## Using it
 
@@ -95,12 +109,12 @@ with ABC.
 |---|---|
 | `make ci` | the test command: the function checks (lock, design, bench, mutants, coverage), then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs only what fails on the extracted routed database) |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs every endpoint below its margin on the extracted routed database: hold 8 ps at FF, setup 20 ps at SS) |
 | `make routed-image` | `runs/routed.png`, which also needs ImageMagick's `convert` |
 | `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode) |
 | `make handoff-views` | the small views (LEF, Liberty, SDC), staged in `build/handoff_stage/` and compared with those committed in `handoff/` |
 | `make handoff-checks` | the hand-off SDC against the sign-off SDC, and the timing model against the routed block |
-| `make signoff` | the flow to GDS and the small hand-off views, the whole sign-off command, then the project's own checks (`make own-checks`) |
+| `make signoff` | the flow to GDS and the small hand-off views, the whole sign-off command, the project's own checks (`make own-checks`, the survivor-92 proof included), then `make handoff-checks` |
 | `make model` | the two Murphi models (outside CI) |
 
 Build results go to `build/`, which you can make a link to a cache folder.
