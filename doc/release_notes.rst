@@ -9,7 +9,11 @@ Release 1.0 is commit a035776. It holds the frozen RTL of Andijan-LSU
 routed database and GDS from it, the sign-off configuration with the locked
 limits, and the small hand-off views of the release database.
 
-@STATUS@
+On the release database (run 12, run record "Release database and its
+sign-off" under ``runs/``) the sign-off command gave SIGNOFF PASS at this
+commit, both in a normal run and with ``--release``, and the hand-off views
+rebuilt equal to the committed ones. The project's own checks passed. The
+hand-off checks failed on the timing model, which is open (see below).
 
 Contents
 ~~~~~~~~
