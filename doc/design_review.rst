@@ -15,11 +15,11 @@ named by their plusargs. The protocol models are run by ``make model`` and
 described in :doc:`protocol_models`.
 
 The last column names the run on the frozen RTL (commit 1c446f2) that covers
-each finding. Run 12 is the whole sign-off of the release database
-(run record "Release database and its sign-off" under ``runs/``): its ``bench`` check ran the twelve bench
-runs on the RTL and its ``gatesim`` check ran them on the synthesized and final
-netlists. The protocol models describe the protocols, not the RTL, so they
-appear only in the column before.
+each finding. Run 12 is the whole sign-off of the release database (run
+record "Release database and its sign-off" under ``runs/``). Its ``bench``
+check ran the twelve bench runs on the RTL, and its ``gatesim`` check ran them
+on the synthesized and final netlists. The protocol models describe the
+protocols, not the RTL, so they appear only in the column before.
 
 .. list-table::
    :header-rows: 1
