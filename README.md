@@ -35,7 +35,11 @@ The RTL is frozen at commit 1c446f2, with a die of 334.80 x 83.70 um and
 GATHER_ENTRIES = 128 (`doc/plan.rst`, "RTL freeze"). The release database is
 the one that `make signoff` builds from a clean checkout, with each stage at
 its pinned thread count (`flow/flow.mk`): run 12 built it from an empty build
-folder and the sign-off command gave **SIGNOFF PASS** on it. `doc/handoff.rst`
+folder and the sign-off command gave **SIGNOFF PASS** on it. Run 12 was not
+one invocation: its ECO stage stopped on an error in its own script, and after
+the fix (commit 1350ad1, the ECO script only) `make signoff` went on in the
+same build folder, where every stage through detailed routing was up to date
+by content. `doc/handoff.rst`
 is the hand-off note and `doc/release_notes.rst` lists what the release holds.
 The RAM views are typical only, so every timing, power and IR figure that
 passes through a RAM is an estimate, and the drc check ran the kit's deck on
@@ -89,6 +93,9 @@ Open, and known weaknesses:
   netlist simulations use LVT and SLVT copies renamed from them, after a check
   that each cell matches its RVT twin in Liberty and CDL, so they are
   timing-free and say nothing about the Vt itself.
+- The ECO stage's retry on a pin without access point (DRT-1231) and its
+  fallback, a full route on the kept guides, have never run: run 12's ECO met
+  no such pin.
 - The flow's own timing, with both corners in one session, reads setup on the
   input-port paths about 11 ps better than the sign-off command does, so the
   ECO stage's setup margin (20 ps) is set for that gap.
