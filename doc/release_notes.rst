@@ -14,6 +14,10 @@ sign-off" under ``runs/``) the sign-off command gave SIGNOFF PASS at this
 commit, both in a normal run and with ``--release``, and the hand-off views
 rebuilt equal to the committed ones. The project's own checks passed. The
 hand-off checks failed on the timing model, which is open (see below).
+A clean clone of this commit then rebuilt the same database from an empty
+build folder (run 13, run record "Release commit rebuilt from an empty build
+folder" under ``runs/``), and the whole sign-off with ``--release`` passed on
+it.
 
 Contents
 ~~~~~~~~

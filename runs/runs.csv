@@ -12,3 +12,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 10_route_oom,1c446f2,detailed route (killed),,,,,,,,RTL with l2_rst_n; killed by the out-of-memory handler in iteration 2 beside two other routers
 11_frozen_rtl_signoff,f051d84,sign-off (whole run),14.2,0,0.5,0,0,12686,46740,frozen RTL 1c446f2; SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW; route 1 h 8 min at 12 threads
 12_release_database,1350ad1,sign-off (whole run),11.9,0,8.9,0,0,12775,47608,from an empty build folder at the pinned thread counts (12; synthesis 1); route 52 min; ECO to hold 8 ps and setup 20 ps margins (21 cells); SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW
+13_release_rebuild,a035776,sign-off (whole run and --release),11.9,0,8.9,0,0,12775,47608,clean clone of the release commit from an empty build folder in one go; databases from placement on equal to run 12 byte for byte; SIGNOFF PASS and --release SIGNOFF PASS; own checks pass; hand-off checks fail on the timing model

@@ -27,9 +27,12 @@ the project's own checks passed, and `make handoff-checks` failed on the
 timing model (see the open items below). The whole sign-off then ran again
 with `--release` on the same build and gave **SIGNOFF PASS** with the same 30
 checks (run record "Release database and its sign-off", `runs/12_release_database.rst`).
-A second build of the release commit from an empty build folder in a clean
-clone (run 13) is in progress; its database so far equals run 12's byte for
-byte (placement and clock tree).
+A clean clone of the release commit then ran `make signoff` from an empty
+build folder in one go (run 13, `runs/13_release_rebuild.rst`): every database
+from placement on equalled run 12's byte for byte, the command gave **SIGNOFF
+PASS** with the same 30 checks, the own checks passed, the hand-off checks
+failed on the timing model alone, and `--release` on that build gave
+**SIGNOFF PASS**.
 
 The RTL is frozen at commit 1c446f2, with a die of 334.80 x 83.70 um and
 GATHER_ENTRIES = 128 (`doc/plan.rst`, "RTL freeze"). The release database is
