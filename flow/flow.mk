@@ -105,7 +105,7 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 
 # Placement: global, scan stitching, repair and legalization
 PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(FLOW_ROOT)/flow/scripts/scan_stitch.tcl \
-	$(FLOW_ROOT)/flow/scripts/place.tcl
+	$(FLOW_ROOT)/flow/scripts/spare_cells.tcl $(FLOW_ROOT)/flow/scripts/place.tcl
 
 $(FLOW_STAMPS)/place.sha: FORCE $(FLOW_BUILD)/3_pdn.odb
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_PLACEHOLDER) threads $(PLACE_THREADS))

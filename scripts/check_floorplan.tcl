@@ -158,7 +158,9 @@ set plain 0
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC)} $master]} {
         set property [odb::dbStringProperty_find $inst synchronizer]
@@ -234,8 +236,84 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 verdict scan_coverage [expr {$reached == $scan_flops}] "$reached of $scan_flops scan flops on the chains"
 
+# Check the spare kits: every group present with its kits, each kit whole, inputs tied low, outputs open, gates
+# kept by dont_touch, flops free, and each cell inside its group's band, end or channel
+set spare_plan {north 14 south 8 west 5 east 5 channel0 2 channel1 2 channel2 2 channel3 2}
+set kit_cells {tie 2 inv 2 buf 1 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 ao22 1 flop 1}
+set kit_size 0
+foreach {kind count} $kit_cells { incr kit_size $count }
+set row_box {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![llength $row_box]} {
+        set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $row_box x0 y0 x1 y1
+        set row_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    if {[regexp {g_bank\[(\d)\]\.u_(lo|hi)\.u_macro$} [string map {\\ ""} [$inst getName]] -> bank half]} {
+        set bank_box($bank,$half) $box
+    }
+}
+lassign $row_box row_x0 row_y0 row_x1 row_y1
+set spare_cells [dict create]
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_([a-z0-9]+)_(\d+)_([a-z0-9]+)_(\d+)$} $name -> group kit kind copy]} continue
+    dict lappend spare_cells $group $inst
+    set box [$inst getBBox]
+    switch -regexp -matchvar match $group {
+        {^north$} { set inside [expr {[$box yMin] >= $row_y1}] }
+        {^south$} { set inside [expr {[$box yMax] <= $row_y0}] }
+        {^west$} { set inside [expr {[$box xMax] <= $row_x0}] }
+        {^east$} { set inside [expr {[$box xMin] >= $row_x1}] }
+        {^channel(\d)$} {
+            set bank [lindex $match 1]
+            set inside [expr {[$box xMin] >= [$bank_box($bank,lo) xMax] && [$box xMax] <= [$bank_box($bank,hi) xMin]}]
+        }
+        default { set inside 0 }
+    }
+    if {!$inside} { lappend spare_faults "$name outside its group" }
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} { lappend spare_faults "$name not placed" }
+    set keep [expr {$kind ne "flop"}]
+    if {[$inst isDoNotTouch] != $keep} { lappend spare_faults "$name dont_touch [$inst isDoNotTouch]" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$kind eq "tie"} continue
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend spare_faults "$name/$pin drives a load"
+            }
+        } elseif {[$iterm isInputSignal]} {
+            if {$kind eq "flop" && $pin eq "CLK"} {
+                if {$net eq "NULL"} { lappend spare_faults "$name/CLK unclocked" }
+                continue
+            }
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+                }
+            }
+            if {!$tied} { lappend spare_faults "$name/$pin not tied low" }
+        } elseif {[[$iterm getMTerm] getSigType] in {POWER GROUND} && $net eq "NULL"} {
+            lappend spare_faults "$name/$pin has no supply"
+        }
+    }
+}
+set spare_total 0
+foreach {group kits} $spare_plan {
+    set count [expr {[dict exists $spare_cells $group] ? [llength [dict get $spare_cells $group]] : 0}]
+    incr spare_total $count
+    verdict spare_$group [expr {$count == $kits * $kit_size}] "$count cells ([expr {$kits * $kit_size}] planned, $kits kits)"
+}
+verdict spare_kits [expr {![llength $spare_faults]}] "$spare_total cells, [llength $spare_faults] faults [lrange $spare_faults 0 4]"
+
 if {$misses} {
-    puts "check: $misses misses"
+    puts "check: $misses misses\"
     exit 1
 }
 puts "check: all passed"

@@ -96,11 +96,16 @@ proc data_source {net} {
 
 # Find every flop with a scan enable and its clock
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
+    if {[string match spare_* [bare [$inst getName]]]} {
+        incr spare_flops
+        continue
+    }
     dict set scan_flops $inst [clock_source [[$inst findITerm CLK] getNet]]
 }
-puts "scan_chains: [dict size $scan_flops] flops with a scan enable"
+puts "scan_chains: [dict size $scan_flops] flops with a scan enable, and $spare_flops spare flops, which stay off the chains"
 
 # Mark synchronizer first stages: D straight from another clock's flop or from an asynchronous input,
 # or a flop named as the first stage of a two-flop synchronizer

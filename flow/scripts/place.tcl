@@ -15,6 +15,9 @@ if {[info exists ::env(SCAN_PLACEHOLDER)] && $::env(SCAN_PLACEHOLDER)} {
 } else {
     source [file join [file dirname [info script]] scan_stitch.tcl]
 }
+
+# Add the spare kits beside the logic they would serve, after stitching so that no chain takes a spare flop
+source [file join [file dirname [info script]] spare_cells.tcl]
 write_db $::env(RESULT_DIR)/4_gpl.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} { exit }
 
@@ -55,6 +58,8 @@ foreach inst [$block getInsts] {
     set class [$master getType]
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[string match spare_* [$inst getName]]} {
+        set kind spare
     } elseif {$class eq "CORE_WELLTAP"} {
         set kind tap
     } elseif {[regexp {^(SDF|DFF)} $name]} {

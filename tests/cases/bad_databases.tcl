@@ -62,6 +62,27 @@ switch $fault {
         puts "case: fakeram_256x128 loaded and instantiated"
         write_db $output
     }
+    spare_group_missing {
+        # Delete every cell and tie net of the spare group in bank 2's channel, the nets' dont_touch cleared first
+        set nets {}
+        foreach net [$block getNets] {
+            if {[string match spare_channel2_* [$net getName]]} {
+                $net setDoNotTouch 0
+                lappend nets $net
+            }
+        }
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_channel2_* [$inst getName]]} {
+                $inst setDoNotTouch 0
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        foreach net $nets { odb::dbNet_destroy $net }
+        puts "case: $removed spare cells of channel2 deleted"
+        write_db $output
+    }
     default {
         error "case: unknown fault '$fault'"
     }
