@@ -523,6 +523,90 @@ A macro therefore sees at most 14 mV and a standard cell at most 21 mV. This
 3% is the block's own share. The chip grid's drop down to the M9 pins adds to
 it, and the chip's budget must leave room for both.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the base layers, so that a later logic change can be
+made in metal only. They are added after global placement, next to the logic
+that a change is most likely to touch, and legalized with the rest.
+
+The spares are about 1% of the standard cells. The release 1.0 database had
+47,608 standard cells, so 480 spares are planned, in 40 kits of 12 cells. One
+kit can build a small piece of logic and hold one register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per kit
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, mux select
+   * - ``BUFx2``
+     - 1
+     - buffering, delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating and decoding
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - complex gates
+   * - ``XOR2x1``
+     - 1
+     - parity and compare
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux, with one inverter on the select
+   * - ``SDFHx1``
+     - 1
+     - register
+
+The kit has no 2:1 mux cell, so the AO22 with one of the kit's inverters
+stands in for it. All spares are RVT, to keep their leakage low.
+
+Each kit has two ``TIELOx1`` cells, which hold every input low (11 and 15 pins).
+The outputs are left open. The gates and ties are kept by ``dont_touch``, so
+repair never resizes or removes them. The flops are left free, because a
+``dont_touch`` flop stops the clock tree builder. Each spare flop is clocked by
+its domain's clock (``hclk`` at the west end, ``clk`` elsewhere), so that a change
+can use it without a new clock connection. The flops are not stitched into the
+scan chains. ``global_connect`` skips ``dont_touch`` cells, so the spare script
+ties their supply pins itself.
+
+The kits are shared out by where changes are likely and how much logic is
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Logic it serves
+     - Kits
+   * - north
+     - issue, tag compare, store and load align, response
+     - 14
+   * - south
+     - L2 port, miss unit
+     - 8
+   * - west
+     - AHB slave and CSRs
+     - 5
+   * - east
+     - gather buffer
+     - 5
+   * - channel0 to channel3
+     - each bank's merge, hold buffers and read select
+     - 2 each
+
+In the north and south bands and at the two ends, the kits are spread along x
+over the group's own registers in that band or end. Each kit starts at the
+middle register of its share. In each bank channel the two kits sit at a third
+and at two thirds of the RAM height. The floorplan and scan check counts the
+cells of every group and fails when a group is missing or a kit is incomplete.
+It also checks that every spare input is tied low, every gate output is open,
+and every cell lies inside its group's band, end or channel.
+
 Figures from the first synthesis and floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
