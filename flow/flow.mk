@@ -26,7 +26,6 @@ FINAL_THREADS := 12
 
 # Settings by stage
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-MACROS_FLUSH_SOUTH ?= 0
 PLACE_DENSITY ?= 0.60
 SCAN_PLACEHOLDER ?= 0
 
@@ -36,7 +35,7 @@ STAGE_SCRIPTS := $(FLOW_ROOT)/flow/scripts/libraries.tcl $(FLOW_ROOT)/flow/scrip
 
 FLOW_ENV := PLATFORM_DIR=$(KIT_DIR) SYNTH_NETLIST=$(FLOW_BUILD)/1_synth.v FLOW_SDC=$(FLOW_ROOT)/flow/sdc/flow.sdc \
 	REPORT_DIR=$(FLOW_REPORTS) RESULT_DIR=$(FLOW_BUILD) \
-	MACROS_FLUSH_SOUTH=$(MACROS_FLUSH_SOUTH) PLACE_DENSITY=$(PLACE_DENSITY) SCAN_PLACEHOLDER=$(SCAN_PLACEHOLDER)
+	PLACE_DENSITY=$(PLACE_DENSITY) SCAN_PLACEHOLDER=$(SCAN_PLACEHOLDER)
 OPENROAD_RUN := openroad -exit -no_init
 
 # Rewrite a stamp only when the hash of its files and settings changes
@@ -80,7 +79,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 # Floorplan, scan swap included
 $(FLOW_STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/1_synth.v
 	$(call content_stamp,$@,$(FLOW_BUILD)/1_synth.v $(STAGE_SCRIPTS) $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
-		$(FLOW_ROOT)/flow/scripts/floorplan.tcl,$(MACROS_FLUSH_SOUTH) threads $(FLOORPLAN_THREADS))
+		$(FLOW_ROOT)/flow/scripts/floorplan.tcl,threads $(FLOORPLAN_THREADS))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_BUILD)/1_synth.v
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)

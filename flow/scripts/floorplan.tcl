@@ -4,13 +4,12 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_verilog $::env(SYNTH_NETLIST)
 link_design andijan_lsu
 
-# Swap flops for scan flops before the outline is sized
+# Swap flops for scan flops before the utilization is taken
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc um {value} { return [expr {round($value * $::dbu)}] }
-proc snap {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
 
 # Sum the cell and macro areas of the scan netlist
 set cell_area 0.0
@@ -26,72 +25,25 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# Give each unit that the floorplan places apart its registers and their fan-in logic. Synthesis flattens the
-# design and names only the registers, so the logic is found by walking back from them to the previous registers.
-set unit_of [dict create]
-set frontier {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set name [$inst getName]
-    if {[regexp {^u_gather_buf} $name]} {
-        set unit east
-    } elseif {[regexp {^u_(ahb|csr)} $name]} {
-        set unit west
-    } elseif {[regexp {^u_(l2_port|miss)} $name]} {
-        set unit south
-    } else {
-        continue
-    }
-    dict set unit_of $name $unit
-    lappend frontier $inst $unit
-}
-while {[llength $frontier]} {
-    set next {}
-    foreach {inst unit} $frontier {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set source [$driver getInst]
-                set master [$source getMaster]
-                if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
-                set source_name [$source getName]
-                if {[dict exists $unit_of $source_name]} continue
-                dict set unit_of $source_name $unit
-                lappend next $source $unit
-            }
-        }
-    }
-    set frontier $next
-}
-array set unit_area {east 0.0 west 0.0 south 0.0}
-dict for {name unit} $unit_of {
-    set master [[$block findInst $name] getMaster]
-    set unit_area($unit) [expr {$unit_area($unit) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-set east_area $unit_area(east)
-set west_area $unit_area(west)
-set south_area $unit_area(south)
 puts [format "floorplan: cells %.1f um2, macros %.1f um2 (%d)" $cell_area $macro_area [llength $macros]]
-puts [format "floorplan: gather buffer %.1f um2, AHB and CSR %.1f um2, L2 port and miss unit %.1f um2" \
-    $east_area $west_area $south_area]
 
-# Size a 4:1 die at 47% utilization over the core, on the row and site grid
-set utilization 0.47
-set row_height 0.27
-set site_width 0.054
+# Fix the outline at the RTL-freeze figures
+set die_width 334.80
+set die_height 83.70
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(10.0 * $margin + sqrt(100.0 * $margin * $margin - 16.0 * (4.0 * $margin * $margin - $core_area))) / 8.0}]
-set die_height [snap $die_height [expr {2 * $row_height}]]
-set die_width [expr {4.0 * $die_height}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $die_width $die_height \
-    $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $core_width $core_height [expr {100.0 * $utilization}]]
+
+# Stop on a netlist that has outgrown the fixed core
+set utilization_ceiling 0.48
+if {$utilization > $utilization_ceiling} {
+    error [format "floorplan: utilization %.2f%% is above the %.1f%% ceiling of the fixed core" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $utilization_ceiling}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -99,66 +51,42 @@ source $kit/openRoad/make_tracks.tcl
 source [file join [file dirname [info script]] design_setup.tcl]
 
 # Find the macros by instance path
-set tag_ram ""
 foreach inst $macros {
     set name [string map {\\ ""} [$inst getName]]
     if {[regexp {u_data\.g_bank\[(\d)\]\.u_(lo|hi)\.u_macro$} $name -> bank half]} {
-        set bank_ram($bank,$half) $inst
+        set ram($bank,$half) $inst
     } elseif {[regexp {u_tags\.u_tag_ram\.u_macro$} $name]} {
-        set tag_ram $inst
+        set ram(tag) $inst
     } else {
         error "floorplan: unexpected macro $name"
     }
 }
-if {[array size bank_ram] != 8 || $tag_ram eq ""} { error "floorplan: expected eight bank RAMs and one tag RAM" }
-
-# Size the south band from the L2 port and miss unit, at least 6 um for their registers and the refill fan-out
-set halo 2.0
-set bank_channel 10.0
-set tag_channel 10.0
-set ram_width [expr {[[$bank_ram(0,lo) getMaster] getWidth] / double($dbu)}]
-set ram_height [expr {[[$bank_ram(0,lo) getMaster] getHeight] / double($dbu)}]
-set tag_width [expr {[[$tag_ram getMaster] getWidth] / double($dbu)}]
-set tag_height [expr {[[$tag_ram getMaster] getHeight] / double($dbu)}]
-set south_band [snap [expr {max(6.0, $south_area / ($utilization * $core_width))}] $row_height]
-if {[info exists ::env(MACROS_FLUSH_SOUTH)] && $::env(MACROS_FLUSH_SOUTH)} { set south_band 0.0 }
-set row_y [expr {$margin + $south_band + $halo}]
-set north_band [expr {$core_height - $south_band - $ram_height - 2 * $halo}]
-
-# Give each end of the macro row the width its logic needs at the starting utilization, and split the rest evenly,
-# which keeps the north band centred over the row. The AHB end is west, the gather buffer east.
-set row_width [expr {4 * (2 * $ram_width + $bank_channel) + $tag_width + $tag_channel + 3 * 2 * $halo}]
-set spare [expr {$core_width - $row_width - 2 * $halo}]
-set west_need [expr {$west_area / ($utilization * $core_height)}]
-set east_need [expr {$east_area / ($utilization * $core_height)}]
-set west_end [snap [expr {$west_need + max(0.0, $spare - $west_need - $east_need) / 2.0}] $site_width]
-set x [expr {$margin + $west_end + $halo}]
+if {[array size ram] != 9 || ![info exists ram(tag)]} { error "floorplan: expected eight bank RAMs and one tag RAM" }
 
 # Place the row west to east: bank 0, bank 1, tag RAM, bank 2, bank 3.
 # Each bank's lo RAM is mirrored so both pin edges face the bank's own channel. The tag RAM's pin edge faces west
 # across its own channel, and it sits at the top of the row, leaving a pocket below it for the tag compare.
-foreach bank {0 1 2 3} {
-    place_macro -macro_name [$bank_ram($bank,lo) getName] -location [list $x $row_y] -orientation MY
-    set x [expr {$x + $ram_width + $bank_channel}]
-    place_macro -macro_name [$bank_ram($bank,hi) getName] -location [list $x $row_y] -orientation R0
-    set x [expr {$x + $ram_width + 2 * $halo}]
-    if {$bank == 1} {
-        set x [expr {$x - 2 * $halo + $tag_channel}]
-        set tag_y [expr {$row_y + $ram_height - $tag_height}]
-        place_macro -macro_name [$tag_ram getName] -location [list $x $tag_y] -orientation R0
-        set x [expr {$x + $tag_width + 2 * $halo}]
-    }
+# The y figures are multiples of the 48 nm M4 pitch, so the RAMs' M4 pins land on tracks.
+foreach {key x y orientation} {
+    0,lo   29.324 10.416 MY
+    0,hi   56.044 10.416 R0
+    1,lo   76.764 10.416 MY
+    1,hi  103.484 10.416 R0
+    tag   130.204 30.816 R0
+    2,lo  150.924 10.416 MY
+    2,hi  177.644 10.416 R0
+    3,lo  198.364 10.416 MY
+    3,hi  225.084 10.416 R0
+} {
+    place_macro -macro_name [$ram($key) getName] -location [list $x $y] -orientation $orientation -exact
 }
 
 # Fix the macros and give each a halo
+set halo 2.0
 foreach inst $macros {
     $inst setPlacementStatus FIRM
     odb::dbBox_create $inst [um $halo] [um $halo] [um $halo] [um $halo]
 }
-puts [format "floorplan: south band %.2f um, macro row %.2f um with halos, north band %.2f um" \
-    $south_band [expr {$ram_height + 2 * $halo}] $north_band]
-puts [format "floorplan: west end %.2f um, macro row %.2f um, east end %.2f um" \
-    $west_end $row_width [expr {$core_width - $west_end - $row_width - 2 * $halo}]]
 
 # Cut the rows under the macros and their halos, then add endcaps and taps
 tapcell -distance 25 \
@@ -210,9 +138,10 @@ proc bus_bits {name} {
     return $names
 }
 
-# Spread the north data pins over the macro row, req_wdata[i] beside resp_data[i], bit 0 at the west end
-set row_west [expr {$margin + $west_end}]
-set row_east [expr {$row_west + $row_width + 2 * $halo}]
+# Spread the north data pins over the macro row and its end halos, req_wdata[i] beside resp_data[i], bit 0 at the
+# west end
+set row_west 27.324
+set row_east 243.804
 set data_pins {}
 foreach store [bus_bits req_wdata] load [bus_bits resp_data] { lappend data_pins $store $load }
 set control_pins [concat req_valid req_ready [bus_bits req_op] [bus_bits req_tag] resp_valid resp_error \
@@ -249,17 +178,85 @@ foreach bterm [$block getBTerms] {
 }
 if {$unplaced} { error "floorplan: $unplaced ports unplaced" }
 
+# Give each band's unit its registers and their fan-in logic. Synthesis flattens the design and names only the
+# registers, so the logic is found by walking back from them to the previous registers.
+set unit_of [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[regexp {^u_gather_buf} $name]} {
+        set unit east
+    } elseif {[regexp {^u_(ahb|csr)} $name]} {
+        set unit west
+    } elseif {[regexp {^u_(l2_port|miss)} $name]} {
+        set unit south
+    } else {
+        continue
+    }
+    dict set unit_of $name $unit
+    lappend frontier $inst $unit
+}
+while {[llength $frontier]} {
+    set next {}
+    foreach {inst unit} $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+                set source_name [$source getName]
+                if {[dict exists $unit_of $source_name]} continue
+                dict set unit_of $source_name $unit
+                lappend next $source $unit
+            }
+        }
+    }
+    set frontier $next
+}
+array set unit_area {east 0.0 west 0.0 south 0.0}
+dict for {name unit} $unit_of {
+    set master [[$block findInst $name] getMaster]
+    set unit_area($unit) [expr {$unit_area($unit) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set east_area $unit_area(east)
+set west_area $unit_area(west)
+set south_area $unit_area(south)
+
+# Compare each band with what its logic needs at the starting utilization
+set starting_utilization 0.47
+set ram_height [expr {[[$ram(0,lo) getMaster] getHeight] / double($dbu)}]
+set row_width 212.48
+set south_band 6.21
+set north_band [expr {$core_height - $south_band - $ram_height - 2 * $halo}]
+set west_end 25.164
+set east_end [expr {$core_width - $west_end - $row_width - 2 * $halo}]
+set south_need [expr {$south_area / ($starting_utilization * $core_width)}]
+set west_need [expr {$west_area / ($starting_utilization * $core_height)}]
+set east_need [expr {$east_area / ($starting_utilization * $core_height)}]
+puts [format "floorplan: gather buffer %.1f um2, AHB and CSR %.1f um2, L2 port and miss unit %.1f um2" \
+    $east_area $west_area $south_area]
+puts [format "floorplan: south band %.2f um (needs %.2f), macro row %.2f um with halos, north band %.2f um" \
+    $south_band $south_need [expr {$ram_height + 2 * $halo}] $north_band]
+puts [format "floorplan: west end %.2f um (needs %.2f), macro row %.2f um, east end %.2f um (needs %.2f)" \
+    $west_end $west_need $row_width $east_end $east_need]
+
 # Record the bands and save
 set report [open $::env(REPORT_DIR)/floorplan.txt w]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
-puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * $utilization}]]
+puts $report [format "utilization_ceiling_pct %.1f" [expr {100.0 * $utilization_ceiling}]]
 puts $report [format "south_band_um %.2f" $south_band]
 puts $report [format "macro_row_um %.2f" [expr {$ram_height + 2 * $halo}]]
 puts $report [format "north_band_um %.2f" $north_band]
 puts $report [format "west_end_um %.2f" $west_end]
-puts $report [format "east_end_um %.2f" [expr {$core_width - $west_end - $row_width - 2 * $halo}]]
+puts $report [format "east_end_um %.2f" $east_end]
 close $report
 write_db $::env(RESULT_DIR)/2_floorplan.odb
