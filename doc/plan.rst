@@ -383,10 +383,62 @@ area, divided by the starting utilization of 47%. The macros take
 
 so 5,979 um2 in all. With the estimate of 6,000 um2 of cells, the core is
 (6,000 + 5,979) / 0.47 = 25,490 um2. At 4:1 its height is the square root of
-25,490 / 4, or 79.8 um, and its width 319 um. The die adds the margin for pins
-and endcaps on each side. The height is rounded to whole rows (0.27 um) and
-the width to the placement grid. The outline is set from the first synthesis
-and fixed at RTL freeze.
+25,490 / 4, or 79.8 um, and its width 319 um. The die adds a margin of
+2.16 um (eight rows) on each side for pins and endcaps. Its height is rounded
+up to an even number of rows (0.54 um) and its width is four times the height.
+
+The outline was computed this way up to the RTL freeze and is fixed since.
+The frozen scan netlist has 6,337.4 um2 of standard cells, so the core must
+hold (6,337.4 + 5,979.1) / 0.47 = 26,205 um2. That gives a die height of
+83.66 um, which rounds up to 155 row pairs. The fixed figures are therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 334.80 x 83.70 um, lower left at the origin
+   * - core
+     - 330.48 x 79.38 um, from (2.16, 2.16) to (332.64, 81.54) um, 294 rows
+   * - utilization of the frozen scan netlist
+     - 46.95% (12,316.5 um2 of cells and macros)
+
+``flow/scripts/floorplan.tcl`` holds these figures, the macro locations and
+the pin spans as numbers, so a netlist change (spare cells, an ECO) moves
+neither the outline, the macros nor the pins. With the frozen netlist it
+builds the same floorplan and power-grid databases as run 13, bit for bit.
+
+Utilization ceiling
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan stops with an error when the standard-cell and macro area of
+the scan netlist exceeds 48% of the fixed core (12,592 um2). The ceiling is
+chosen as follows.
+
+* The outline was planned and reviewed at a starting utilization of 47%, and
+  the floorplan check holds the floorplan to 47% within one point. A netlist
+  above 48% is no longer the design that the outline was sized for, and it
+  needs a new outline and a new review instead of a quiet squeeze.
+* Up to the ceiling the frozen netlist can grow by 275 um2, or 4.3% of its
+  standard-cell area, which leaves room for a small RTL fix.
+* The ceiling still leaves room for what is added after the floorplan. Spare
+  cells of about 1% of the standard cells are some 450 cells, or about
+  70 um2 and 0.3 point (an estimate). Repair, the clock tree and hold buffers
+  added a net 347 um2 in run 13 (6,337.4 um2 at the floorplan, 6,684.2 um2 in
+  the final database), or 5.5% of the cell area. A netlist at the ceiling
+  that grew the same way would reach about 49.7% of the core. With the taps
+  (112 um2) its cells would fill 40% of the 18,028 um2 of rows outside the
+  macro keep-outs, against 37.7% in run 13 and the 60% target density of
+  global placement.
+
+A lower ceiling would stop the flow on a change that fits with room to spare,
+and a higher one would let the design drift from its planned utilization
+without a review. The stop was seen once, on run 13's netlist edited by
+``tests/cases/overfull_netlist.sed``, which widens every SLVT BUFx2 to a
+BUFx6f (386 um2 more). The floorplan script, with ``SYNTH_NETLIST`` pointing
+at the edited copy, ended with "utilization 48.42% is above the 48.0% ceiling
+of the fixed core".
 
 Macro row
 ~~~~~~~~~
@@ -398,13 +450,23 @@ edges face one common channel of 10 um. The channel holds the bank's
 read-modify-write merge, its hold buffers and its read select. Every macro has
 a 2 um halo.
 
-The row's width is four banks of 16.72 + 10 + 16.72 = 43.44 um, the tag RAM's
-16.72 um, four 4 um gaps between macros of neighbouring banks, and the 2 um
-halos at its ends, or about 210 um. Its height is 42 um plus the two halos,
-46 um. With the tag RAM in the middle, the tag-to-bank address paths are equal
-in length and under about 110 um. The tag RAM is aligned to the north side of
-the row, close to the tag compare in the north band, and standard cells use
-the space under it.
+The row's width is four banks of 16.72 + 10 + 16.72 = 43.44 um, the tag RAM
+with its 10 um channel, and 4 um between neighbouring banks and between the
+tag RAM and bank 2, or 212.48 um. With the 2 um halos at its ends it spans
+216.48 um. Its height is 42 um plus the two halos, 46 um. With the tag RAM in
+the middle, the tag-to-bank address paths are equal in length and under about
+110 um. The tag RAM is aligned to the north side of the row, close to the tag
+compare in the north band, and standard cells use the space under it.
+
+The macro locations follow from the bands below. Bank 0's ``lo`` RAM starts
+at x = 2.16 + 25.164 + 2 = 29.324 um (core edge, west end, halo). The step to
+the next RAM is 26.72 um (16.72 + a 10 um channel) after a ``lo`` RAM and from
+bank 1's ``hi`` RAM to the tag RAM. It is 20.72 um (16.72 + 4) after any other
+``hi`` RAM and after the tag RAM. The row's bottom would be at
+2.16 + 6.21 + 2 = 10.37 um. It is raised to 10.416 um, the next multiple of
+the 48 nm M4 pitch, so the RAMs' M4 pins lie on tracks. The tag RAM's bottom
+is 42 - 21.6 = 20.4 um higher, at 30.816 um. :doc:`handoff` lists the nine
+locations and orientations.
 
 Bands
 ~~~~~
@@ -414,8 +476,9 @@ The south band is sized from its content and the north band takes the rest.
 
 * The south band holds the L2 port, the miss unit and the refill and
   write-back registers, about 330 um2 of cells. At 47% over the row's 210 um
-  they need 3.3 um. The band is made about 6 um (22 rows) to leave room for the
-  two 128-bit buses that run along it to the four bank channels.
+  they need 3.3 um. The band is made at least 6 um, which rounds up to 23 rows
+  (6.21 um), to leave room for the two 128-bit buses that run along it to the
+  four bank channels.
 * The north band holds the request registers, address generator, tag compare,
   store align, load align and response registers, about 2,000 um2 of cells
   after hold buffers and repair. At 47% over 210 um they need 20 um. The align
@@ -426,7 +489,8 @@ The north band is then 79.8 - 6 - 46 = 27.8 um at the estimate. It stays above
 take more than 0.47 x 4 x 72 x 72 - 5,979 = 3,770 um2. If a smaller
 GATHER_ENTRIES brings the cells under that, the north-band logic that does not
 fit is placed beside the macro row at its ends, and this document says so.
-The bands are recomputed whenever GATHER_ENTRIES changes.
+Since the freeze the bands are fixed, and the floorplan log prints what the
+logic of the south band and of each end needs at 47% beside its size.
 
 The ends of the core take the rest of the width, about 110 um at the estimate.
 The gather buffer (14,000 cells, about 1,900 um2 at the average of 0.136 um2
@@ -434,34 +498,69 @@ per cell) needs about 50 um at 47%, and the west end (3,500 cells) about
 13 um. The space left over goes to the gather buffer's read crossbars, which
 are bound by wiring.
 
+At the freeze, the walk back from the south band's registers finds 849.1 um2
+of logic, which needs 5.47 um over the core width. That is under the 6 um
+floor, so the band is 6.21 um, and the north band is
+79.38 - 6.21 - 46 = 27.17 um. The ends share 330.48 - 216.48 = 114.0 um. Over
+the core height at 47%, the AHB and CSR logic (351.2 um2) needs 9.41 um and the
+gather buffer (2,730.4 um2) 73.18 um. Each end gets its need and half of the
+31.41 um left over, and the west end is rounded up to whole sites (54 nm), so
+the west end is 25.164 um and the east end 88.836 um.
+
 Taps are checked at the first floorplan on every short row: the rows in the
 bank channels, in the gaps between banks, and under the tag RAM. Every cell
-must lie within 30 um of a tap along both wells. If the rows of the south band
-beside the macros get no taps, the macros are placed flush with the south core
-edge instead, and the L2 logic moves into the bank channels and the north band.
+must lie within 30 um of a tap along both wells. The short rows of the south
+band beside the macros met the rule at the first floorplan, so the row stands
+on the south band and not flush with the south core edge.
 
 Pins
 ~~~~
+
+Each edge is divided into spans that follow the west end and the macro row
+with its end halos. The span is split into equal steps, one per pin, and each
+pin is placed at the centre of its step, moved to the nearest track (48 nm
+pitch, 12 nm offset). The north and south pins are on M5 and the west pins on
+M4. The counts are those of run 13's floorplan.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Span (um)
+     - Pins, in order
      - Count
    * - north
-     - ``req_*`` and ``resp_*``
-     - 379
+     - x 2.16 to 27.324
+     - ``req_valid``, ``req_ready``, ``req_op``, ``req_tag``,
+       ``resp_valid``, ``resp_error``, ``resp_tag``, ``req_addr``,
+       ``req_wstrb``
+     - 67
+   * - north
+     - x 27.324 to 243.804
+     - ``req_wdata[i]`` and ``resp_data[i]`` in turn, from bit 0
+     - 256
+   * - north
+     - x 243.804 to 332.64
+     - ``req_index``
+     - 56
    * - south
-     - ``l2_*``
-     - 290
+     - x 2.16 to 27.324
+     - ``l2_rst_n``, ``l2_req_valid``, ``l2_req_ready``, ``l2_req_write``,
+       ``l2_rsp_valid``, ``l2_rsp_ready``, ``l2_rsp_error``, ``l2_req_addr``
+     - 35
+   * - south
+     - x 27.324 to 243.804
+     - ``l2_rsp_data[i]`` and ``l2_req_data[i]`` in turn, from bit 0
+     - 256
    * - west
-     - ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``
+     - y 2.16 to 81.54
+     - ``scan_en``, ``scan_in[i]`` and ``scan_out[i]`` in turn, ``rst_n``,
+       ``clk``, ``hclk``, ``hresetn``, the AHB-Lite control and address pins,
+       ``ahb_hwdata[i]`` and ``ahb_hrdata[i]`` in turn
      - 109
 
-The north data pins follow the register file's bit order. ``req_wdata[i]``
-sits beside ``resp_data[i]``, bit 0 at the west end, over the width of the
-macro row. The other north pins sit beside them. ``req_op`` and ``req_ready``
+The north data pins follow the register file's bit order over the width of
+the macro row, and the other north pins sit beside them. ``req_op`` and ``req_ready``
 are placed next to each other because of the path between them (see
 `Timing budgets`_). The east edge has no pins.
 
@@ -680,7 +779,7 @@ placed standard-cell count (taps and fill aside) is predicted from the rest of
 the synthesized design plus the buffers that placement adds. The value whose
 prediction is nearest to 48,000 is taken. When 128 entries still give fewer
 than 48,000, the value stays at 128. The ID register reports it, and the
-floorplan bands are recomputed from it.
+floorplan bands were sized from it.
 
 RTL freeze
 ----------
