@@ -423,8 +423,8 @@ chosen as follows.
 * Up to the ceiling the frozen netlist can grow by 275 um2, or 4.3% of its
   standard-cell area, which leaves room for a small RTL fix.
 * The ceiling still leaves room for what is added after the floorplan. Spare
-  cells of about 1% of the standard cells are some 450 cells, or about
-  70 um2 and 0.3 point (an estimate). Repair, the clock tree and hold buffers
+  cells (see `Spare cells`_) are 480 cells and 80 ties, or 61.2 um2 and
+  0.2 point of the core. Repair, the clock tree and hold buffers
   added a net 347 um2 in run 13 (6,337.4 um2 at the floorplan, 6,684.2 um2 in
   the final database), or 5.5% of the cell area. A netlist at the ceiling
   that grew the same way would reach about 49.7% of the core. With the taps
