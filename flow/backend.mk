@@ -27,7 +27,7 @@ BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/4_place.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/4_place.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/cts.tcl,$(CTS_BUFFERS) $(HOLD_MARGIN_PS) threads $(CTS_THREADS))
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(BACKEND_ENV) FLOW_THREADS=$(CTS_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_cts.log; exit 1; }
 	@cat $(FLOW_REPORTS)/cts_tns.txt
@@ -40,7 +40,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 $(FLOW_STAMPS)/grt.sha: FORCE $(FLOW_BUILD)/5_cts.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_cts.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/grt.tcl,$(GRT_ADJUSTMENTS) $(GRT_HOLD_MARGIN_PS) threads $(GRT_THREADS))
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha
 	$(BACKEND_ENV) FLOW_THREADS=$(GRT_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/grt.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_1_grt.log; exit 1; }
 	@cat $(FLOW_REPORTS)/grt_tns.txt
@@ -51,7 +51,7 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_STAMPS)/route.sha: FORCE $(FLOW_BUILD)/5_1_grt.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_1_grt.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/route.tcl,$(ROUTE_END_ITERATION) threads $(ROUTE_THREADS))
 
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha
 	$(BACKEND_ENV) FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_2_route.log; exit 1; }
 	@grep -E "^route:" $(FLOW_LOGS)/5_2_route.log
@@ -63,7 +63,7 @@ $(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/eco_extract.tcl \
 		$(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ROUTE_END_ITERATION) threads $(ECO_THREADS))
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco_extract.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/5_3_eco_extract.log; exit 1; }
 	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
@@ -76,7 +76,7 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 $(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_3_eco.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,threads $(FINAL_THREADS))
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_3_eco.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(BACKEND_ENV) FLOW_THREADS=$(FINAL_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 	@cat $(FLOW_REPORTS)/final_tns.txt

@@ -81,7 +81,7 @@ $(FLOW_STAMPS)/floorplan.sha: FORCE $(FLOW_BUILD)/1_synth.v
 	$(call content_stamp,$@,$(FLOW_BUILD)/1_synth.v $(STAGE_SCRIPTS) $(FLOW_ROOT)/flow/scripts/scan_swap.tcl \
 		$(FLOW_ROOT)/flow/scripts/floorplan.tcl,threads $(FLOORPLAN_THREADS))
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	$(FLOW_ENV) FLOW_THREADS=$(FLOORPLAN_THREADS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/2_floorplan.log; exit 1; }
@@ -95,7 +95,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_STAMPS)/pdn.sha: FORCE $(FLOW_BUILD)/2_floorplan.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/libraries.tcl $(FLOW_ROOT)/flow/scripts/pdn.tcl,threads $(FLOORPLAN_THREADS))
 
-$(FLOW_BUILD)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha
 	$(FLOW_ENV) FLOW_THREADS=$(FLOORPLAN_THREADS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/pdn.tcl > $(FLOW_LOGS)/3_pdn.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/3_pdn.log; exit 1; }
 	@grep -E "PSM-0040|^pdn:" $(FLOW_LOGS)/3_pdn.log
@@ -109,7 +109,7 @@ PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(FLOW_ROOT
 $(FLOW_STAMPS)/place.sha: FORCE $(FLOW_BUILD)/3_pdn.odb
 	$(call content_stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(SCAN_PLACEHOLDER) threads $(PLACE_THREADS))
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha $(FLOW_BUILD)/3_pdn.odb
+$(FLOW_BUILD)/4_place.odb: $(FLOW_STAMPS)/place.sha
 	$(FLOW_ENV) FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/place.tcl > $(FLOW_LOGS)/4_place.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/4_place.log; exit 1; }
 	@cat $(FLOW_REPORTS)/place_wns.txt $(FLOW_REPORTS)/place_tns.txt
