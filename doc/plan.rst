@@ -651,6 +651,27 @@ gates the ready, which fits in 301 ps when the pins are adjacent.
 SLVT cells are limited to 25% of the cell count and go first to the TC and
 store-merge paths. LVT and RVT cells are unrestricted.
 
+Closure margins
+~~~~~~~~~~~~~~~
+
+The block is closed with setup at least +10 ps at SS and hold at least +5 ps
+at FF, in ``func`` and ``shift``, as the sign-off command reads them. The ECO
+stage times each corner in a session of its own and reads the mode's
+constraints after the extracted parasitics, as the command does, so its
+figures are the command's and its margins cover no difference between the two.
+They cover only what the ECO's own reading cannot see:
+
+* Hold in the chip. Flat timing of a chip has read hold inside a block 4 to
+  6 ps worse than in the block alone, so the block keeps 6 ps, which is more
+  than the +5 ps target.
+* The incremental route. A repair is judged on the parasitics of the routed
+  wires, and the nets that it creates have none until they are routed. In run
+  12 the route moved the worst setup and hold by 0.04 ps. The stage allows
+  2 ps at each corner, because a larger repair leaves more nets unrouted.
+
+The setup margin (``ECO_SETUP_MARGIN_PS``) is therefore 10 + 2 = 12 ps, and
+the hold margin (``ECO_HOLD_MARGIN_PS``) is 6 + 2 = 8 ps.
+
 Test
 ----
 

@@ -7,12 +7,10 @@ HOLD_MARGIN_PS ?= 10
 # Global route repairs hold to a wider margin than the tree: on run 11 the worst hold path read +10.0 ps at global
 # route and +0.49 ps on the extracted routed wires, so the estimate there was about 9.5 ps too kind.
 GRT_HOLD_MARGIN_PS ?= 15
-# The ECO stage repairs every endpoint whose extracted slack lies below its margin, not only below zero. Hold: the
-# issue's aim is +5 ps at FF, and flat timing at the chip level read hold inside a block 4 to 6 ps worse than the
-# block alone, so the stage asks for 8. Setup: on run 11 the flow's extracted setup read 24.35 ps where the sign-off
-# command read 14.2 (both at SS), so 20 here aims at 10 there.
+# The ECO stage repairs every endpoint whose extracted slack lies below its margin, not only below zero. The
+# implementation plan derives both margins (Timing budgets, Closure margins).
 ECO_HOLD_MARGIN_PS ?= 8
-ECO_SETUP_MARGIN_PS ?= 20
+ECO_SETUP_MARGIN_PS ?= 12
 GRT_ADJUSTMENTS ?= M2 0.5 M3 0.35 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 ROUTE_END_ITERATION ?= 64
 
@@ -58,27 +56,39 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_STAMPS)/route.sha $(FLOW_BUILD)/5_1_grt.odb
 
 route: $(FLOW_BUILD)/5_2_route.odb
 
-# Timing and electrical ECO on the extracted routed database, a copy when nothing fails
+# Timing and electrical ECO on the extracted routed database, one corner a session, a copy when nothing fails
+ECO_SCRIPTS := $(BACKEND_SCRIPTS)/eco.sh $(BACKEND_SCRIPTS)/eco_extract.tcl $(BACKEND_SCRIPTS)/eco.tcl \
+	$(BACKEND_SCRIPTS)/eco_route.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl
+MODE_SDC_FILES := $(SDC_FILES) $(FLOW_ROOT)/flow/sdc/shift.sdc
+
 $(FLOW_STAMPS)/eco.sha: FORCE $(FLOW_BUILD)/5_2_route.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/eco_extract.tcl \
-		$(BACKEND_SCRIPTS)/eco.tcl,$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ROUTE_END_ITERATION) threads $(ECO_THREADS))
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_2_route.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(ECO_SCRIPTS),$(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ROUTE_END_ITERATION) threads $(ECO_THREADS))
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha $(FLOW_BUILD)/5_2_route.odb
-	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco_extract.tcl > $(FLOW_LOGS)/5_3_eco_extract.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/5_3_eco_extract.log; exit 1; }
-	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/5_3_eco.log; exit 1; }
+	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) $(BACKEND_SCRIPTS)/eco.sh > $(FLOW_LOGS)/5_3_eco.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_3_eco.log; rm -f $@; exit 1; }
 	@grep -E "^eco:" $(FLOW_LOGS)/5_3_eco.log
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
-# Fill, supply ties, final database, DEF, netlist and extracted timing
+# Fill, supply ties, final database, DEF, netlist and extracted parasitics, then the timing of each corner and mode
+FINAL_CHECKS := ss:func ss:shift ff:func ff:shift
+
 $(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_3_eco.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl,threads $(FINAL_THREADS))
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl \
+		$(BACKEND_SCRIPTS)/final_timing.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl,threads $(FINAL_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha $(FLOW_BUILD)/5_3_eco.odb
 	$(BACKEND_ENV) FLOW_THREADS=$(FINAL_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
-		|| { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+		|| { tail -20 $(FLOW_LOGS)/6_final.log; rm -f $@; exit 1; }
+	@rm -f $(FLOW_REPORTS)/final_tns.txt
+	@for check in $(FINAL_CHECKS); do \
+		corner=$${check%:*}; mode=$${check#*:}; log=$(FLOW_LOGS)/6_final_$${mode}_$$corner.log; \
+		$(BACKEND_ENV) FLOW_THREADS=$(FINAL_THREADS) TIMING_CORNER=$$corner TIMING_SDC=$(FLOW_ROOT)/flow/sdc/$$mode.sdc \
+			TIMING_DB=$@ TIMING_SPEF=$(FLOW_BUILD)/6_final.spef $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final_timing.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; rm -f $@; exit 1; }; \
+		grep -E "^final:" $$log >> $(FLOW_REPORTS)/final_tns.txt || { echo "flow: no timing line in $$log"; rm -f $@; exit 1; }; \
+	done
 	@cat $(FLOW_REPORTS)/final_tns.txt
 
 final: $(FLOW_BUILD)/6_final.odb
