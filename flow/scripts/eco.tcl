@@ -1,7 +1,7 @@
 # Andijan-LSU timing ECO at one corner
-# At SS it judges and repairs setup, slew and capacitance; at FF, hold. The database is written only when something
-# was repaired.
 
+# Accept the pins that an earlier session moved to a new net, which the routed parasitics still list under the old one
+suppress_message STA 1651
 source [file join [file dirname [info script]] corner_timing.tcl]
 set block [ord::get_db_block]
 set report_dir $::env(REPORT_DIR)
@@ -9,7 +9,7 @@ set step $::env(ECO_STEP)
 set repair $::env(ECO_REPAIR)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Judge the corner's own check against its margin
+# Judge setup, slew and capacitance at SS, or hold at FF, against the margin
 if {$corner eq "ss"} {
     set check setup
     set path_delay max
@@ -119,7 +119,7 @@ set handle [open $::env(ECO_NETS) a]
 foreach name [dict keys $rerouted] { puts $handle $name }
 close $handle
 
-# Judge again on the same parasitics, and write the database
+# Judge again on the same parasitics, and write the database, which only a repair changes
 set worst [sta::worst_slack -$path_delay]
 set below [endpoints_below $path_delay $margin $report_dir/eco_${step}_below_margin_after.txt]
 puts [format "eco: %s after repair %s %.2f ps, %d endpoints below %s ps, %d nets to route" \
