@@ -13,9 +13,10 @@ VIEWS_THREADS ?= 4
 VIEWS_ENV = PLATFORM_DIR=$(KIT_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(HANDOFF_DIR) \
 	VIEWS_THREADS=$(VIEWS_THREADS)
 LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/andijan_lsu,.lef .v _pg.v)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/andijan_lsu_$(mode)_$(corner).sdc))
 HANDOFF_FILES := $(HANDOFF_DIR)/andijan_lsu.odb $(HANDOFF_DIR)/andijan_lsu.gds $(LAYOUT_VIEWS) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/andijan_lsu_$(corner).spef $(HANDOFF_DIR)/andijan_lsu_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/andijan_lsu_$(mode).sdc) $(HANDOFF_DIR)/kit_setup.sh
+	$(HANDOFF_SDCS) $(HANDOFF_DIR)/kit_setup.sh
 
 .PHONY: handoff
 
@@ -29,23 +30,33 @@ $(LAYOUT_VIEWS) &: $(FLOW_STAMPS)/views.sha
 		|| { tail -20 $(HANDOFF_WORK)/views.log; rm -f $(LAYOUT_VIEWS); exit 1; }
 	@grep -E "^views:" $(HANDOFF_WORK)/views.log
 
-# Functional constraints for the timing model, without input drivers
-$(HANDOFF_WORK)/func_model.sdc: $(FLOW_ROOT)/flow/sdc/func.sdc
-	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	@! grep -n set_driving_cell $@ || { echo "views: $@ still sets a driver"; rm -f $@; exit 1; }
-
-# Parasitics and timing model, one corner to a session
+# Parasitics, one corner to a session
 $(FLOW_STAMPS)/timing_views.sha: FORCE $(HANDOFF_DB)
 	$(call content_stamp,$@,$(HANDOFF_DB) $(FLOW_ROOT)/flow/scripts/timing_views.tcl \
 		$(FLOW_ROOT)/flow/scripts/corner_libraries.tcl $(KIT_DIR)/SOURCE,)
 
-$(HANDOFF_DIR)/andijan_lsu_%.spef $(HANDOFF_DIR)/andijan_lsu_%.lib: $(FLOW_STAMPS)/timing_views.sha $(HANDOFF_WORK)/func_model.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	$(VIEWS_ENV) VIEW_CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc \
-		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/timing_views.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/timing_$*.log; rm -f $(HANDOFF_DIR)/andijan_lsu_$*.spef $(HANDOFF_DIR)/andijan_lsu_$*.lib; exit 1; }
-	@grep -E "^(views:|worst slack)" $(HANDOFF_WORK)/timing_$*.log
+$(HANDOFF_DIR)/andijan_lsu_%.spef: $(FLOW_STAMPS)/timing_views.sha
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(VIEWS_ENV) VIEW_CORNER=$* $(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/timing_views.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/timing_$*.log; rm -f $@; exit 1; }
+	@grep -E "^views:" $(HANDOFF_WORK)/timing_$*.log
+
+# Timing model of each corner from the routed block under the functional hand-off constraints of that corner: the
+# block's arcs measured in one session, then the Liberty written in a session that holds the model in a wrapper
+MODEL_SCRIPTS := $(FLOW_ROOT)/flow/scripts/timing_model.tcl $(FLOW_ROOT)/flow/scripts/timing_model_lib.tcl \
+	$(FLOW_ROOT)/flow/scripts/corner_libraries.tcl
+
+$(HANDOFF_WORK)/model_%.tcl: $(HANDOFF_DIR)/andijan_lsu_%.spef $(HANDOFF_DIR)/andijan_lsu_func_%.sdc $(MODEL_SCRIPTS)
+	$(VIEWS_ENV) VIEW_MODE=func VIEW_CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/andijan_lsu_func_$*.sdc MEASURE_FILE=$@ \
+		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/model_$*.log; rm -f $@; exit 1; }
+	@grep -E "^timing_model:" $(HANDOFF_WORK)/model_$*.log | tail -3
+
+$(HANDOFF_DIR)/andijan_lsu_%.lib: $(HANDOFF_WORK)/model_%.tcl $(LAYOUT_VIEWS) $(HANDOFF_DIR)/andijan_lsu_func_%.sdc
+	$(VIEWS_ENV) VIEW_CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/andijan_lsu_func_$*.sdc MEASURE_FILE=$< OUTPUT_LIB=$@ \
+		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/timing_model_lib.tcl > $(HANDOFF_WORK)/model_lib_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/model_lib_$*.log; rm -f $@; exit 1; }
+	@grep -E "^timing_model_lib:" $(HANDOFF_WORK)/model_lib_$*.log
 
 # Draft of each mode's hand-off constraints, the port delays counted from zero
 HANDOFF_SDC_SCRIPT := $(FLOW_ROOT)/flow/scripts/handoff_sdc.tcl
@@ -55,7 +66,7 @@ $(HANDOFF_WORK)/%_draft.sdc: $(FLOW_ROOT)/flow/sdc/%.sdc $(HANDOFF_SDC_SCRIPT) $
 		$(OPENROAD_RUN) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/$*_draft.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/$*_draft.log; rm -f $@; exit 1; }
 
-.PRECIOUS: $(HANDOFF_WORK)/%_draft.sdc
+.PRECIOUS: $(HANDOFF_WORK)/%_draft.sdc $(HANDOFF_WORK)/model_%.tcl
 
 # Mean clock arrival at the registers, one mode and corner to a session
 define arrival_rule
@@ -68,15 +79,19 @@ $(HANDOFF_WORK)/arrival_$(1)_$(2).tcl: $(HANDOFF_WORK)/$(1)_draft.sdc $(HANDOFF_
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arrival_rule,$(mode),$(corner)))))
 
-# Constraints of each mode in plain SDC, read back alone before they count as built
-$(HANDOFF_DIR)/andijan_lsu_%.sdc: $(FLOW_ROOT)/flow/sdc/%.sdc $(HANDOFF_WORK)/arrival_%_ss.tcl $(HANDOFF_WORK)/arrival_%_ff.tcl \
+# Constraints of each mode and corner in plain SDC, read back alone before they count as built
+define sdc_rule
+$(HANDOFF_DIR)/andijan_lsu_$(1)_$(2).sdc: $(FLOW_ROOT)/flow/sdc/$(1).sdc $(HANDOFF_WORK)/arrival_$(1)_$(2).tcl \
 		$(HANDOFF_SDC_SCRIPT) $(LAYOUT_VIEWS) $(FLOW_ROOT)/scripts/check_handoff_sdc.sh $(FLOW_ROOT)/scripts/read_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DB=$(abspath $(HANDOFF_DB)) VIEW_MODE=$* SOURCE_SDC=$< OUTPUT_SDC=$@ \
-		ARRIVAL_FILES="$(HANDOFF_WORK)/arrival_$*_ss.tcl $(HANDOFF_WORK)/arrival_$*_ff.tcl" \
-		$(OPENROAD_RUN) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/$*_sdc.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/$*_sdc.log; rm -f $@; exit 1; }
-	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/check_handoff_sdc.sh $@ || { rm -f $@; exit 1; }
+	HANDOFF_DB=$$(abspath $$(HANDOFF_DB)) VIEW_MODE=$(1) VIEW_CORNER=$(2) SOURCE_SDC=$$< OUTPUT_SDC=$$@ \
+		ARRIVAL_FILE=$(HANDOFF_WORK)/arrival_$(1)_$(2).tcl \
+		$$(OPENROAD_RUN) $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/$(1)_$(2)_sdc.log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_sdc.log; rm -f $$@; exit 1; }
+	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) CHECK_CORNER=$(2) $(FLOW_ROOT)/scripts/check_handoff_sdc.sh $$@ \
+		|| { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call sdc_rule,$(mode),$(corner)))))
 
 # Layout, database and kit set-up, as copies
 $(HANDOFF_DIR)/andijan_lsu.gds: $(HANDOFF_GDS)
@@ -93,10 +108,10 @@ $(HANDOFF_DIR)/kit_setup.sh: $(FLOW_ROOT)/scripts/kit_setup.sh
 
 # Small views, which are committed under handoff/, staged for comparison with those
 SMALL_VIEWS := $(HANDOFF_DIR)/andijan_lsu.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/andijan_lsu_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/andijan_lsu_$(mode).sdc)
+	$(HANDOFF_SDCS)
 VIEWS_STAGE ?= $(FLOW_ROOT)/build/handoff_stage
 
-.PHONY: handoff-views handoff-checks
+.PHONY: handoff-views handoff-checks handoff-model-case
 
 handoff-views: $(SMALL_VIEWS)
 	@rm -rf $(VIEWS_STAGE) && mkdir -p $(VIEWS_STAGE)
@@ -113,6 +128,19 @@ handoff-checks: $(HANDOFF_FILES)
 	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/compare_handoff_sdc.sh || status=1; \
 	HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(KIT_DIR) $(FLOW_ROOT)/scripts/check_timing_model.sh || status=1; \
 	exit $$status
+
+# The model check on a copy of the views whose FF model has one wrong clock-to-output arc, which it must fail
+MODEL_CASE_DIR := $(FLOW_ROOT)/build/own_checks/model_case
+CASE_SHIFT_PS ?= 20
+handoff-model-case: $(HANDOFF_FILES)
+	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)/logs
+	@for file in $(filter-out %_ff.lib,$^); do ln -s $$file $(MODEL_CASE_DIR)/; done
+	CASE_LIB=$(HANDOFF_DIR)/andijan_lsu_ff.lib CASE_OUT=$(MODEL_CASE_DIR)/andijan_lsu_ff.lib CASE_SHIFT_PS=$(CASE_SHIFT_PS) \
+		tclsh $(FLOW_ROOT)/tests/cases/timing_model_one_arc.tcl
+	@if HANDOFF_DIR=$(MODEL_CASE_DIR) MODEL_CORNERS=ff CHECK_LOG_DIR=$(MODEL_CASE_DIR)/logs \
+		$(FLOW_ROOT)/scripts/check_timing_model.sh; then \
+		echo "handoff-model-case: FAIL, the check passed a model with a wrong arc"; exit 1; \
+	else echo "handoff-model-case: PASS, the check failed on the wrong arc"; fi
 
 # Every view, each present and not empty
 handoff: $(HANDOFF_FILES)

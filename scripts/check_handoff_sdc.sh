@@ -6,8 +6,7 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
 log_dir="$root/build/own_checks"
-corner="${CHECK_CORNER:-ss}"
-[ $# -gt 0 ] || set -- "$handoff_dir/andijan_lsu_func.sdc" "$handoff_dir/andijan_lsu_shift.sdc"
+[ $# -gt 0 ] || set -- "$handoff_dir"/andijan_lsu_{func,shift}_{ss,ff}.sdc
 
 fail() { echo "handoff_sdc_check: $1"; echo "handoff_sdc_check: FAIL"; exit 1; }
 
@@ -19,6 +18,10 @@ mkdir -p "$log_dir"
 status=0
 for sdc in "$@"; do
     name="$(basename "$sdc" .sdc)"
+
+    # Read each file at its own corner, which its name ends with
+    corner="${CHECK_CORNER:-ss}"
+    [[ "$name" == *_ff ]] && corner="${CHECK_CORNER:-ff}"
     log="$log_dir/handoff_sdc_$name.log"
     [ -s "$sdc" ] || { echo "handoff_sdc_check: $sdc is missing or empty"; status=1; continue; }
     echo "handoff_sdc_check: $name in a fresh session at $corner"

@@ -56,6 +56,13 @@ if {[info exists ::env(SIGNOFF_SDC)] && $::env(SIGNOFF_SDC)} {
     read_sdc $sdc
 }
 
+# Leave the model's cell out of the derates, as the integration notes tell a chip to do, since its arcs hold the
+# block's own
+if {$design eq "model"} {
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */andijan_lsu]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */andijan_lsu]
+}
+
 # Print the worst slack of each group of ports' paths: from inputs into the block, from the block to outputs and
 # straight through. A port's full name has no hierarchy divider.
 proc worst {delay label args} {

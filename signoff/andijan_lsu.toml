@@ -82,9 +82,17 @@ committed = "handoff/andijan_lsu_ff.lib"
 built = "build/handoff/andijan_lsu_ff.lib"
 
 [[rebuilt]]
-committed = "handoff/andijan_lsu_func.sdc"
-built = "build/handoff/andijan_lsu_func.sdc"
+committed = "handoff/andijan_lsu_func_ss.sdc"
+built = "build/handoff/andijan_lsu_func_ss.sdc"
 
 [[rebuilt]]
-committed = "handoff/andijan_lsu_shift.sdc"
-built = "build/handoff/andijan_lsu_shift.sdc"
+committed = "handoff/andijan_lsu_func_ff.sdc"
+built = "build/handoff/andijan_lsu_func_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/andijan_lsu_shift_ss.sdc"
+built = "build/handoff/andijan_lsu_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/andijan_lsu_shift_ff.sdc"
+built = "build/handoff/andijan_lsu_shift_ff.sdc"

@@ -56,7 +56,7 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
     }]] 0]
     lassign $nearest offset name middle early late
     dict set result $corner $clock [dict create mean [format %.3f $mean] registers $count skipped $skipped \
-        reference $name reference_early [format %.3f $early] reference_late [format %.3f $late]]
+        reference $name reference_early [format %.6f $early] reference_late [format %.6f $late]]
     puts [format "clock_arrival: %s %s %s mean %.3f ps over %d registers (%d left out); nearest %s early %.3f late %.3f" \
         $mode $corner $clock $mean $count $skipped $name $early $late]
 }
