@@ -155,7 +155,7 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
-database. The LEF, the Liberty of each corner and the SDC of each mode are also
+database. The LEF and the Liberty and SDC of each mode and corner are also
 committed under ``handoff/``, and the sign-off command's ``rebuilt`` check
 shows each equal to the one built from the database.
 
@@ -172,21 +172,18 @@ shows each equal to the one built from the database.
      - ``write_verilog`` without and with supply pins
    * - SPEF, SS and FF
      - OpenRCX with the kit's rules, one corner to a session
-   * - Liberty, SS and FF
-     - ``write_timing_model``, one corner to a session, from the functional
-       constraints without input drivers
-   * - SDC, ``func`` and ``shift``
+   * - Liberty, ``func`` and ``shift`` at SS and FF
+     - the project's own generator, one mode and corner to a session; each
+       arc is a measured path of the routed block under the hand-off SDC of
+       its mode and corner, the longest at SS and the shortest at FF (see
+       :doc:`integration`)
+   * - SDC, ``func`` and ``shift`` at SS and FF
      - plain SDC; the port delays are numbers against the clock with the
-       mean register arrival written out (see :doc:`integration`)
+       mean register arrival of the corner written out
    * - kit set-up script
      - ``scripts/kit_setup.sh``
 
 Open items
 ----------
 
-- The fast timing model holds only the longest clock-to-output path of each
-  output, so hold at the block's outputs reads up to 251 ps better from the
-  model than from the routed netlist. Time hold at the outputs on the netlist
-  and SPEF. :doc:`integration` lists every difference.
-- Each mode's SDC is exact for setup at SS and hold at FF only.
 - The RAMs' layout is not in the GDS and must be merged at the chip level.

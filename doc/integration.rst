@@ -180,11 +180,12 @@ it has just rebuilt.
    * - parasitics, slow and fast corners
      - ``andijan_lsu_ss.spef``, ``andijan_lsu_ff.spef``
      - no
-   * - timing model, slow and fast corners
+   * - timing model, functional mode, slow and fast corners
      - ``andijan_lsu_ss.lib``, ``andijan_lsu_ff.lib``
      - yes
-   * - constraints, by mode
-     - ``andijan_lsu_func.sdc``, ``andijan_lsu_shift.sdc``
+   * - constraints, by mode and corner
+     - ``andijan_lsu_func_ss.sdc``, ``andijan_lsu_func_ff.sdc``,
+       ``andijan_lsu_shift_ss.sdc``, ``andijan_lsu_shift_ff.sdc``
      - yes
    * - kit set-up script
      - ``kit_setup.sh``
@@ -195,14 +196,7 @@ the pins.
 
 Each parasitics file is extracted with the kit's OpenRCX rules in the session
 of its corner. The kit has one set of rules, so both files hold the same wire
-RC. Each timing model is written in a session with only that corner's libraries
-loaded, on its own extracted parasitics and the functional constraints. The
-input drivers are left out, so an arc holds no delay of the driving cell. The
-arcs include the clock tree (propagated from ``clk`` and ``hclk``), so do not
-add the block's insertion delay again at the top. They hold no on-chip
-variation derate. A model written without the constraints' derates is
-identical, so apply the chip's own derate to them. The model leaves out more
-than the derate, as shown under "Timing model against the block" below.
+RC.
 
 Build the chip against the same kit copy that the block used, which
 ``kit_setup.sh`` makes from the installed ASAP7 platform. It removes every
@@ -234,19 +228,17 @@ clock. The SRAMs, and registers behind a clock gate that the mode holds, are
 left out. ``flow/scripts/handoff_sdc.tcl`` then rewrites the block's own files
 with these numbers, and each file states them in a comment.
 
-The arrival depends on the corner, and one file serves both corners. A
-``-max`` delay counts from the late arrival, at SS, of the register nearest
-the mean, and a ``-min`` delay from its early arrival at FF, because the timer
-reads the reference pin of the block's own files in the same way. Time setup
-at SS and hold at FF with these files. There they give the same worst slacks
-as the block's own constraints. Hold at SS and setup at FF are not exact,
-because the clock arrives about 137 ps later at SS than at FF. With these
-files, hold at SS reads up to 127 ps worse on the inputs and 44 ps better on
-the outputs than with the block's own constraints, and setup at FF 147 ps
-worse on the inputs and 147 ps better on the outputs. Time those two checks
-with the block's own constraints.
+The clock arrives about 137 ps later at SS than at FF, so each corner has a
+file of its own. A ``-max`` delay counts from the late arrival of the register
+nearest the mean and a ``-min`` delay from its early arrival, at the file's
+corner, because the timer reads the reference pin of the block's own files in
+the same way. The delays are rounded outward to 0.001 ps, so that a file does
+not time better than the block's own constraints. Time each corner with its
+own file, setup and hold alike: ``andijan_lsu_func_ss.sdc`` at SS and
+``andijan_lsu_func_ff.sdc`` at FF, and the shift files in the same way. A file
+read at the other corner is off by the difference in arrival.
 
-The figures below come from run 12's final database, each in its own session.
+The figures below come from run 13's final database, each in its own session.
 
 .. list-table:: Clock arrival written into the constraints (ps)
    :header-rows: 1
@@ -305,164 +297,231 @@ Early and late are those of the register nearest the mean. In the shift mode
 2,186 ``clk`` registers sit behind clock gates that the mode holds, so the
 mean is over the other 3,726.
 
-.. list-table:: Worst slack of the routed block, block's own against hand-off constraints (ps, ``scripts/compare_handoff_sdc.sh``)
+``scripts/compare_handoff_sdc.sh`` times the routed block on its extracted
+parasitics with the block's own constraints and with the hand-off file of
+the same mode and corner, one session each. It compares the setup and the
+hold slack of every port, 1,551 figures for each mode and corner, and fails
+when a hand-off figure is better than the block's own by more than 0.001 ps
+or differs by more than 0.5 ps.
+
+.. list-table:: Worst slack of the routed block with its own constraints (ps, run 13)
    :header-rows: 1
 
    * - Mode
+     - Corner
      - Check
-     - Paths
-     - Block's own
-     - Hand-off
+     - Inputs
+     - Outputs
+     - Through
    * - func
-     - setup at SS
-     - from inputs
+     - SS
+     - setup
      - 11.91
-     - 11.87
-   * - func
-     - setup at SS
-     - to outputs
      - 59.45
-     - 59.50
-   * - func
-     - setup at SS
-     - straight through
-     - 35.84
      - 35.84
    * - func
-     - hold at FF
-     - from inputs
+     - SS
+     - hold
+     - 45.04
+     - 92.89
+     - 155.95
+   * - func
+     - FF
+     - setup
+     - 223.72
+     - 251.60
+     - 132.19
+   * - func
+     - FF
+     - hold
      - 20.00
-     - 20.02
-   * - func
-     - hold at FF
-     - to outputs
      - 40.52
-     - 40.50
-   * - func
-     - hold at FF
-     - straight through
-     - 72.35
      - 72.35
    * - shift
-     - setup at SS
-     - from inputs
+     - SS
+     - setup
      - 677.47
-     - 677.46
-   * - shift
-     - setup at SS
-     - to outputs
      - 6,390.00
-     - 6,390.01
+     - 3,637.28
    * - shift
-     - hold at FF
-     - from inputs
+     - SS
+     - hold
+     - 40.36
+     - 103.52
+     - 155.95
+   * - shift
+     - FF
+     - setup
+     - 857.82
+     - 6,625.56
+     - 3,795.23
+   * - shift
+     - FF
+     - hold
      - 16.63
-     - 16.62
-   * - shift
-     - hold at FF
-     - to outputs
      - 49.01
-     - 48.99
+     - 72.35
 
-Every pair agrees within 0.05 ps, the rounding of the written arrival to
-0.1 ps.
+With the hand-off files the setup and hold slack of every port, and so each
+figure above, lies within 0.001 ps of the block's own in every mode and
+corner, and none is better by more than 0.001 ps.
 
 Each file was read in a fresh OpenROAD session that held only the kit's cell
-and RAM Liberty of one corner and the hand-off netlist, with no warning
+and RAM Liberty of its corner and the hand-off netlist, with no warning
 (``scripts/check_handoff_sdc.sh``, which ``make handoff`` runs on every
 constraint file it writes).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model describes the routed block on its extracted parasitics in
+the functional mode at one corner. Use the SS model for setup and the FF model
+for hold, each with the functional hand-off constraints of its corner in a
+session or analysis corner of its own. The SS model holds the setup
+checks and the latest clock-to-output and through delays, the FF model the
+hold checks and the earliest ones. Do not time hold with the SS model or
+setup with the FF model. If your sign-off also times hold at SS and setup at
+FF, time the block there on its netlist and parasitics with that corner's
+hand-off constraints.
+
+The arcs hold the block's own on-chip variation derates, 5% on cells and nets
+and 10% on the SRAMs, because each arc is a measured path of the block as it
+is signed off. Do not derate the model again. Set the model's cell to 1.0 for
+cell delays, early and late, after your own derates::
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells andijan_lsu_ss/andijan_lsu]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells andijan_lsu_ss/andijan_lsu]
+
+Use ``andijan_lsu_ff`` in the session of the FF model. Without these two
+lines your cell derate scales the clock-to-output and through arcs, which
+makes them pessimistic by the derate in both checks. The setup and hold
+checks are timing checks and take no cell delay derate. If you derate checks
+(``-cell_check``), set the model's cell to 1.0 for them too.
+
+Each arc counts from the model's pins, as seen by your timer. An input check
+counts from the arrival of the data at the input pin and of the clock at the
+``clk`` or ``hclk`` pin, and a clock-to-output arc from the clock's arrival
+at its pin. The block's clock tree, from its clock pins to its registers, is
+inside the arcs. Treat the clock pins as the clock pins of a register, and do
+not add the block's insertion delay again. The model gives that insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` for a clock tree builder.
+The input checks are scalar. They were measured with a BUFx2 on every input,
+as the port budgets assume, and a slower driver also slows the first cells
+inside the block, which the model does not show. The output tables follow the
+load on the output from 1.25 to 80 fF.
+
+Each model is written in two sessions of its corner. The first,
+``flow/scripts/timing_model.tcl``, times the routed block with the functional
+hand-off constraints of that corner, and takes, for each input and clock, the
+worst register check among the path ends from that input, for each output and
+clock the latest (SS) or earliest (FF) arrival at seven loads, and each path
+straight through. The second, ``flow/scripts/timing_model_lib.tcl``, places a
+model without arcs in a wrapper under the same constraints and the derate rule
+above, reads the delay of the input drivers to the model's pins and the clock
+arrival at its clock pins, and takes them out of the block's figures. The
+figures are rounded outward to 0.001 ps.
+
+Reset pins
+~~~~~~~~~~
+
+``rst_n`` may change at any time and reaches only the first stage of its
+synchronizer. The block's constraints bound that path to one core period with
+``set_max_delay -ignore_clock_latency`` and drop its hold check. The setup arc
+of ``rst_n`` against ``clk`` therefore holds the delay to that flop and its
+setup time, with no clock latency. ``hresetn`` has setup and hold arcs against
+``hclk``, since the AHB-facing registers use it as a synchronous reset, and a
+setup arc against ``clk`` of the same kind as that of ``rst_n``, because the
+path into the ``clk`` domain lies under the bound of the crossings from
+``hclk`` to ``clk``. Keep both bounds and the dropped hold checks at the
+chip, exactly as the hand-off constraints write them. The models then give
+these pins the block's own slack.
+
+Shift mode
+~~~~~~~~~~
+
+The models are written in the functional mode, with ``scan_en`` held at 0.
+Time the scan shift mode on the block's netlist and parasitics with
+``andijan_lsu_shift_ss.sdc`` at SS and ``andijan_lsu_shift_ff.sdc`` at FF,
+which give the block's own slack at every port. A shift model is not written,
+because the shift constraints bound the paths between the two clocks from the
+registers of one clock, and a model is one cell that both clocks reach, so
+the same bound would take in every path that leaves the model.
 
 Timing model against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/check_timing_model.sh`` times a wrapper that instantiates
-``andijan_lsu`` from its LEF and the Liberty of one corner, with the
-functional hand-off SDC, and the routed block on its extracted parasitics with
-the same file, one corner to a session. It compares setup at SS and hold at
-FF, on paths from the inputs into the block, from the block to the outputs
-and straight through (``req_op`` to ``req_ready``). It then times both again
-without the file's derates, and there the model must lie within 11 ps (1% of
-the core period) of the block.
+``andijan_lsu`` from its LEF and the Liberty of one corner, and the routed
+block on its extracted parasitics, with the functional hand-off constraints of
+that corner, one session each. The wrapper takes the derate rule above. The
+check compares setup at SS and hold at FF at every port, and fails when a
+port reads better in the model than in the block by more than 0.001 ps, lies
+more than 11 ps (1% of the core period) from it, or is timed in only one of
+the two. No port is listed as an exception.
 
-.. list-table:: Worst port slacks, routed block against timing model (ps, run 12's final database)
+.. list-table:: Worst port slacks, routed block against timing model (ps, run 13)
    :header-rows: 1
 
    * - Check
      - Paths
      - Block
      - Model
-     - Block, no derate
-     - Model, no derate
    * - setup at SS
      - from inputs
-     - 11.87
-     - 43.13
-     - 48.29
-     - 44.66
+     - 11.915
+     - 11.914
    * - setup at SS
      - to outputs
-     - 59.50
-     - 54.94
-     - 99.36
-     - 95.01
+     - 59.453
+     - 59.453
    * - setup at SS
      - straight through
-     - 35.84
-     - 25.04
-     - 48.46
-     - 38.18
+     - 35.837
+     - 35.836
    * - hold at FF
      - from inputs
-     - 20.02
-     - 34.15
-     - 33.89
-     - 34.79
+     - 20.000
+     - 19.999
    * - hold at FF
      - to outputs
-     - 40.50
-     - 62.70
-     - 53.50
-     - 68.84
+     - 40.519
+     - 40.518
    * - hold at FF
      - straight through
-     - 72.35
-     - 85.48
-     - 76.68
-     - 90.50
+     - 72.347
+     - 72.346
 
-Port by port, without derates, the model is within 11 ps of the block at most
-ports but not at all of them, so the check fails: 46 of 776 ports at SS and
-338 of 775 at FF lie further off. The worst-slack figures above hide this,
-because a different port is the worst one in each design.
+.. list-table:: Every port, model against block (run 13)
+   :header-rows: 1
 
-The model leaves out the following, so allow for them at the top:
+   * - Check
+     - Ports compared
+     - Better in the model
+     - Beyond 11 ps
+     - Largest difference (ps)
+   * - setup at SS
+     - 776
+     - 0
+     - 0
+     - -0.317 (``req_op[1]``)
+   * - hold at FF
+     - 775
+     - 0
+     - 0
+     - -0.001 (``l2_rsp_data[92]``)
 
-* The on-chip variation derate. The arcs are nominal. A cell derate at the
-  top scales the clock-to-output arcs, but the setup and hold arcs of the
-  inputs take none, so input setup at SS reads 31 ps better than in the
-  block.
-* The shortest path to each output. Every clock-to-output arc holds the
-  longest path, at FF as well, so hold at an output reads better than in the
-  block by 76 to 251 ps on ``resp_*``, 65 to 196 ps on ``l2_req_*`` and 13 to
-  21 ps on the ``hclk`` outputs and ``scan_out``. The worst case is
-  ``resp_data[114]`` (67.0 ps in the block, 318.3 ps in the model). Time hold
-  at the outputs on the block's netlist and parasitics, not on the model.
-* The exceptions. The ``set_max_delay`` bounds that cover ``rst_n`` and the
-  paths from ``hresetn`` into the ``clk`` domain are lost, and setup from
-  those two pins reads about 300 ps better than in the block.
-* The shift mode. The model is written in the functional mode only, with
-  ``scan_en`` held at 0.
-* Smaller differences, whose cause was not traced. The ``hclk`` outputs and
-  ``scan_out`` read 17 to 24 ps worse at SS, and ``req_op`` to ``req_ready``
-  about 10 ps worse. Note that each pin of the model is a lumped capacitance.
-  On the clock-tree database, a BUFx2 drove the model's ``clk`` pin 5.7 ps
-  faster than it drove the block's extracted clock port wire.
-* The SRAM arcs, which rest on typical-only views and are estimates.
+The largest difference, at ``req_op[1]``, comes from the arc to
+``req_ready``. That path is not unate, so its arc takes the worse of the two
+input edges.
 
-Until the model carries the shortest clock-to-output paths,
-``scripts/check_timing_model.sh`` fails, and with it ``make handoff-checks``,
-which ``make signoff`` runs after the project's own checks. This is an open
-miss of the hand-off, listed in ``signoff/pending``.
+``make handoff-model-case`` shows the check failing. It copies the views,
+raises the FF model's clock-to-output tables of ``resp_data[114]`` by 20 ps
+with ``tests/cases/timing_model_one_arc.tcl`` (``CASE_SHIFT_PS`` sets the
+amount), and runs the check at FF on the copy. On run 13's final database the
+check then fails at ``resp_data[114]``, whose hold reads 19.999 ps better in
+the model than in the block (53.355 ps), both as better than the block and as
+more than 11 ps from it. With ``CASE_SHIFT_PS=2`` it fails on the 1.999 ps of
+optimism alone. The target passes only when the check fails.
 
 Status
 ------

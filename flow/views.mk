@@ -42,7 +42,9 @@ $(HANDOFF_DIR)/andijan_lsu_%.spef: $(FLOW_STAMPS)/timing_views.sha
 	@grep -E "^views:" $(HANDOFF_WORK)/timing_$*.log
 
 # Timing model of each corner from the routed block under the functional hand-off constraints of that corner: the
-# block's arcs measured in one session, then the Liberty written in a session that holds the model in a wrapper
+# block's arcs measured in one session, then the Liberty written in a session that holds the model in a wrapper.
+# The shift mode has no model, because its bounds between the clocks start at registers, and a model is one cell
+# that both clocks reach.
 MODEL_SCRIPTS := $(FLOW_ROOT)/flow/scripts/timing_model.tcl $(FLOW_ROOT)/flow/scripts/timing_model_lib.tcl \
 	$(FLOW_ROOT)/flow/scripts/corner_libraries.tcl
 
@@ -50,7 +52,7 @@ $(HANDOFF_WORK)/model_%.tcl: $(HANDOFF_DIR)/andijan_lsu_%.spef $(HANDOFF_DIR)/an
 	$(VIEWS_ENV) VIEW_MODE=func VIEW_CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/andijan_lsu_func_$*.sdc MEASURE_FILE=$@ \
 		$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scripts/timing_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/model_$*.log; rm -f $@; exit 1; }
-	@grep -E "^timing_model:" $(HANDOFF_WORK)/model_$*.log | tail -3
+	@grep -E "^timing_model:" $(HANDOFF_WORK)/model_$*.log | tail -1
 
 $(HANDOFF_DIR)/andijan_lsu_%.lib: $(HANDOFF_WORK)/model_%.tcl $(LAYOUT_VIEWS) $(HANDOFF_DIR)/andijan_lsu_func_%.sdc
 	$(VIEWS_ENV) VIEW_CORNER=$* MODEL_SDC=$(HANDOFF_DIR)/andijan_lsu_func_$*.sdc MEASURE_FILE=$< OUTPUT_LIB=$@ \
@@ -134,7 +136,7 @@ MODEL_CASE_DIR := $(FLOW_ROOT)/build/own_checks/model_case
 CASE_SHIFT_PS ?= 20
 handoff-model-case: $(HANDOFF_FILES)
 	@rm -rf $(MODEL_CASE_DIR) && mkdir -p $(MODEL_CASE_DIR)/logs
-	@for file in $(filter-out %_ff.lib,$^); do ln -s $$file $(MODEL_CASE_DIR)/; done
+	@for file in $(filter-out %/andijan_lsu_ff.lib,$^); do ln -s $$file $(MODEL_CASE_DIR)/; done
 	CASE_LIB=$(HANDOFF_DIR)/andijan_lsu_ff.lib CASE_OUT=$(MODEL_CASE_DIR)/andijan_lsu_ff.lib CASE_SHIFT_PS=$(CASE_SHIFT_PS) \
 		tclsh $(FLOW_ROOT)/tests/cases/timing_model_one_arc.tcl
 	@if HANDOFF_DIR=$(MODEL_CASE_DIR) MODEL_CORNERS=ff CHECK_LOG_DIR=$(MODEL_CASE_DIR)/logs \

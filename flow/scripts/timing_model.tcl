@@ -1,16 +1,13 @@
 # Andijan-LSU timing model measurement
 
-# The routed block is timed with the hand-off constraints of one mode and corner, and each arc of the model is
-# taken from its path ends: the worst input check of each pin and clock, the clock-to-output of each output and
-# clock at each load, and each path straight through. The SS model takes the late side for setup and the FF model
-# the early side for hold. The numbers are kept relative to the block's own pins, and timing_model_lib.tcl takes
-# off the driver and clock arrival that a chip adds at the model's pins.
 source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(HANDOFF_DB)
 set_thread_count $::env(VIEWS_THREADS)
 set mode $::env(VIEW_MODE)
-set side [dict get {ss max ff min} $corner]
 set model_sdc $::env(MODEL_SDC)
+
+# Measure the late side at SS for setup and the early side at FF for hold
+set side [dict get {ss max ff min} $corner]
 
 # Loads of the output tables in fF, 5 and 10 among them because the constraints use them
 set loads {1.25 2.5 5 10 20 40 80}
@@ -78,8 +75,8 @@ foreach clock $clocks {
         [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
 
-# Checks at the inputs. Each value leaves out the chip's driver delay to the pin and, for a register check, the
-# clock arrival at the model's clock pin, so that the chip's own figures can be put back in.
+# Take the worst check of each input, edge and clock from its path ends. The values count from the block's own
+# pins and still hold the input driver and clock arrival, which timing_model_lib.tcl replaces by a chip's.
 set checks {}
 set count 0
 foreach port $data_inputs {
@@ -128,6 +125,7 @@ foreach port $data_inputs {
         }
     }
     incr count
+    if {$count % 100 == 0} { puts "timing_model: $count of [llength $data_inputs] inputs timed" }
 }
 puts "timing_model: [dict size $checks] input checks from $count data inputs"
 

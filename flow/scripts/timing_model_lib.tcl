@@ -1,9 +1,5 @@
 # Andijan-LSU timing model writer
 
-# The block's measurement of one mode and corner (timing_model.tcl) becomes a Liberty cell. A chip sees each
-# input only after its own driver, and each clock only after its own arrival at the model's clock pin, so the
-# writer first places a model without arcs in a wrapper under the same constraints, reads those two figures at
-# every pin, and takes them out of the block's numbers.
 source [file join [file dirname [info script]] corner_libraries.tcl]
 set handle [open $::env(MEASURE_FILE)]
 set measure [read $handle]
@@ -34,7 +30,7 @@ proc values {numbers direction} {
     join [lmap number $numbers {pessimistic $number $direction}] ", "
 }
 
-# Write the Liberty; with arcs empty, only the pins
+# Write the Liberty, only the pins when no arcs are given
 proc write_liberty {path arcs} {
     global measure library pvt loads side mode corner
     set ports [dict get $measure ports]
@@ -125,7 +121,9 @@ flow/scripts/timing_model_lib.tcl from the final database; do not edit */" \
     close $handle
 }
 
-# Place the model without arcs in a wrapper that names every port
+# Place the model without arcs in a wrapper that names every port. A chip sees each input only after its own
+# driver and each clock after its own arrival at the model's pin, and the block's figures hold the block's own,
+# so both are read in the wrapper under the same constraints and swapped.
 set skeleton [file rootname $output]_pins.lib
 write_liberty $skeleton {}
 read_liberty $skeleton
@@ -133,18 +131,19 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $::env(HANDOFF_DIR)/andijan_lsu.lef
 set ports [dict get $measure ports]
 set buses {}
-set names {}
+set directions {}
 foreach port [lsort -dictionary [dict keys $ports]] {
     set name $port
     regexp {^(.+)\[(\d+)\]$} $port -> name index
-    if {$name ni $names} { lappend names $name }
+    dict set directions $name [lindex [dict get $ports $port] 0]
     if {[info exists index]} { dict lappend buses $name $index }
     unset -nocomplain index
 }
+set names [dict keys $directions]
 set declarations {}
 set connections {}
 foreach name $names {
-    set direction [lindex [dict get $ports [expr {[dict exists $buses $name] ? "$name\[[lindex [dict get $buses $name] 0]\]" : $name}]] 0]
+    set direction [dict get $directions $name]
     set range ""
     if {[dict exists $buses $name]} {
         set indices [lsort -integer [dict get $buses $name]]
@@ -202,7 +201,7 @@ proc driver_delay {port edge} {
     dict get $driver $port $edge
 }
 
-# Setup checks take the capture clock's early arrival, hold checks its late one; a launch takes the other
+# Take the capture clock's early arrival for a setup check and its late one for hold, and the other for a launch
 set capture [dict get {max min min max} $side]
 set launch $side
 set clock_port [dict get $measure clock_ports]
