@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 puts "spares: [file tail $database], [dict size $kits] kits"
 foreach key [lsort -dictionary [dict keys $kits]] {
     lassign [dict get $kits $key] count x0 y0 x1 y1
-    puts [format "kit: %-8s %2d %2d cells x %6.1f-%6.1f um y %5.1f-%5.1f um" {*}$key $count \
+    puts [format "kit: %-8s %2s %2d cells x %6.1f-%6.1f um y %5.1f-%5.1f um" {*}$key $count \
         [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y0 / $dbu}] [expr {$y1 / $dbu}]]
 }
 foreach key [lsort -dictionary [dict keys $masters]] {
