@@ -76,6 +76,75 @@ M2 to M7 and its supplies on M8 and M9. The chip sees the block's abstract,
 which blocks M1 to M9 over its whole area, so nothing of the chip is routed
 over it.
 
+Spare cells
+-----------
+
+The base layers hold 40 kits of spare cells for a metal-only change, 480
+cells and 80 tie cells in all. Each kit has two ``INVx2``, one ``BUFx2``, two
+``NAND2x1``, two ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+and ``AO22x1`` (a 2:1 mux with one of the inverters on the select) and one
+``SDFHx1``, all RVT, and two ``TIELOx1``. Every input is tied low by the kit's
+own ties and every output is open. The flop is clocked by ``clk`` (``hclk`` in
+the west group) and is on no scan chain. Instances are named
+``spare_GROUP_KIT_CELL_N`` and the tie nets ``spare_GROUP_KIT_low_N``. The
+gates and ties carry ``dont_touch``.
+
+To use a spare, disconnect the inputs that you need from the tie net and
+connect them and the output in metal. The bounding box of each group's kits on
+the routed database of run 14 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Logic it serves
+     - Kits
+     - x (um)
+     - y (um)
+   * - north
+     - issue, tag compare, align, response
+     - 14
+     - 39.4 to 234.7
+     - 56.7 to 81.5
+   * - south
+     - L2 port, miss unit
+     - 8
+     - 84.5 to 210.7
+     - 3.0 to 8.1
+   * - west
+     - AHB slave, CSRs
+     - 5
+     - 2.3 to 27.2
+     - 42.1 to 68.8
+   * - east
+     - gather buffer
+     - 5
+     - 247.3 to 318.7
+     - 11.3 to 81.5
+   * - channel0
+     - bank 0 merge, hold buffers, read select
+     - 2
+     - 49.0 to 53.0
+     - 24.3 to 38.9
+   * - channel1
+     - bank 1 merge, hold buffers, read select
+     - 2
+     - 96.1 to 100.5
+     - 23.8 to 38.9
+   * - channel2
+     - bank 2 merge, hold buffers, read select
+     - 2
+     - 170.5 to 174.6
+     - 23.8 to 38.9
+   * - channel3
+     - bank 3 merge, hold buffers, read select
+     - 2
+     - 218.1 to 222.1
+     - 23.8 to 38.9
+
+``scripts/report_spares.tcl`` prints every kit's box and each group's cells on
+a database.
+
 Latency by access class
 -----------------------
 
@@ -172,11 +241,11 @@ shows each equal to the one built from the database.
      - ``write_verilog`` without and with supply pins
    * - SPEF, SS and FF
      - OpenRCX with the kit's rules, one corner to a session
-   * - Liberty, ``func`` and ``shift`` at SS and FF
-     - the project's own generator, one mode and corner to a session; each
-       arc is a measured path of the routed block under the hand-off SDC of
-       its mode and corner, the longest at SS and the shortest at FF (see
-       :doc:`integration`)
+   * - Liberty, SS and FF (``func``)
+     - the project's own generator, one corner to a session; each
+       arc is a measured path of the routed block under the functional
+       hand-off SDC of its corner, the longest at SS and the shortest at FF
+       (see :doc:`integration`; the shift mode has no model)
    * - SDC, ``func`` and ``shift`` at SS and FF
      - plain SDC; the port delays are numbers against the clock with the
        mean register arrival of the corner written out
