@@ -313,7 +313,7 @@ foreach {group kits} $spare_plan {
 verdict spare_kits [expr {![llength $spare_faults]}] "$spare_total cells, [llength $spare_faults] faults [lrange $spare_faults 0 4]"
 
 if {$misses} {
-    puts "check: $misses misses\"
+    puts "check: $misses misses"
     exit 1
 }
 puts "check: all passed"

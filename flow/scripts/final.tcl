@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(RESULT_DIR)/5_3_eco.odb
 set report_dir $::env(REPORT_DIR)
 
+# Put back the planned signal layers, which the router's stages narrowed to M2-M7 for pin access, since the
+# floorplan check reads them from the final database
+set_routing_layers -signal M1-M7
+
 # Keep the cell area before fill for the reports
 set cell_area [expr {[rsz::design_area] * 1e12}]
 
