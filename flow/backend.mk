@@ -19,7 +19,7 @@ BACKEND_ENV = $(FLOW_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN_PS=$(HOLD_MAR
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
-.PHONY: cts grt route eco final gds netlist routed-image
+.PHONY: cts grt route eco clock-slew final gds netlist routed-image
 
 # Clock tree, with setup and hold repair on the propagated clocks
 $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/4_place.odb
@@ -71,11 +71,30 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_STAMPS)/eco.sha
 
 eco: $(FLOW_BUILD)/5_3_eco.odb
 
+# Clock-pin slew at the typical corner, against the command's limit. The flow's typical session on the ECO's
+# parasitics reads the command's figure exactly (60.69 ps on run 14's worst pin), so drivers are swapped from 57 ps.
+CLOCK_SLEW_LIMIT_PS ?= 60
+CLOCK_SLEW_TARGET_PS ?= 57
+
+$(FLOW_STAMPS)/clock_slew.sha: FORCE $(FLOW_BUILD)/5_3_eco.odb
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco_out.spef $(FLOW_ROOT)/flow/sdc/func.sdc \
+		$(BACKEND_SCRIPTS)/clock_slew.tcl,$(CLOCK_SLEW_LIMIT_PS) $(CLOCK_SLEW_TARGET_PS) threads $(ECO_THREADS))
+
+$(FLOW_BUILD)/5_4_clock.odb: $(FLOW_STAMPS)/clock_slew.sha
+	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) TIMING_SDC=$(FLOW_ROOT)/flow/sdc/func.sdc \
+		TIMING_DB=$(FLOW_BUILD)/5_3_eco.odb TIMING_SPEF=$(FLOW_BUILD)/5_3_eco_out.spef \
+		CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) \
+		$(OPENROAD_RUN) $(BACKEND_SCRIPTS)/clock_slew.tcl > $(FLOW_LOGS)/5_4_clock.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_4_clock.log; rm -f $@; exit 1; }
+	@grep -E "^clock_slew:" $(FLOW_LOGS)/5_4_clock.log
+
+clock-slew: $(FLOW_BUILD)/5_4_clock.odb
+
 # Fill, supply ties, final database, DEF, netlist and extracted parasitics, then the timing of each corner and mode
 FINAL_CHECKS := ss:func ss:shift ff:func ff:shift
 
-$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_3_eco.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_3_eco.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl \
+$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_4_clock.odb
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_4_clock.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl \
 		$(BACKEND_SCRIPTS)/final_timing.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl,threads $(FINAL_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha
