@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the tape-out database. The RTL is unchanged (commit 1c446f2),
+and so are the targets and the locked limits. What changed since release 1.0
+is the implementation around it and the views that you receive.
+
+What changed
+~~~~~~~~~~~~
+
+- Timing models. The Liberty models at SS and FF are written by the
+  project's own generator from the routed block's timing at that corner, one
+  corner to a session, with the block's derates in the arcs. The SS model
+  carries the longest paths and the setup checks, the FF model the shortest
+  paths and the hold checks. ``write_timing_model`` is no longer used, since it
+  carries only the longest clock-to-output path and no derate.
+- Hand-off constraints. Each mode has a file for each corner
+  (``andijan_lsu_func_ss.sdc``, ``andijan_lsu_func_ff.sdc`` and the two shift
+  files), with the clock arrival of that corner written out. The comparison
+  with the sign-off constraints judges setup and hold at both corners.
+- Outline. The die (334.80 x 83.70 um), the core, the nine RAM positions and
+  orientations and the pin spans are fixed numbers in the floorplan script,
+  and the floorplan stops when the netlist exceeds 48% of the core. The
+  abstract is unchanged from release 1.0.
+- Flow timing. The ECO stage judges and repairs setup with SS alone and hold
+  with FF alone, as the sign-off command times them, and the final stage
+  reports each corner and mode in a session of its own. Its margins (setup
+  12 ps, hold 8 ps) follow from the closure targets, and the stage stops when a
+  net is left unrouted.
+- Spare cells. 40 kits of 12 spare cells (480 cells and 80 ties) stand in the
+  north and south bands, at both ends and in the four bank channels, for a
+  metal-only change.
+- Flow stages depend on the content of their inputs only, so a stage that
+  rebuilds to an equal database no longer reruns the stages after it.
+
 Release 1.0
 -----------
 

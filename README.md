@@ -119,11 +119,12 @@ with ABC.
 |---|---|
 | `make ci` | the test command: the function checks (lock, design, bench, mutants, coverage), then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs every endpoint below its margin on the extracted routed database: hold 8 ps at FF, setup 20 ps at SS) |
+| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs every endpoint below its margin on the extracted routed database, setup 12 ps with SS alone and hold 8 ps with FF alone; `final` reports each corner and mode in a session of its own) |
 | `make routed-image` | `runs/routed.png`, which also needs ImageMagick's `convert` |
-| `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode) |
+| `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner) |
 | `make handoff-views` | the small views (LEF, Liberty, SDC), staged in `build/handoff_stage/` and compared with those committed in `handoff/` |
-| `make handoff-checks` | the hand-off SDC against the sign-off SDC, and the timing model against the routed block |
+| `make handoff-checks` | the hand-off SDCs against the sign-off SDCs at both corners, and the timing models against the routed block |
+| `make handoff-model-case` | the timing-model check on a copy of the views with one wrong arc, which must fail |
 | `make signoff` | the flow to GDS and the small hand-off views, the whole sign-off command, the project's own checks (`make own-checks`, the survivor-92 proof included), then `make handoff-checks` |
 | `make model` | the two Murphi models (outside CI) |
 
