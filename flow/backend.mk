@@ -95,15 +95,16 @@ FINAL_CHECKS := ss:func ss:shift ff:func ff:shift
 
 $(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_4_clock.odb
 	$(call content_stamp,$@,$(FLOW_BUILD)/5_4_clock.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl \
-		$(BACKEND_SCRIPTS)/final_timing.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl,threads $(FINAL_THREADS))
+		$(BACKEND_SCRIPTS)/final_timing.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl $(BACKEND_SCRIPTS)/timing_kit.sh,threads $(FINAL_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha
 	$(BACKEND_ENV) FLOW_THREADS=$(FINAL_THREADS) $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 \
 		|| { tail -20 $(FLOW_LOGS)/6_final.log; rm -f $@; exit 1; }
 	@rm -f $(FLOW_REPORTS)/final_tns.txt
+	$(BACKEND_SCRIPTS)/timing_kit.sh $(KIT_DIR) $(FLOW_BUILD)/timing_kit || { rm -f $@; exit 1; }
 	@for check in $(FINAL_CHECKS); do \
 		corner=$${check%:*}; mode=$${check#*:}; log=$(FLOW_LOGS)/6_final_$${mode}_$$corner.log; \
-		$(BACKEND_ENV) FLOW_THREADS=$(FINAL_THREADS) TIMING_CORNER=$$corner TIMING_SDC=$(FLOW_ROOT)/flow/sdc/$$mode.sdc \
+		$(BACKEND_ENV) PLATFORM_DIR=$(FLOW_BUILD)/timing_kit FLOW_THREADS=$(FINAL_THREADS) TIMING_CORNER=$$corner TIMING_SDC=$(FLOW_ROOT)/flow/sdc/$$mode.sdc \
 			TIMING_DB=$@ TIMING_SPEF=$(FLOW_BUILD)/6_final.spef $(OPENROAD_RUN) $(BACKEND_SCRIPTS)/final_timing.tcl > $$log 2>&1 \
 			|| { tail -20 $$log; rm -f $@; exit 1; }; \
 		grep -E "^final:" $$log >> $(FLOW_REPORTS)/final_tns.txt || { echo "flow: no timing line in $$log"; rm -f $@; exit 1; }; \

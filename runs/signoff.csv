@@ -17,16 +17,16 @@ andijan_lsu,bench_stride_gather_latency_cycles,4
 andijan_lsu,bench_stride_gather_latency_min_cycles,4
 andijan_lsu,bench_unaligned_hit_latency_cycles,6
 andijan_lsu,bench_unaligned_hit_latency_min_cycles,6
-andijan_lsu,cell_area_um2,6684.23
+andijan_lsu,cell_area_um2,6749.62
 andijan_lsu,core_area_um2,26233.5
 andijan_lsu,die_area_um2,28022.8
 andijan_lsu,excepted_endpoints,1323
 andijan_lsu,exceptions,14
-andijan_lsu,hold_slack_ns,0.008933
+andijan_lsu,hold_slack_ns,0.008365
 andijan_lsu,max_delays_ns,1.111
 andijan_lsu,period_ns,1.111
-andijan_lsu,power_mw,70.6864
-andijan_lsu,setup_slack_ns,0.011915
+andijan_lsu,power_mw,70.6814
+andijan_lsu,setup_slack_ns,0.030313
 andijan_lsu,synth_cells,46585
 andijan_lsu,timed_endpoints,25930
-andijan_lsu,wire_length_um,536964
+andijan_lsu,wire_length_um,538015

@@ -12,8 +12,8 @@ set database $root/build/andijan_lsu/6_final.odb
 set spef $root/build/andijan_lsu/6_final.spef
 if {[info exists ::env(REPORT_DB)]} { set database $::env(REPORT_DB) }
 if {[info exists ::env(REPORT_SPEF)]} { set spef $::env(REPORT_SPEF) }
-set kit $root/build/kit/asap7
-set lib_dir $kit/lib/NLDM
+# Read the libraries that the final stage times with, whose clock gates pass the clock in the shift mode
+set lib_dir $root/build/andijan_lsu/timing_kit/lib/NLDM
 
 proc fail {message} {
     puts "worst_paths: $message"
@@ -21,7 +21,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [list $database $spef $root/flow/sdc/$mode.sdc] {
+foreach path [list $database $spef $root/flow/sdc/$mode.sdc $lib_dir] {
     if {![file readable $path]} { fail "cannot read $path" }
 }
 if {![dict exists {ss SS ff FF} $corner]} { fail "corner '$corner' is neither ss nor ff" }
