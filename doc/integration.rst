@@ -228,7 +228,7 @@ clock. The SRAMs, and registers behind a clock gate that the mode holds, are
 left out. ``flow/scripts/handoff_sdc.tcl`` then rewrites the block's own files
 with these numbers, and each file states them in a comment.
 
-The clock arrives about 137 ps later at SS than at FF, so each corner has a
+The clock arrives about 140 ps later at SS than at FF, so each corner has a
 file of its own. A ``-max`` delay counts from the late arrival of the register
 nearest the mean and a ``-min`` delay from its early arrival, at the file's
 corner, because the timer reads the reference pin of the block's own files in
@@ -238,9 +238,10 @@ own file, setup and hold alike: ``andijan_lsu_func_ss.sdc`` at SS and
 ``andijan_lsu_func_ff.sdc`` at FF, and the shift files in the same way. A file
 read at the other corner is off by the difference in arrival.
 
-The figures below come from run 13's final database, each in its own session.
+The arrivals below were measured on run 14's final database, each mode and
+corner in its own session.
 
-.. list-table:: Clock arrival written into the constraints (ps)
+.. list-table:: Clock arrival written into the constraints (ps, run 14)
    :header-rows: 1
 
    * - Mode
@@ -253,56 +254,58 @@ The figures below come from run 13's final database, each in its own session.
    * - func
      - ``clk``
      - SS
-     - 5,903
-     - 346.8
-     - 323.2
-     - 370.4
+     - 5,938
+     - 360.2
+     - 334.8
+     - 385.6
    * - func
      - ``clk``
      - FF
-     - 5,903
+     - 5,938
+     - 220.3
+     - 206.0
+     - 234.6
+   * - func, shift
+     - ``hclk``
+     - SS
+     - 89
+     - 95.9
+     - 88.4
+     - 103.5
+   * - func, shift
+     - ``hclk``
+     - FF
+     - 89
+     - 54.2
+     - 50.1
+     - 58.4
+   * - shift
+     - ``clk``
+     - SS
+     - 3,761
+     - 365.7
+     - 341.0
+     - 390.4
+   * - shift
+     - ``clk``
+     - FF
+     - 3,761
+     - 224.6
      - 210.0
-     - 196.6
-     - 223.5
-   * - func, shift
-     - ``hclk``
-     - SS
-     - 84
-     - 84.3
-     - 77.5
-     - 91.1
-   * - func, shift
-     - ``hclk``
-     - FF
-     - 84
-     - 47.5
-     - 43.9
-     - 51.1
-   * - shift
-     - ``clk``
-     - SS
-     - 3,726
-     - 341.9
-     - 318.5
-     - 365.3
-   * - shift
-     - ``clk``
-     - FF
-     - 3,726
-     - 206.4
-     - 193.2
-     - 219.5
+     - 239.3
 
 Early and late are those of the register nearest the mean. In the shift mode
 2,186 ``clk`` registers sit behind clock gates that the mode holds, so the
-mean is over the other 3,726.
+mean is over the other 3,761.
 
 ``scripts/compare_handoff_sdc.sh`` times the routed block on its extracted
 parasitics with the block's own constraints and with the hand-off file of
 the same mode and corner, one session each. It compares the setup and the
-hold slack of every port, 1,551 figures for each mode and corner, and fails
-when a hand-off figure is better than the block's own by more than 0.001 ps
-or differs by more than 0.5 ps.
+hold slack of every port, 1,551 figures for each mode and corner in run 13,
+and fails when a hand-off figure is better than the block's own by more than
+0.001 ps or differs by more than 0.5 ps. The comparison has not been run on
+run 14's final database, so the figures below and the result after them are
+still those of run 13.
 
 .. list-table:: Worst slack of the routed block with its own constraints (ps, run 13)
    :header-rows: 1
@@ -362,14 +365,14 @@ or differs by more than 0.5 ps.
      - 49.01
      - 72.35
 
-With the hand-off files the setup and hold slack of every port, and so each
-figure above, lies within 0.001 ps of the block's own in every mode and
-corner, and none is better by more than 0.001 ps.
+In run 13, with the hand-off files, the setup and hold slack of every port,
+and so each figure above, lies within 0.001 ps of the block's own in every
+mode and corner, and none is better by more than 0.001 ps.
 
-Each file was read in a fresh OpenROAD session that held only the kit's cell
-and RAM Liberty of its corner and the hand-off netlist, with no warning
-(``scripts/check_handoff_sdc.sh``, which ``make handoff`` runs on every
-constraint file it writes).
+On run 14's final database each file was read in a fresh OpenROAD session
+that held only the kit's cell and RAM Liberty of its corner and the hand-off
+netlist, with no warning (``scripts/check_handoff_sdc.sh``, which
+``make handoff`` runs on every constraint file it writes).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -457,7 +460,8 @@ that corner, one session each. The wrapper takes the derate rule above. The
 check compares setup at SS and hold at FF at every port, and fails when a
 port reads better in the model than in the block by more than 0.001 ps, lies
 more than 11 ps (1% of the core period) from it, or is timed in only one of
-the two. No port is listed as an exception.
+the two. No port is listed as an exception. The check has not been run on
+run 14's final database, so both tables below give run 13's figures.
 
 .. list-table:: Worst port slacks, routed block against timing model (ps, run 13)
    :header-rows: 1
@@ -510,7 +514,7 @@ the two. No port is listed as an exception.
      - 0
      - -0.001 (``l2_rsp_data[92]``)
 
-The largest difference, at ``req_op[1]``, comes from the arc to
+In run 13 the largest difference, at ``req_op[1]``, comes from the arc to
 ``req_ready``. That path is not unate, so its arc takes the worse of the two
 input edges.
 
@@ -521,7 +525,8 @@ amount), and runs the check at FF on the copy. On run 13's final database the
 check then fails at ``resp_data[114]``, whose hold reads 19.999 ps better in
 the model than in the block (53.355 ps), both as better than the block and as
 more than 11 ps from it. With ``CASE_SHIFT_PS=2`` it fails on the 1.999 ps of
-optimism alone. The target passes only when the check fails.
+optimism alone. The target passes only when the check fails. The case has
+not been repeated on run 14's database.
 
 Status
 ------
