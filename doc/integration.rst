@@ -256,15 +256,15 @@ corner in its own session.
      - SS
      - 5,938
      - 360.2
-     - 334.8
-     - 385.6
+     - 336.1
+     - 384.2
    * - func
      - ``clk``
      - FF
      - 5,938
      - 220.3
-     - 206.0
-     - 234.6
+     - 206.2
+     - 234.5
    * - func, shift
      - ``hclk``
      - SS
@@ -284,15 +284,15 @@ corner in its own session.
      - SS
      - 3,761
      - 365.7
-     - 341.0
+     - 340.9
      - 390.4
    * - shift
      - ``clk``
      - FF
      - 3,761
      - 224.6
-     - 210.0
-     - 239.3
+     - 210.1
+     - 239.2
 
 Early and late are those of the register nearest the mean. In the shift mode
 2,186 ``clk`` registers sit behind clock gates that the mode holds, so the
@@ -301,13 +301,12 @@ mean is over the other 3,761.
 ``scripts/compare_handoff_sdc.sh`` times the routed block on its extracted
 parasitics with the block's own constraints and with the hand-off file of
 the same mode and corner, one session each. It compares the setup and the
-hold slack of every port, 1,551 figures for each mode and corner in run 13,
+hold slack of every port, 1,551 figures for each mode and corner in run 14,
 and fails when a hand-off figure is better than the block's own by more than
-0.001 ps or differs by more than 0.5 ps. The comparison has not been run on
-run 14's final database, so the figures below and the result after them are
-still those of run 13.
+0.001 ps or differs by more than 0.5 ps. Run 14's sign-off ran it on the
+final database, and it passed in every mode and corner.
 
-.. list-table:: Worst slack of the routed block with its own constraints (ps, run 13)
+.. list-table:: Worst slack of the routed block with its own constraints (ps, run 14)
    :header-rows: 1
 
    * - Mode
@@ -319,55 +318,56 @@ still those of run 13.
    * - func
      - SS
      - setup
-     - 11.91
-     - 59.45
-     - 35.84
+     - 34.51
+     - 40.17
+     - 47.91
    * - func
      - SS
      - hold
-     - 45.04
-     - 92.89
-     - 155.95
+     - 43.54
+     - 98.17
+     - 153.30
    * - func
      - FF
      - setup
-     - 223.72
-     - 251.60
-     - 132.19
+     - 231.09
+     - 238.89
+     - 134.60
    * - func
      - FF
      - hold
-     - 20.00
-     - 40.52
-     - 72.35
+     - 8.99
+     - 46.32
+     - 71.43
    * - shift
      - SS
      - setup
-     - 677.47
-     - 6,390.00
-     - 3,637.28
+     - 650.90
+     - 6,387.84
+     - 3,634.40
    * - shift
      - SS
      - hold
-     - 40.36
-     - 103.52
-     - 155.95
+     - 48.37
+     - 102.91
+     - 153.30
    * - shift
      - FF
      - setup
-     - 857.82
-     - 6,625.56
-     - 3,795.23
+     - 837.67
+     - 6,622.45
+     - 3,797.64
    * - shift
      - FF
      - hold
-     - 16.63
-     - 49.01
-     - 72.35
+     - 12.91
+     - 48.26
+     - 71.43
 
-In run 13, with the hand-off files, the setup and hold slack of every port,
-and so each figure above, lies within 0.001 ps of the block's own in every
-mode and corner, and none is better by more than 0.001 ps.
+In run 14, with the hand-off files, the setup and hold slack of every port,
+and so each figure above, lies at most 0.001007 ps below the block's own in
+every mode and corner (the hold of ``ahb_hreadyout`` at FF), and none is
+better.
 
 On run 14's final database each file was read in a fresh OpenROAD session
 that held only the kit's cell and RAM Liberty of its corner and the hand-off
@@ -460,10 +460,10 @@ that corner, one session each. The wrapper takes the derate rule above. The
 check compares setup at SS and hold at FF at every port, and fails when a
 port reads better in the model than in the block by more than 0.001 ps, lies
 more than 11 ps (1% of the core period) from it, or is timed in only one of
-the two. No port is listed as an exception. The check has not been run on
-run 14's final database, so both tables below give run 13's figures.
+the two. No port is listed as an exception. Run 14's sign-off ran it on the
+final database, and it passed at both corners.
 
-.. list-table:: Worst port slacks, routed block against timing model (ps, run 13)
+.. list-table:: Worst port slacks, routed block against timing model (ps, run 14)
    :header-rows: 1
 
    * - Check
@@ -472,30 +472,30 @@ run 14's final database, so both tables below give run 13's figures.
      - Model
    * - setup at SS
      - from inputs
-     - 11.915
-     - 11.914
+     - 34.512
+     - 34.512
    * - setup at SS
      - to outputs
-     - 59.453
-     - 59.453
+     - 40.167
+     - 40.167
    * - setup at SS
      - straight through
-     - 35.837
-     - 35.836
+     - 47.904
+     - 47.904
    * - hold at FF
      - from inputs
-     - 20.000
-     - 19.999
+     - 8.993
+     - 8.993
    * - hold at FF
      - to outputs
-     - 40.519
-     - 40.518
+     - 46.321
+     - 46.320
    * - hold at FF
      - straight through
-     - 72.347
-     - 72.346
+     - 71.424
+     - 71.423
 
-.. list-table:: Every port, model against block (run 13)
+.. list-table:: Every port, model against block (run 14)
    :header-rows: 1
 
    * - Check
@@ -507,16 +507,16 @@ run 14's final database, so both tables below give run 13's figures.
      - 776
      - 0
      - 0
-     - -0.317 (``req_op[1]``)
+     - -0.338 (``req_op[1]``)
    * - hold at FF
      - 775
      - 0
      - 0
-     - -0.001 (``l2_rsp_data[92]``)
+     - -0.001 (``req_wdata[115]``)
 
-In run 13 the largest difference, at ``req_op[1]``, comes from the arc to
-``req_ready``. That path is not unate, so its arc takes the worse of the two
-input edges.
+The largest setup difference is at ``req_op[1]`` in both runs. In run 13 it
+was traced to the arc to ``req_ready``, and it was not traced again in run 14.
+That path is not unate, so its arc takes the worse of the two input edges.
 
 ``make handoff-model-case`` shows the check failing. It copies the views,
 raises the FF model's clock-to-output tables of ``resp_data[114]`` by 20 ps
