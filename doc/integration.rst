@@ -228,7 +228,7 @@ clock. The SRAMs, and registers behind a clock gate that the mode holds, are
 left out. ``flow/scripts/handoff_sdc.tcl`` then rewrites the block's own files
 with these numbers, and each file states them in a comment.
 
-The clock arrives about 137 ps later at SS than at FF, so each corner has a
+The clock arrives about 140 ps later at SS than at FF, so each corner has a
 file of its own. A ``-max`` delay counts from the late arrival of the register
 nearest the mean and a ``-min`` delay from its early arrival, at the file's
 corner, because the timer reads the reference pin of the block's own files in
@@ -238,9 +238,10 @@ own file, setup and hold alike: ``andijan_lsu_func_ss.sdc`` at SS and
 ``andijan_lsu_func_ff.sdc`` at FF, and the shift files in the same way. A file
 read at the other corner is off by the difference in arrival.
 
-The figures below come from run 13's final database, each in its own session.
+The arrivals below were measured on run 14's final database, each mode and
+corner in its own session.
 
-.. list-table:: Clock arrival written into the constraints (ps)
+.. list-table:: Clock arrival written into the constraints (ps, run 14)
    :header-rows: 1
 
    * - Mode
@@ -253,58 +254,59 @@ The figures below come from run 13's final database, each in its own session.
    * - func
      - ``clk``
      - SS
-     - 5,903
-     - 346.8
-     - 323.2
-     - 370.4
+     - 5,938
+     - 360.2
+     - 336.1
+     - 384.2
    * - func
      - ``clk``
      - FF
-     - 5,903
-     - 210.0
-     - 196.6
-     - 223.5
+     - 5,938
+     - 220.3
+     - 206.2
+     - 234.5
    * - func, shift
      - ``hclk``
      - SS
-     - 84
-     - 84.3
-     - 77.5
-     - 91.1
+     - 89
+     - 95.9
+     - 88.4
+     - 103.5
    * - func, shift
      - ``hclk``
      - FF
-     - 84
-     - 47.5
-     - 43.9
-     - 51.1
+     - 89
+     - 54.2
+     - 50.1
+     - 58.4
    * - shift
      - ``clk``
      - SS
-     - 3,726
-     - 341.9
-     - 318.5
-     - 365.3
+     - 3,761
+     - 365.7
+     - 340.9
+     - 390.4
    * - shift
      - ``clk``
      - FF
-     - 3,726
-     - 206.4
-     - 193.2
-     - 219.5
+     - 3,761
+     - 224.6
+     - 210.1
+     - 239.2
 
 Early and late are those of the register nearest the mean. In the shift mode
 2,186 ``clk`` registers sit behind clock gates that the mode holds, so the
-mean is over the other 3,726.
+mean is over the other 3,761.
 
 ``scripts/compare_handoff_sdc.sh`` times the routed block on its extracted
 parasitics with the block's own constraints and with the hand-off file of
 the same mode and corner, one session each. It compares the setup and the
-hold slack of every port, 1,551 figures for each mode and corner, and fails
-when a hand-off figure is better than the block's own by more than 0.001 ps
-or differs by more than 0.5 ps.
+hold slack of every port, 1,551 figures for each mode and corner in run 14,
+and fails when a hand-off figure is better than the block's own by more than
+0.001 ps or differs by more than 0.5 ps. Run 14's sign-off ran it on the
+final database, and it passed in every mode and corner.
 
-.. list-table:: Worst slack of the routed block with its own constraints (ps, run 13)
+.. list-table:: Worst slack of the routed block with its own constraints (ps, run 14)
    :header-rows: 1
 
    * - Mode
@@ -316,60 +318,61 @@ or differs by more than 0.5 ps.
    * - func
      - SS
      - setup
-     - 11.91
-     - 59.45
-     - 35.84
+     - 34.51
+     - 40.17
+     - 47.91
    * - func
      - SS
      - hold
-     - 45.04
-     - 92.89
-     - 155.95
+     - 43.54
+     - 98.17
+     - 153.30
    * - func
      - FF
      - setup
-     - 223.72
-     - 251.60
-     - 132.19
+     - 231.09
+     - 238.89
+     - 134.60
    * - func
      - FF
      - hold
-     - 20.00
-     - 40.52
-     - 72.35
+     - 8.99
+     - 46.32
+     - 71.43
    * - shift
      - SS
      - setup
-     - 677.47
-     - 6,390.00
-     - 3,637.28
+     - 650.90
+     - 6,387.84
+     - 3,634.40
    * - shift
      - SS
      - hold
-     - 40.36
-     - 103.52
-     - 155.95
+     - 48.37
+     - 102.91
+     - 153.30
    * - shift
      - FF
      - setup
-     - 857.82
-     - 6,625.56
-     - 3,795.23
+     - 837.67
+     - 6,622.45
+     - 3,797.64
    * - shift
      - FF
      - hold
-     - 16.63
-     - 49.01
-     - 72.35
+     - 12.91
+     - 48.26
+     - 71.43
 
-With the hand-off files the setup and hold slack of every port, and so each
-figure above, lies within 0.001 ps of the block's own in every mode and
-corner, and none is better by more than 0.001 ps.
+In run 14, with the hand-off files, the setup and hold slack of every port,
+and so each figure above, lies at most 0.001007 ps below the block's own in
+every mode and corner (the hold of ``ahb_hreadyout`` at FF), and none is
+better.
 
-Each file was read in a fresh OpenROAD session that held only the kit's cell
-and RAM Liberty of its corner and the hand-off netlist, with no warning
-(``scripts/check_handoff_sdc.sh``, which ``make handoff`` runs on every
-constraint file it writes).
+On run 14's final database each file was read in a fresh OpenROAD session
+that held only the kit's cell and RAM Liberty of its corner and the hand-off
+netlist, with no warning (``scripts/check_handoff_sdc.sh``, which
+``make handoff`` runs on every constraint file it writes).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -457,9 +460,10 @@ that corner, one session each. The wrapper takes the derate rule above. The
 check compares setup at SS and hold at FF at every port, and fails when a
 port reads better in the model than in the block by more than 0.001 ps, lies
 more than 11 ps (1% of the core period) from it, or is timed in only one of
-the two. No port is listed as an exception.
+the two. No port is listed as an exception. Run 14's sign-off ran it on the
+final database, and it passed at both corners.
 
-.. list-table:: Worst port slacks, routed block against timing model (ps, run 13)
+.. list-table:: Worst port slacks, routed block against timing model (ps, run 14)
    :header-rows: 1
 
    * - Check
@@ -468,30 +472,30 @@ the two. No port is listed as an exception.
      - Model
    * - setup at SS
      - from inputs
-     - 11.915
-     - 11.914
+     - 34.512
+     - 34.512
    * - setup at SS
      - to outputs
-     - 59.453
-     - 59.453
+     - 40.167
+     - 40.167
    * - setup at SS
      - straight through
-     - 35.837
-     - 35.836
+     - 47.904
+     - 47.904
    * - hold at FF
      - from inputs
-     - 20.000
-     - 19.999
+     - 8.993
+     - 8.993
    * - hold at FF
      - to outputs
-     - 40.519
-     - 40.518
+     - 46.321
+     - 46.320
    * - hold at FF
      - straight through
-     - 72.347
-     - 72.346
+     - 71.424
+     - 71.423
 
-.. list-table:: Every port, model against block (run 13)
+.. list-table:: Every port, model against block (run 14)
    :header-rows: 1
 
    * - Check
@@ -503,16 +507,16 @@ the two. No port is listed as an exception.
      - 776
      - 0
      - 0
-     - -0.317 (``req_op[1]``)
+     - -0.338 (``req_op[1]``)
    * - hold at FF
      - 775
      - 0
      - 0
-     - -0.001 (``l2_rsp_data[92]``)
+     - -0.001 (``req_wdata[115]``)
 
-The largest difference, at ``req_op[1]``, comes from the arc to
-``req_ready``. That path is not unate, so its arc takes the worse of the two
-input edges.
+The largest setup difference is at ``req_op[1]`` in both runs. In run 13 it
+was traced to the arc to ``req_ready``, and it was not traced again in run 14.
+That path is not unate, so its arc takes the worse of the two input edges.
 
 ``make handoff-model-case`` shows the check failing. It copies the views,
 raises the FF model's clock-to-output tables of ``resp_data[114]`` by 20 ps
@@ -521,7 +525,8 @@ amount), and runs the check at FF on the copy. On run 13's final database the
 check then fails at ``resp_data[114]``, whose hold reads 19.999 ps better in
 the model than in the block (53.355 ps), both as better than the block and as
 more than 11 ps from it. With ``CASE_SHIFT_PS=2`` it fails on the 1.999 ps of
-optimism alone. The target passes only when the check fails.
+optimism alone. The target passes only when the check fails. The case has
+not been repeated on run 14's database.
 
 Status
 ------
