@@ -13,7 +13,7 @@ The block is a 334.80 x 83.70 um strip (4:1). Its nine RAMs stand in one row
 across the middle of the core, with the L2 logic in a south band under them
 and the request, tag compare, align and response logic in a north band above
 them. The gather buffer fills the east end and the AHB slave and CSRs the
-west end. The picture is the routed block of run 12.
+west end. The picture is the routed block of run 14 (release 1.1).
 
 .. image:: ../runs/routed.png
 
@@ -196,8 +196,8 @@ random delays, so it changes with the workload.
 Sign-off figures
 ----------------
 
-From run 12 (run record "Release database and its sign-off" under ``runs/``),
-on the extracted routed database, with one corner loaded at a time:
+From run 14 (run record "Release 1.1 database" under ``runs/``), on the
+extracted routed database, with one corner loaded at a time:
 
 .. list-table::
    :header-rows: 1
@@ -205,17 +205,19 @@ on the extracted routed database, with one corner loaded at a time:
    * - Figure
      - Value
    * - setup at SS, ``func`` and ``shift``
-     - +11.9 ps and +440 ps
+     - +30.3 ps and +437 ps
    * - hold at FF, both modes
-     - +8.9 ps
+     - +8.4 ps
    * - port registers from their mean clock arrival
-     - 16.4 ps
+     - 25.9 ps
    * - mean register clock arrival at SS (``clk``, ``hclk``)
-     - 347 ps, 84 ps
+     - 360 ps, 96 ps
+   * - clock-pin slew at typical
+     - 56.3 ps
    * - power (workload), static IR drop
-     - 70.6 mW, 1.56%
+     - 70.7 mW, 1.56%
    * - placed instances
-     - 47,608 standard cells, 3,844 taps, 9 RAMs
+     - 47,634 standard cells, 560 spare-kit cells, 3,844 taps, 9 RAMs
 
 The RAM views are typical only, so timing, power and IR drop through the RAMs
 are estimates.

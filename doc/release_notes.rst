@@ -35,6 +35,51 @@ What changed
   metal-only change.
 - Flow stages depend on the content of their inputs only, so a stage that
   rebuilds to an equal database no longer reruns the stages after it.
+- A clock-slew stage after the ECO swaps the driver of any clock pin over
+  57 ps at the typical corner to its SLVT twin, and the final timing reports
+  read clock-gate libraries that pass the clock in the shift mode, as the
+  sign-off command does.
+
+Sign-off
+~~~~~~~~
+
+The release database is run 14's (run record "Release 1.1 database" under
+``runs/``). ``make signoff SIGNOFF_FLAGS=--record`` at commit 62da68b gave
+SIGNOFF PASS, with the project's own checks and the hand-off checks passing,
+and ``signoff run --release`` on the same build gave SIGNOFF PASS. Run 15, a
+clean clone with an empty build folder, rebuilt every database of run 14
+byte for byte. The release database was built in stages in the main build
+folder, not by one ``make signoff`` from a clean checkout, because the
+clock-slew stage was added after its first sign-off failed ``clocks`` on one
+pin.
+
+Figures
+~~~~~~~
+
+From run 14, the sign-off command on the release database: setup +30.3 ps
+at SS, hold +8.4 ps at FF, port registers within 25.9 ps of their mean clock
+arrival, clock-pin slew 56.3 ps at typical, 70.7 mW with 1.56% static IR
+drop, 0 router markers and 0 drc violations, 52,047 instances (47,634
+standard cells, 560 spare-kit cells, 3,844 taps, 9 RAMs) on the fixed
+334.80 x 83.70 um die. The timing models lie within 0.338 ps of the block at
+every port and are never better; the hand-off SDCs are within 0.001 ps of the
+sign-off SDCs at every port, mode and corner. The bench figures are those of
+release 1.0.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- No run has gone from a clean checkout to SIGNOFF PASS in one ``make
+  signoff`` since the clock-slew stage was added.
+- Each timing model carries one side (SS setup, FF hold), and the shift mode
+  has no model: time those on the netlist and SPEF (:doc:`integration`).
+- Two RAM clock pins can share one clock leaf; the clock-slew stage mends the
+  one such leaf, and the tree itself is unchanged.
+- The ECO's shift-mode session does not time registers behind held clock
+  gates; its hold repair with ``scan_en`` free covers those paths.
+- The RAM views are typical only, the drc check judged 62 of the die's 306
+  windows, and the equivalence and RTL checks compare with ``scan_en`` = 0
+  only.
 
 Release 1.0
 -----------

@@ -13,3 +13,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 11_frozen_rtl_signoff,f051d84,sign-off (whole run),14.2,0,0.5,0,0,12686,46740,frozen RTL 1c446f2; SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW; route 1 h 8 min at 12 threads
 12_release_database,1350ad1,sign-off (whole run),11.9,0,8.9,0,0,12775,47608,from an empty build folder at the pinned thread counts (12; synthesis 1); route 52 min; ECO to hold 8 ps and setup 20 ps margins (21 cells); SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW
 13_release_rebuild,a035776,sign-off (whole run and --release),11.9,0,8.9,0,0,12775,47608,clean clone of the release commit from an empty build folder in one go; databases from placement on equal to run 12 byte for byte; SIGNOFF PASS and --release SIGNOFF PASS; own checks pass; hand-off checks fail on the timing model
+14_release_1_1,62da68b,sign-off (whole run and --release),30.3,0,8.4,0,0,12729,48194,main build rebuilt by content: fixed floorplan (equal to run 13's); 40 spare kits; one-corner ECO; first sign-off FAIL on clocks (60.69 ps at one pin at TT); clock-slew stage; then make signoff --record SIGNOFF PASS with own and hand-off checks PASS (exit 0) and --release SIGNOFF PASS
+15_clean_rebuild,91794a9,flow to GDS (no sign-off),30.3,0,8.4,0,0,12729,48194,clean clone and empty build; make gds at cdb9004 in 2 h 18 min then at 10aed9b and 91794a9; every database from the floorplan to 6_final equal to run 14's byte for byte; final reports agree with the command within 0.01 ps

@@ -13,64 +13,77 @@ in a 4:1 strip.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed release database (run 12, `runs/12_release_database.rst`): the five macro
+The picture is the routed release 1.1 database (run 14, `runs/14_release_1_1.rst`): the five macro
 columns (bank 0, bank 1, tag RAM, bank 2, bank 3) in one row, the L2 port and
 miss unit on the south band, the pipeline above the row, the AHB slave and
 CSRs at the west end and the gather buffer at the east end.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a035776. On the release database of run 12, at that
-commit, `make signoff` gave **SIGNOFF PASS** (30 checks passed, rebuilt and
-record among them; frozen, antenna, levels and faults had nothing to judge),
-the project's own checks passed, and `make handoff-checks` failed on the
-timing model (see the open items below). The whole sign-off then ran again
-with `--release` on the same build and gave **SIGNOFF PASS** with the same 30
-checks (run record "Release database and its sign-off", `runs/12_release_database.rst`).
-A clean clone of the release commit then ran `make signoff` from an empty
-build folder in one go (run 13, `runs/13_release_rebuild.rst`): every database
-from placement on equalled run 12's byte for byte, the command gave **SIGNOFF
-PASS** with the same 30 checks, the own checks passed, the hand-off checks
-failed on the timing model alone, and `--release` on that build gave
-**SIGNOFF PASS**.
+Release 1.1 is the tape-out database. The RTL is frozen at commit 1c446f2,
+and the targets and locked limits are those of release 1.0. On the release database
+(run 14, commit 62da68b), `make signoff SIGNOFF_FLAGS=--record` gave
+**SIGNOFF PASS** (29 checks passed, rebuilt among them; frozen, antenna,
+levels, faults and record had nothing to judge), and the project's own checks
+and the hand-off checks passed, so it exited 0. `signoff run --release` on the same build
+then gave **SIGNOFF PASS** with 30 checks, the record compared.
 
-The RTL is frozen at commit 1c446f2, with a die of 334.80 x 83.70 um and
-GATHER_ENTRIES = 128 (`doc/plan.rst`, "RTL freeze"). The release database is
-the one that `make signoff` builds from a clean checkout, with each stage at
-its pinned thread count (`flow/flow.mk`): run 12 built it from an empty build
-folder and the sign-off command gave **SIGNOFF PASS** on it. Run 12 was not
-one invocation: its ECO stage stopped on an error in its own script, and after
-the fix (commit 1350ad1, the ECO script only) `make signoff` went on in the
-same build folder, where every stage through detailed routing was up to date
-by content. `doc/handoff.rst`
-is the hand-off note and `doc/release_notes.rst` lists what the release holds.
+The release database is run 14's. It was built in the main checkout's build
+folder, stage by stage as the content of each stage's inputs changed, at the
+pinned thread counts, and not by one `make signoff` from a clean checkout:
+its first sign-off failed `clocks` on one clock pin (60.69 ps against 60 at
+the typical corner), and the clock-slew stage that fixes it was added after
+the ECO. Run 15, a clean clone with an empty build folder, rebuilt the same
+databases byte for byte (`2_floorplan.odb` through `6_final.odb`), so the
+committed flow makes this database, but no run has gone from a clean checkout
+to SIGNOFF PASS in one invocation since the fix.
+
+What changed since release 1.0 (`doc/release_notes.rst`):
+
+- The timing models are written by the project's own generator from the
+  routed block at each corner, and each mode has a hand-off SDC for each
+  corner. `scripts/check_timing_model.sh` and `scripts/compare_handoff_sdc.sh`
+  pass, and `signoff/pending` holds no row.
+- The die, core, RAM positions and pin spans are fixed numbers, and the
+  floorplan stops above 48% utilization. The committed LEF is unchanged.
+- The ECO stage and the final reports time one corner to a session, so the
+  flow's figures equal the command's; the ECO's margins are 12 ps for setup
+  and 8 ps for hold, from the closure targets.
+- 40 kits of spare cells (480 cells, 80 ties) stand in the two bands, at
+  both ends and in the four bank channels.
+- A clock-slew stage swaps the driver of any clock pin over 57 ps at the
+  typical corner to its SLVT twin.
+
 The RAM views are typical only, so every timing, power and IR figure that
 passes through a RAM is an estimate, and the drc check ran the kit's deck on
-62 of the die's 306 windows, as the command samples them.
+the windows that the command samples (62 of the die's 306).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps); aim +10 ps | +11.9 ps WNS (func); shift +440 ps | 1350ad1, run 12, signoff |
-| Hold at FF, 10 ps uncertainty, extracted | met; aim +5 ps | +8.9 ps (func and shift) | 1350ad1, run 12, signoff |
-| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | 1350ad1, run 12, signoff |
-| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 16.4 ps | 1350ad1, run 12, signoff |
-| Hit load latency | at most 6 cycles | 6 (aligned 6, unaligned within a line 6, line-crossing 7) | a035776, signoff bench |
-| Gather latency | at most 4 cycles | 4 (index 4, stride 4) | a035776, signoff bench |
-| Load bandwidth | 14.4 GB/s | 14.4 GB/s | a035776, signoff bench |
-| Gathers per cycle | 1.0 | 1.0 | a035776, signoff bench |
-| Store issue cycles | 2 | 2 (line-crossing store 3) | a035776, signoff bench |
-| Crossing load issue cycles | 2 | 2 | a035776, signoff bench |
-| Placed instances | about 48,000 | 51,461 (47,608 standard cells, 3,844 taps, 9 macros; fill aside) | 1350ad1, run 12 |
-| Utilization | 47% at the start | 46.9% at the floorplan, 48.7% routed (cells and macros over the core) | 1350ad1, run 12 |
-| Outline | 4:1, die at most 28,023 um2 | 334.80 x 83.70 um (4.000:1), 28,022.76 um2 | 1350ad1, run 12, signoff goals |
-| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 536,964 um of wire | 1350ad1, run 12, signoff |
-| Static IR drop | within 3% per rail | 1.56% (11.0 mV) at 70.6 mW | 1350ad1, run 12, signoff |
-| SLVT share | at most 25% of cells | 9.49% (4,517 of 47,608) | 1350ad1, run 12, `scripts/check_vt_mix.tcl` |
-| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | 1350ad1, run 12, `scripts/check_macro_shapes.tcl` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | 1350ad1, run 12, signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor proved equivalent by `scripts/prove_mutant_92.sh` | 1350ad1, run 12, signoff; a035776 |
-| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | 1350ad1, run 12, signoff |
-| Hand-off views | rebuilt equal to the committed ones | LEF, Liberty SS and FF, SDC func and shift: 5 of 5 equal | a035776, run 12 database, signoff rebuilt |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps); aim +10 ps | +30.3 ps WNS (func, the TC path); shift +437 ps | 62da68b, run 14, signoff |
+| Hold at FF, 10 ps uncertainty, extracted | met; aim +5 ps | +8.4 ps (func and shift) | 62da68b, run 14, signoff |
+| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | 62da68b, run 14, signoff |
+| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 25.9 ps (`clk` at SS) | 62da68b, run 14, signoff |
+| Clock-pin slew at typical | ASAP7: at most 60 ps | 56.3 ps | 62da68b, run 14, signoff |
+| Hit load latency | at most 6 cycles | 6 (aligned 6, unaligned within a line 6, line-crossing 7) | 62da68b, run 14, signoff bench |
+| Gather latency | at most 4 cycles | 4 (index 4, stride 4) | 62da68b, run 14, signoff bench |
+| Load bandwidth | 14.4 GB/s | 14.4 GB/s | 62da68b, run 14, signoff bench |
+| Gathers per cycle | 1.0 | 1.0 | 62da68b, run 14, signoff bench |
+| Store issue cycles | 2 | 2 (line-crossing store 3) | 62da68b, run 14, signoff bench |
+| Crossing load issue cycles | 2 | 2 | 62da68b, run 14, signoff bench |
+| Placed instances | about 48,000 | 52,047: 47,634 standard cells, 480 spare cells and 80 spare ties, 3,844 taps, 9 macros (fill aside) | 62da68b, run 14, signoff placement |
+| Utilization | 47% at the start | 46.9% at the floorplan (ceiling 48%), 48.5% routed (cells and macros over the core; 48.9% with taps) | 62da68b, run 14 |
+| Outline | 4:1, die at most 28,023 um2 | 334.80 x 83.70 um (4.000:1), 28,022.76 um2, fixed in the floorplan script | 62da68b, run 14, signoff goals |
+| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 538,015 um of wire | 62da68b, run 14, signoff |
+| Static IR drop | within 3% per rail | 1.56% (10.9 mV) at 70.7 mW | 62da68b, run 14, signoff |
+| SLVT share | at most 25% of cells | 9.32% (4,491 of 48,194) | 62da68b, run 14, `scripts/check_vt_mix.tcl` |
+| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | 62da68b, run 14, `scripts/check_macro_shapes.tcl` |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | 62da68b, run 14, signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor proved equivalent by `scripts/prove_mutant_92.sh` | 62da68b, run 14, signoff and own checks |
+| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | 62da68b, run 14, signoff |
+| Hand-off views | rebuilt equal to the committed ones | LEF, Liberty SS and FF, SDC func and shift at SS and FF: 7 of 7 equal | 62da68b, run 14, signoff rebuilt |
+| Timing models against the block | never optimistic, within 11 ps at every port | SS model: 776 ports, none better, largest difference 0.338 ps; FF model: 775 ports, none better, largest 0.001 ps; hand-off SDCs: 1,551 port slacks per mode and corner within 0.001 ps | 62da68b, run 14, `scripts/check_timing_model.sh` |
+| Spare cells | about 1% of the standard cells, every group present | 480 cells in 40 kits, 8 groups | 62da68b, run 14, `scripts/check_floorplan.tcl` |
 
 Runs are the records under `runs/`, and `runs/runs.csv` holds the table of
 all runs. `runs/signoff.csv` holds the figures that the sign-off command
@@ -78,13 +91,29 @@ compares each later run with.
 
 Open, and known weaknesses:
 
-- The fast timing model's clock-to-output arcs hold only the longest path, so
-  hold at the block's outputs reads up to 251 ps better from the model than on
-  the routed netlist. `scripts/check_timing_model.sh` fails on it, so
-  `make handoff-checks`, and with it the exit status of `make signoff`, fail.
-  It is listed in `signoff/pending`, and `doc/integration.rst` gives every
-  difference and what the model leaves out.
-- Each mode's hand-off SDC is exact for setup at SS and hold at FF only.
+- Release 1.1 was not signed off by one `make signoff` from a clean checkout
+  (above).
+- Each timing model carries one side: the SS model setup and the longest
+  paths, the FF model hold and the shortest paths. Hold at SS and setup at FF
+  must be timed on the netlist and SPEF. The shift mode has no model. Input
+  checks were measured with a BUFx2 driver, and the clock slew at the model's
+  pin is not modelled (`doc/integration.rst`).
+- The flow's shift-mode sessions use the kit's Liberty, in which a clock gate
+  with SE held at 1 passes no clock edge, so registers behind such gates go
+  untimed there; the command times them. The figures agree in run 14.
+- The ECO repairs to its margins on the routed wires' parasitics, and new nets
+  have none until they are routed; after the route it judges but does not
+  repair again. Its DRT-1231 retry, its full-route fallback, its three-round
+  bound and its stop on unrouted nets (seen only with a probe) have never run
+  inside the flow.
+- Clock tree and global route still load both corners in one session, which
+  makes their port-path timing a few ps kinder than the command's; the ECO
+  repairs what that leaves.
+- The floorplan checks the total utilization against its ceiling, but no
+  band's own fill.
+- The kit has no 2:1 mux cell, so a spare kit's mux is an AO22 with one of
+  its inverters. The spare flops are clocked, so they add a little clock load
+  and power.
 - The equivalence and RTL checks compare only with `scan_en` = 0, and the RTL
   check rests 9 of its 18,968 compare points (`u_ahb.csr_word` bits) on 20,000
   random cycles instead of a proof.
@@ -96,16 +125,11 @@ Open, and known weaknesses:
   netlist simulations use LVT and SLVT copies renamed from them, after a check
   that each cell matches its RVT twin in Liberty and CDL, so they are
   timing-free and say nothing about the Vt itself.
-- The ECO stage's retry on a pin without access point (DRT-1231) and its
-  fallback, a full route on the kept guides, have never run: run 12's ECO met
-  no such pin.
-- The flow's own timing, with both corners in one session, reads setup on the
-  input-port paths about 11 ps better than the sign-off command does, so the
-  ECO stage's setup margin (20 ps) is set for that gap.
 
-`make ci` took 18.5 minutes from a clean clone of commit a035776 with an
-empty HOME, coverage and mutants included, while a place-and-route run used 12
-of the machine's 15 cores.
+Release 1.0 (commit a035776, runs 12 and 13) is described in
+`doc/release_notes.rst`.
+
+{{CI_LINE}}
 
 ## Using it
 
