@@ -129,7 +129,8 @@ Open, and known weaknesses:
 Release 1.0 (commit a035776, runs 12 and 13) is described in
 `doc/release_notes.rst`.
 
-{{CI_LINE}}
+`make ci` took 16 minutes from a clean clone of commit de23059 with an empty
+HOME, coverage and mutants included, while other runs shared the machine.
 
 ## Using it
 
