@@ -99,8 +99,8 @@ took longer than alone.
 Run 15's first ``make gds`` took 2 hours 18 minutes from an empty build
 folder.
 
-Item 1: timing models and hand-off constraints
-----------------------------------------------
+Timing models and hand-off constraints
+--------------------------------------
 
 The models are written by ``flow/scripts/timing_model.tcl`` and
 ``flow/scripts/timing_model_lib.tcl`` from the routed block at one corner,
@@ -153,8 +153,8 @@ integration notes tell a chip to time it on the netlist and SPEF with the two
 shift SDCs. The check fails on a model with one wrong arc
 (``make handoff-model-case``, ``tests/cases/timing_model_one_arc.tcl``).
 
-Item 2: fixed outline
----------------------
+Fixed outline
+-------------
 
 ``flow/scripts/floorplan.tcl`` now holds the die, the core, the nine RAM
 positions and orientations and the pin spans as numbers, derived in the plan
@@ -183,8 +183,8 @@ positions and orientations and the pin spans as numbers, derived in the plan
      - release 1.0
      - unchanged (``rebuilt`` equal)
 
-Item 3: flow timing against the sign-off timing
------------------------------------------------
+Flow timing against the sign-off timing
+---------------------------------------
 
 The ECO stage times each corner in a session of its own: setup and slew at
 SS in ``func``, hold at FF with ``scan_en`` free, and hold at FF in
@@ -262,8 +262,8 @@ its database, which equals run 14's byte for byte, and its report
 The ECO's own shift-mode hold session still reads the kit's clock-gate
 Liberty (listed under "Unchecked").
 
-Item 4: spare cells
--------------------
+Spare cells
+-----------
 
 ``flow/scripts/spare_cells.tcl`` adds 40 kits after global placement and
 scan stitching: 480 spare cells and 80 ties, 61.2 um2 (plan, "Spare cells").
