@@ -308,7 +308,7 @@ kits deleted): ``check: MISS spare_channel2 0 cells (28 planned, 2 kits)``.
 The logic checks of the command (``equiv``, ``rtl``, ``structure``,
 ``crossings``) passed on a copy of run 13's final database with the kits
 added, before the flow took them in. The chain trace leaves the 40 spare
-flops off the chains. :doc:`../doc/handoff` lists each group's box.
+flops off the chains. The hand-off note ("Spare cells") lists each group's box.
 
 Sign-off
 --------
