@@ -521,12 +521,12 @@ That path is not unate, so its arc takes the worse of the two input edges.
 ``make handoff-model-case`` shows the check failing. It copies the views,
 raises the FF model's clock-to-output tables of ``resp_data[114]`` by 20 ps
 with ``tests/cases/timing_model_one_arc.tcl`` (``CASE_SHIFT_PS`` sets the
-amount), and runs the check at FF on the copy. On run 13's final database the
-check then fails at ``resp_data[114]``, whose hold reads 19.999 ps better in
-the model than in the block (53.355 ps), both as better than the block and as
-more than 11 ps from it. With ``CASE_SHIFT_PS=2`` it fails on the 1.999 ps of
-optimism alone. The target passes only when the check fails. The case has
-not been repeated on run 14's database.
+amount), and runs the check at FF on the copy. On run 14's final database the
+check then fails at ``resp_data[114]``, whose hold reads 20.000 ps better in
+the model than in the block (54.878 ps), both as better than the block and as
+more than 11 ps from it. On run 13's database, with ``CASE_SHIFT_PS=2``, it
+failed on the 1.999 ps of optimism alone. The target passes only when the
+check fails.
 
 Status
 ------
