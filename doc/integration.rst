@@ -251,14 +251,14 @@ corner in its own session.
      - Mean
      - Early
      - Late
-   * - func
+   * - func, shift
      - ``clk``
      - SS
      - 5,938
      - 360.2
      - 336.1
      - 384.2
-   * - func
+   * - func, shift
      - ``clk``
      - FF
      - 5,938
@@ -279,24 +279,19 @@ corner in its own session.
      - 54.2
      - 50.1
      - 58.4
-   * - shift
-     - ``clk``
-     - SS
-     - 3,761
-     - 365.7
-     - 340.9
-     - 390.4
-   * - shift
-     - ``clk``
-     - FF
-     - 3,761
-     - 224.6
-     - 210.1
-     - 239.2
 
-Early and late are those of the register nearest the mean. In the shift mode
-2,186 ``clk`` registers sit behind clock gates that the mode holds, so the
-mean is over the other 3,761.
+Early and late are those of the register nearest the mean, and the nine RAMs
+are left out. The measurement reads the kit's sequential libraries with the
+enable condition taken off the clock gates' fall arc
+(``flow/scripts/timing_kit.sh``), as the sign-off command times them, and so
+do the hand-off checks below. With the kit's own libraries, a gate whose SE is
+held at 1 passes no clock, so in the shift mode the 2,177 registers behind the
+gates drop out of the timing. The release 1.1 views were first written that
+way, with a shift mean of 365.7 ps at SS and 224.6 ps at FF over 3,761
+registers. Those shift files read output setup up to 6.2 ps and input hold up
+to 4.8 ps better than the sign-off constraints as the command times them, and
+the comparison did not see it because it read the same libraries on both
+sides.
 
 ``scripts/compare_handoff_sdc.sh`` times the routed block on its extracted
 parasitics with the block's own constraints and with the hand-off file of

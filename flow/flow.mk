@@ -10,6 +10,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 KIT_DIR := $(FLOW_ROOT)/build/kit/asap7
 ORFS_RESULTS := $(FLOW_ROOT)/build/orfs/results/asap7/andijan_lsu/base
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 # Thread count of each stage, pinned for this machine (15 cores, 48 GB). A stage repeats exactly only at a fixed
 # count, so each count is part of its stage's stamp and is printed in its log: a database built at another count is

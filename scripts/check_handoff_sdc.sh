@@ -5,6 +5,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
+timing_lib_dir="${TIMING_LIB_DIR:-}"
 log_dir="$root/build/own_checks"
 [ $# -gt 0 ] || set -- "$handoff_dir"/andijan_lsu_{func,shift}_{ss,ff}.sdc
 
@@ -14,6 +15,14 @@ command -v openroad > /dev/null || fail "openroad is not installed"
 [ -d "$kit_dir/lib" ] || fail "no kit copy at $kit_dir (run scripts/kit_setup.sh)"
 [ -s "$handoff_dir/andijan_lsu.v" ] || fail "no hand-off netlist in $handoff_dir (run make handoff)"
 mkdir -p "$log_dir"
+
+# Free the clock gates' fall arcs of their enable condition, as the sign-off command times them
+if [ -z "$timing_lib_dir" ]; then
+    timing_kit="$(mktemp -d "$log_dir/timing_kit.XXXXXX")"
+    "$root/flow/scripts/timing_kit.sh" "$kit_dir" "$timing_kit" > /dev/null || fail "cannot write the timing libraries"
+    timing_lib_dir="$timing_kit/lib/NLDM"
+fi
+[ -d "$timing_lib_dir" ] || fail "no timing libraries at $timing_lib_dir"
 
 status=0
 for sdc in "$@"; do
@@ -27,7 +36,7 @@ for sdc in "$@"; do
     echo "handoff_sdc_check: $name in a fresh session at $corner"
 
     # Read it alone, and fail on any warning or error from the start of read_sdc
-    CHECK_SDC="$(realpath "$sdc")" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" FLOW_ROOT="$root" \
+    CHECK_SDC="$(realpath "$sdc")" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" TIMING_LIB_DIR="$timing_lib_dir" FLOW_ROOT="$root" \
         VIEW_CORNER="$corner" timeout 900 openroad -exit -no_init -threads 2 "$root/scripts/read_handoff_sdc.tcl" \
         > "$log" 2>&1
     session=$?

@@ -5,6 +5,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
+timing_lib_dir="${TIMING_LIB_DIR:-}"
 log_dir="${CHECK_LOG_DIR:-$root/build/own_checks}"
 
 # Each port of the model must be within 1% of the core period of the block and never better than it. The tolerance
@@ -27,11 +28,19 @@ for file in andijan_lsu.odb andijan_lsu.lef andijan_lsu.v andijan_lsu_ss.lib and
 done
 mkdir -p "$log_dir"
 
+# Free the clock gates' fall arcs of their enable condition, as the sign-off command times them
+if [ -z "$timing_lib_dir" ]; then
+    timing_kit="$(mktemp -d "$log_dir/timing_kit.XXXXXX")"
+    "$root/flow/scripts/timing_kit.sh" "$kit_dir" "$timing_kit" > /dev/null || fail "cannot write the timing libraries"
+    timing_lib_dir="$timing_kit/lib/NLDM"
+fi
+[ -d "$timing_lib_dir" ] || fail "no timing libraries at $timing_lib_dir"
+
 # Time one design at one corner; the log keeps the slack lines
 run() {
     local log="$log_dir/timing_model_$1_$2.log"
     SLACK_DESIGN="$1" SLACK_SDC="$handoff_dir/andijan_lsu_func_$2.sdc" VIEW_CORNER="$2" HANDOFF_DIR="$handoff_dir" \
-        PLATFORM_DIR="$kit_dir" FLOW_ROOT="$root" WRAPPER_FILE="$log_dir/andijan_lsu_wrapper_$2.v" \
+        PLATFORM_DIR="$kit_dir" TIMING_LIB_DIR="$timing_lib_dir" FLOW_ROOT="$root" WRAPPER_FILE="$log_dir/andijan_lsu_wrapper_$2.v" \
         timeout 1200 openroad -exit -no_init -threads 2 "$root/scripts/port_slacks.tcl" > "$log" 2>&1
     local session=$?
     if [ $session -ne 0 ] || ! grep -q "^slacks: done" "$log"; then

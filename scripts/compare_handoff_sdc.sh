@@ -5,6 +5,7 @@ set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 handoff_dir="${HANDOFF_DIR:-$root/build/handoff}"
 kit_dir="${PLATFORM_DIR:-$root/build/kit/asap7}"
+timing_lib_dir="${TIMING_LIB_DIR:-}"
 log_dir="$root/build/own_checks"
 # Each corner's hand-off SDC must give the slacks of the sign-off SDC at that corner, setup and hold, within 0.5 ps,
 # and never a better one. Better means by more than 0.001 ps, the resolution at which the delays are written.
@@ -21,10 +22,18 @@ for file in andijan_lsu.odb andijan_lsu_ss.spef andijan_lsu_ff.spef andijan_lsu_
 done
 mkdir -p "$log_dir"
 
+# Free the clock gates' fall arcs of their enable condition, as the sign-off command times them
+if [ -z "$timing_lib_dir" ]; then
+    timing_kit="$(mktemp -d "$log_dir/timing_kit.XXXXXX")"
+    "$root/flow/scripts/timing_kit.sh" "$kit_dir" "$timing_kit" > /dev/null || fail "cannot write the timing libraries"
+    timing_lib_dir="$timing_kit/lib/NLDM"
+fi
+[ -d "$timing_lib_dir" ] || fail "no timing libraries at $timing_lib_dir"
+
 # Time the flat block with one SDC at one corner; the log keeps the slack lines
 run() {
     local log="$log_dir/handoff_sdc_compare_$1_$2_$3.log"
-    SLACK_DESIGN=flat SLACK_SDC="$4" SIGNOFF_SDC="$5" VIEW_CORNER="$2" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" \
+    SLACK_DESIGN=flat SLACK_SDC="$4" SIGNOFF_SDC="$5" VIEW_CORNER="$2" HANDOFF_DIR="$handoff_dir" PLATFORM_DIR="$kit_dir" TIMING_LIB_DIR="$timing_lib_dir" \
         FLOW_ROOT="$root" timeout 1200 openroad -exit -no_init -threads 2 "$root/scripts/port_slacks.tcl" > "$log" 2>&1
     local session=$?
     if [ $session -ne 0 ] || ! grep -q "^slacks: done" "$log"; then

@@ -16,7 +16,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Take each register midway between its early and late arrival, and average over the clock's registers. A register
-# that the clock reaches only through a held clock gate has no arrival and is left out, as in the sign-off helper.
+# without an arrival is left out, as in the sign-off command's port-delay procedure.
 set result {}
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
     if {[llength [all_registers -fall_clock $clock -clock_pins]]} {
@@ -50,7 +50,7 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
     }
     set mean [expr {$sum / $count}]
 
-    # Find the register nearest the mean, which the sign-off helper takes as the reference pin
+    # Find the register nearest the mean, which the sign-off command takes as the reference pin
     set nearest [lindex [lsort -real -index 0 [lmap entry [lsort -index 0 $pins] {
         list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry
     }]] 0]

@@ -3,7 +3,10 @@
 # Read one corner only. With both loaded, a view or a measurement at FF would take the slow clock-to-output.
 set corner $::env(VIEW_CORNER)
 set kit_corner [dict get {ss SS ff FF} $corner]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+# Read the clock gates without the enable condition on their fall arc (flow/scripts/timing_kit.sh), as the sign-off
+# command does. With the kit's own, no clock passes a gate whose SE is held at 1, and in the shift mode the registers
+# behind the gates drop out of the timing and of the mean clock arrival.
+set lib_dir $::env(TIMING_LIB_DIR)
 suppress_message STA 1212
 suppress_message STA 1111
 define_corners $corner

@@ -100,7 +100,7 @@ proc rewrite {lines} {
         set text [string trim $command]
         set command ""
 
-        # Drop the sign-off helper
+        # Drop the sign-off command's port-delay procedure
         if {[regexp {^source\s} $text]} continue
 
         # Note which clock each arrival variable stands for
