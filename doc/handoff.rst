@@ -151,8 +151,9 @@ Latency by access class
 Latencies are counted in ``clk`` cycles, from the cycle in which a request is
 accepted to the cycle in which its response is valid, for accesses that meet
 no older miss or command. They come from the workload run of the testbench
-(``+test=workload``) on the frozen RTL at commit fcdb5ce of the bench. Every
-access of a class took the same number of cycles.
+(``+test=workload``) on the frozen RTL, in the ``bench`` check of run 14's
+sign-off (commit 62da68b). Every access of a class took the same number of
+cycles.
 
 .. list-table::
    :header-rows: 1

@@ -191,15 +191,16 @@ The limits of ``hit_latency_cycles``, ``gather_latency_cycles``,
 ``load_gbps``, ``gathers_per_cycle``, ``store_cycles`` and
 ``crossing_load_cycles`` are goals of the sign-off configuration. The other
 limits are the specification's and are checked by the bench alone. The
-figures above come from the ``test=workload`` run of the following command, on
-commit ``fcdb5ce`` with the frozen RTL::
+figures above come from the ``test=workload`` run of the ``bench`` check in
+run 14's sign-off (``make signoff`` at commit 62da68b, frozen RTL). You can
+repeat the bench alone with::
 
    signoff run signoff/andijan_lsu.toml --only bench -j 2
 
 The replay delay depends on the random L2 delays and on the order of the
 mixed traffic, so it moves whenever the workload changes (it was 96 before the
 crossing-store stream was added). The bench rows of ``runs/signoff.csv``
-were renewed from the same command with ``--record``.
+were renewed by the same run with ``--record``.
 
 ``tests/cases/bench_no_stride_gather.patch`` shows the class check failing.
 It makes the bench issue every strided gather as a plain one. With the patch
