@@ -463,9 +463,18 @@ loaded, as the command does.
      - ``u_miss.line_wdata[228]/D``
      - +9.22 ps
    * - hold, FF, ``shift``
-     - scan chain
-     - ``u_lcb.data[9]/SI``
-     - +10.46 ps
+     - ``u_agen.tc_entry[21]`` (scan path)
+     - ``u_gather_buf.g_group[5].entries[31]/SI``
+     - +8.36 ps
+
+The shift row comes from the final stage's report
+(``reports/final_paths_shift_ff.txt``), written when the main build's final
+stage was rebuilt with the flow of commit 91794a9 and its freed clock-gate
+libraries (the database came out equal). It lists the same three hold paths
+as ``func``. The script's own shift report on run 14's database was taken
+before that fix, with the kit's Liberty, and gave +10.46 ps at
+``u_lcb.data[9]/SI``, because the registers behind the held clock gates, the
+gather buffer's among them, went untimed.
 
 Setup at SS in ``shift`` is +436.90 ps. The worst setup paths are now the TC
 path, from the tag RAM to the bank addresses (design review finding R12),
