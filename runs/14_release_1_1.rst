@@ -125,8 +125,8 @@ checks, derates included. Each mode has a hand-off SDC for each corner.
    :header-rows: 1
 
    * - Figure
-     - Release 1.0 views
-     - Release 1.1 views
+     - Release 1.0 views (new check, run 13's database)
+     - Release 1.1 views (run 14's database)
    * - SS model, ports better than the block (setup)
      - 740 of 776
      - 0 of 776
@@ -147,10 +147,12 @@ checks, derates included. Each mode has a hand-off SDC for each corner.
      - removed
 
 The release 1.0 figures are those of the new check on run 13's database with
-the release 1.0 views. The reset pins are covered by the models under the
-hand-off SDC's max-delay bounds, and the shift mode has no model: the
-integration notes tell a chip to time it on the netlist and SPEF with the two
-shift SDCs. The check fails on a model with one wrong arc
+the release 1.0 views. Run 12's older check, which timed without derates and
+with the one functional SDC, read 338 FF ports beyond 11 ps and
+``resp_data[114]`` 251 ps better on the same views. The reset pins are covered
+by the models under the hand-off SDC's max-delay bounds, and the shift mode
+has no model: the integration notes tell a chip to time it on the netlist and
+SPEF with the two shift SDCs. The check fails on a model with one wrong arc
 (``make handoff-model-case``, ``tests/cases/timing_model_one_arc.tcl``).
 
 Fixed outline
