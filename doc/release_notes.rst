@@ -60,7 +60,7 @@ From run 14, the sign-off command on the release database: setup +30.3 ps
 at SS, hold +8.4 ps at FF, port registers within 25.9 ps of their mean clock
 arrival, clock-pin slew 56.3 ps at typical, 70.7 mW with 1.56% static IR
 drop, 0 router markers and 0 drc violations, 52,047 instances (47,634
-standard cells, 560 spare-kit cells, 3,844 taps, 9 RAMs) on the fixed
+standard cells, 480 spare cells and 80 ties, 3,844 taps, 9 RAMs) on the fixed
 334.80 x 83.70 um die. The timing models lie within 0.338 ps of the block at
 every port and are never better; the hand-off SDCs are within 0.001 ps of the
 sign-off SDCs at every port, mode and corner. The bench figures are those of
@@ -93,7 +93,8 @@ On the release database (run 12, run record "Release database and its
 sign-off" under ``runs/``) the sign-off command gave SIGNOFF PASS at this
 commit, both in a normal run and with ``--release``, and the hand-off views
 rebuilt equal to the committed ones. The project's own checks passed. The
-hand-off checks failed on the timing model, which is open (see below).
+hand-off checks failed on the timing model, which was open in release 1.0 and
+is closed in release 1.1.
 A clean clone of this commit then rebuilt the same database from an empty
 build folder (run 13, run record "Release commit rebuilt from an empty build
 folder" under ``runs/``), and the whole sign-off with ``--release`` passed on
@@ -149,10 +150,12 @@ Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
 - The fast timing model holds only the longest clock-to-output paths, so it
-  reads hold at the outputs up to 251 ps better than the routed netlist
-  (``signoff/pending``, :doc:`integration`). Time hold at the outputs on the
-  netlist and SPEF.
-- Each hand-off SDC is exact for setup at SS and hold at FF only.
+  reads hold at the outputs up to 251 ps better than the routed netlist (run
+  12's timing-model check on the release database). Time hold at the outputs
+  on the netlist and SPEF. This was listed in ``signoff/pending`` and is
+  closed in release 1.1.
+- Each hand-off SDC is exact for setup at SS and hold at FF only. Release 1.1
+  has one file for each mode and corner.
 - The RAM views are typical only, so timing, power and IR drop through the
   RAMs are estimates, and the GDS holds the RAMs as empty cells.
 - The drc check judged 62 of the die's 306 windows.
