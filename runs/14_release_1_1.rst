@@ -68,8 +68,8 @@ took longer than alone.
    * - placement
      - 12
      - 11.6
-     - 40 spare kits (560 cells) added after global placement; setup
-       -0.56 ps, as in run 13
+     - 40 spare kits (480 spare cells and 80 ties, 560 instances) added
+       after global placement; setup -0.56 ps, as in run 13
    * - clock tree
      - 12
      - 2.7
@@ -305,6 +305,9 @@ The floorplan and scan check on the final database:
    check: ok   spare_channel3         28 cells (28 planned, 2 kits)
    check: ok   spare_kits             560 cells, 0 faults
 
+The check counts each kit's two ties with its cells, so its 560 are the 480
+spare cells and 80 ties.
+
 The check failed on ``spare_group_missing`` (bad-database case, channel 2's
 kits deleted): ``check: MISS spare_channel2 0 cells (28 planned, 2 kits)``.
 The logic checks of the command (``equiv``, ``rtl``, ``structure``,
@@ -416,7 +419,7 @@ break unjudged; equiv and rtl compare with ``scan_en`` = 0, and rtl rests 9 of
      - 70.7 mW, 1.56% (10.9 mV)
    * - placed standard cells
      - 47,608
-     - 48,194 (47,634 and 560 in spare kits)
+     - 48,194 (47,634, and 480 spare cells and 80 ties in the kits)
    * - wire length
      - 536,964 um
      - 538,015 um
@@ -425,7 +428,16 @@ break unjudged; equiv and rtl compare with ``scan_en`` = 0, and rtl rests 9 of
      - 48.5% (12,728.7 of 26,233.5 um2)
 
 The instances are 48,194 standard cells, 3,844 taps and 9 macros, 52,047 in
-all, with fill aside.
+all, with fill aside. The own checks of the same ``make signoff`` counted the
+Vt mix with ``scripts/check_vt_mix.tcl``:
+
+.. code-block:: text
+
+   vt_mix: LVT    12049 cells  25.00%
+   vt_mix: RVT    31654 cells  65.68%
+   vt_mix: SLVT    4491 cells   9.32%
+   vt_mix: 48194 standard cells, SLVT 9.32% against a limit of 25.0%
+   vt_mix: PASS
 
 Worst paths
 -----------
