@@ -71,8 +71,9 @@ tag compare. Standard cells fill the space under it.
 
 The row sits 10.4 um above the die's south edge, which leaves the south band
 for the L2 port and miss unit and for the two 128-bit buses that run along it
-to the bank channels. The RAMs use M1 to M4, and the block routes signals on
-M2 to M7 and its supplies on M8 and M9. The chip sees the block's abstract,
+to the bank channels. The RAMs use M1 to M4. The block's signals may use M1
+to M7, where the router works on M2 to M7 and touches M1 only at cell pins,
+and its supplies are on M8 and M9. The chip sees the block's abstract,
 which blocks M1 to M9 over its whole area, so nothing of the chip is routed
 over it.
 
@@ -218,7 +219,7 @@ extracted routed database, with one corner loaded at a time:
    * - power (workload), static IR drop
      - 70.7 mW, 1.56%
    * - placed instances
-     - 47,634 standard cells, 560 spare-kit cells, 3,844 taps, 9 RAMs
+     - 47,634 standard cells, 480 spare cells and 80 ties, 3,844 taps, 9 RAMs
 
 The RAM views are typical only, so timing, power and IR drop through the RAMs
 are estimates.

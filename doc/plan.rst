@@ -567,11 +567,15 @@ are placed next to each other because of the path between them (see
 Power grid
 ~~~~~~~~~~
 
-Signals route on M1 to M7. The grid uses M1 and M2 rails along the rows, M5
-and M6 straps across the core and over the macros, where M5 meets the macros'
-M4 supply stripes, and M8 and M9 straps. The block's supply pins are on M9.
-M7 is left to signals, and the grid crosses it only with via stacks from M6
-to M8.
+Signals may use M1 to M7. The router is given M2 to M7 for signals and M4 to
+M7 for the clock, and reaches M1 only for pin access, because M1 holds the
+rails and the cell pins. Global route, detailed route and the ECO's route set
+these layers, and the final stage sets M1 to M7 back on the database, where
+the floorplan check reads them. The grid uses M1 and M2 rails along the rows,
+M5 and M6 straps across the core and over the macros, where M5 meets the
+macros' M4 supply stripes, and M8 and M9 straps. The block's supply pins are
+on M9. M7 is left to signals, and the grid crosses it only with via stacks
+from M6 to M8.
 
 The static IR drop is judged at the typical corner (0.7 V), where 3% per rail
 is 21 mV. The current is estimated as follows.
