@@ -677,8 +677,8 @@ can use it without a new clock connection. The flops are not stitched into the
 scan chains. ``global_connect`` skips ``dont_touch`` cells, so the spare script
 ties their supply pins itself.
 
-The kits are shared out by where changes are likely and how much logic is
-there.
+The kits are divided among the groups by where changes are likely and how
+much logic is there.
 
 .. list-table::
    :header-rows: 1
@@ -848,13 +848,18 @@ constraints after the extracted parasitics, as the command does, so its
 figures are the command's and its margins cover no difference between the two.
 They cover only what the ECO's own reading cannot see:
 
-* Hold in the chip. Flat timing of a chip has read hold inside a block 4 to
-  6 ps worse than in the block alone, so the block keeps 6 ps, which is more
-  than the +5 ps target.
+* Hold in the chip. The sign-off command's guide "Tool traps between a stock
+  flow and sign-off" (``signoff help closing``, section "asap7, at 20,000
+  cells and more") reports hold inside a block 4 to 6 ps worse in flat timing
+  of a chip than in the block alone. This project has not measured it, since
+  no chip holds the block yet, so the block keeps the guide's upper figure of
+  6 ps, which is more than the +5 ps target.
 * The incremental route. A repair is judged on the parasitics of the routed
   wires, and the nets that it creates have none until they are routed. In run
-  12 the route moved the worst setup and hold by 0.04 ps. The stage allows
-  2 ps at each corner, because a larger repair leaves more nets unrouted.
+  14 the ECO's route of six nets moved the worst setup at SS by 0.16 ps
+  (+32.83 to +32.67 ps) and left the worst shift hold at FF at +10.48 ps. The
+  stage allows 2 ps at each corner, because a larger repair leaves more nets
+  unrouted.
 
 The setup margin (``ECO_SETUP_MARGIN_PS``) is therefore 10 + 2 = 12 ps, and
 the hold margin (``ECO_HOLD_MARGIN_PS``) is 6 + 2 = 8 ps.
