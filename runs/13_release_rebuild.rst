@@ -6,9 +6,9 @@ folder linked to a new, empty cache folder, and ``make signoff`` ran there in
 one go with the committed defaults. The sign-off command then ran again with
 ``--release`` on the same build (``--out build/signoff/release``, so that the
 first run's report stayed), once the first run's verdict was printed and
-while the own checks went on. Other work shared the machine for part of the
-time: ``make ci`` from another clone, and a sign-off and a release run on the
-main checkout's build.
+while the own checks went on. For part of the time other jobs ran beside it
+on the machine: ``make ci`` from another clone, and a sign-off and a release
+run on the main checkout's build.
 
 .. list-table::
    :header-rows: 1
