@@ -15,10 +15,10 @@ named by their plusargs. The protocol models are run by ``make model`` and
 described in :doc:`protocol_models`.
 
 The last column names the run on the frozen RTL (commit 1c446f2) that covers
-each finding. Run 12 is the whole sign-off of the release database (run
-record "Release database and its sign-off" under ``runs/``). Its ``bench``
-check ran the twelve bench runs on the RTL, and its ``gatesim`` check ran them
-on the synthesized and final netlists. The protocol models describe the
+each finding. Run 14 is the whole sign-off of the release 1.1 database (run
+record "Release 1.1 database" under ``runs/``). Its ``bench`` check ran the
+twelve bench runs on the RTL, and its ``gatesim`` check ran them on the
+synthesized and final netlists. The protocol models describe the
 protocols, not the RTL, so they appear only in the column before.
 
 .. list-table::
@@ -43,7 +43,7 @@ protocols, not the RTL, so they appear only in the column before.
      - ``+test=hazards`` (gather and hit load right behind a dirty miss),
        ``+test=workload`` (``hit_latency_cycles``,
        ``gather_latency_cycles``)
-     - run 12: ``bench`` (12 runs) and ``gatesim`` (24 items) pass
+     - run 14: ``bench`` (12 runs) and ``gatesim`` (24 items) pass
    * - R2
      - A STORE misses and a LOAD of the same bank, frozen in REQ, reads bank 0
        at the edge at which the replayed store writes it. Two misses in one
@@ -53,7 +53,7 @@ protocols, not the RTL, so they appear only in the column before.
        and re-enter through the issue stage, with their bubbles, tag reads
        and response reservations applied again.
      - ``model/pipeline.m``, ``+test=hazards``
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R3
      - A LOAD replayed straight into AG in cycle R answers in cycle R+5, and a
        GATHER accepted in cycle R+1 answers in the same cycle, so one response
@@ -63,7 +63,7 @@ protocols, not the RTL, so they appear only in the column before.
        cycle (as for R2).
      - ``model/pipeline.m`` (at most one response per cycle),
        ``+test=hazards`` and the bench's check of the response port
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R4
      - A GB_FILL of group 2 followed by a GB_WRITE of group 2 lets the older
        fill overwrite the younger write, or both write in one cycle.
@@ -72,7 +72,7 @@ protocols, not the RTL, so they appear only in the column before.
        held while a GB_FILL is in flight.
      - ``+test=gather`` (fill, write and gather on one group, and write then
        gather back to back)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R5
      - A STORE at 0x3C writes bank 0 in pass B at the end of cycle 4, and a
        LOAD of 0x40 accepted in cycle 2 reads bank 0 at the same edge.
@@ -81,7 +81,7 @@ protocols, not the RTL, so they appear only in the column before.
        stores within a line.
      - ``+test=hazards`` (crossing store followed at once by a load of its
        bytes)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R6
      - ``rst_n`` falls in mid-cycle while ``l2_req_valid`` is high, and
        forcing the L2 handshake low at once gives the L2 a runt pulse.
@@ -91,7 +91,7 @@ protocols, not the RTL, so they appear only in the column before.
        during a reset.
      - ``+test=core_reset`` (core reset in mid write-back and mid refill, with
        the L2 model checking that valid falls only on a clock edge)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R7
      - ``hresetn`` is released after edge E0, and the address phase at E1 falls
        inside the synchronizer delay. The transfer is lost and answered OKAY.
@@ -100,7 +100,7 @@ protocols, not the RTL, so they appear only in the column before.
        reset, and ``ahb_hreadyout`` is high during the reset.
      - ``+test=fabric_reset`` (AHB write and read in the first cycle after
        ``hresetn`` is released)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R8
      - A CTRL write in flight when ``rst_n`` pulses is executed and answered
        ERROR, or the fabric hangs during a long core reset.
@@ -110,7 +110,7 @@ protocols, not the RTL, so they appear only in the column before.
        an error bit.
      - ``+test=ahb`` (core reset during an AHB write, and a long core reset
        with repeated accesses, each answered within 16 ``hclk`` cycles)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R9
      - A load of X misses, the core is reset, and X is loaded again. The old
        refill's beats enter the new refill with data from before another
@@ -122,7 +122,7 @@ protocols, not the RTL, so they appear only in the column before.
      - ``model/l2_port.m`` (core reset at every point), ``+test=l2`` (core
        reset during a delayed refill, then the same line after its L2 data
        changed)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R10
      - A GB_FILL of group 2 gets an L2 error beat, and the next gather of
        group 2 either hangs or returns old entries with no error.
@@ -131,7 +131,7 @@ protocols, not the RTL, so they appear only in the column before.
        a poisoned entry returns ``resp_error`` = 1.
      - ``+test=l2`` (error on a GB_FILL, then gathers of that group and of
        another)
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R11
      - The band stack of 14 + 2 + 42 + 2 + 20 um needs at least 6,053 um2 of
        cells at 47% and 4:1. At GATHER_ENTRIES = 64 the core is about
@@ -144,7 +144,7 @@ protocols, not the RTL, so they appear only in the column before.
      - run record "First floorplan" under ``runs/`` (tap check by
        ``signoff run --early``, band heights, entered in :doc:`plan`) and the
        placed layout picture
-     - run 12: ``placement`` and ``grid`` pass (taps on every row), and the routed picture
+     - run 14: ``placement`` and ``grid`` pass (taps on every row), and the routed picture
    * - R12
      - The hold buffers on SRAM inputs were budgeted at their fast-corner
        delay of 50 ps. At SS the five buffers take 122 to 149 ps.
@@ -154,7 +154,8 @@ protocols, not the RTL, so they appear only in the column before.
      - run record "First placement of the real design" under ``runs/``
        (the TC path at SS has 125.5 ps of slack, under the 135 ps reserve,
        so the routed run must show it after hold repair)
-     - run 12: the TC path at SS has +25.3 ps of slack after hold repair and ECO
+     - run 14: the TC path at SS has +30.3 ps of slack after hold repair and
+       ECO, the worst setup path of the block (+25.3 ps in run 12)
 
 Second review
 -------------
@@ -184,7 +185,7 @@ stood. Only R14 failed, and only R14 changed the design.
        its tag, data and state, as the interface specification states.
      - ``+test=victim_error`` (errors on beats 0, 2 and 3, clean and dirty
        victims, reload of both lines, L2 image after CLEAN_ALL), passing
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R14
      - The L2 has accepted a read when the core reset asserts and the fabric
        reset asserts inside it. The overlap cleared the owed-beat count, so
@@ -198,7 +199,7 @@ stood. Only R14 failed, and only R14 changed the design.
      - ``+test=reset_overlap`` (both orders of overlap, each reset alone, and
        an L2-side reset with beats owed), failing before the fix; the L2
        port model's third relaxed variant
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R15
      - A 16-byte store across two lines, with line A a hit and line B a miss
        whose refill fails, must write no byte of line A.
@@ -208,7 +209,7 @@ stood. Only R14 failed, and only R14 changed the design.
        drops the store whole.
      - ``+test=crossing_error`` (error on either line, clean and dirty,
        both lines hit and both miss), passing
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
    * - R16
      - A fabric reset that asserts while the core domain samples a CSR write
        must not change the address or data on the way, or a partly cleared
@@ -219,7 +220,7 @@ stood. Only R14 failed, and only R14 changed the design.
        Only the request and state flops are reset.
      - ``+test=fabric_reset_csr`` (a write cut by 107 fabric resets swept
        through the sampling window), passing
-     - run 12: ``bench`` and ``gatesim`` pass
+     - run 14: ``bench`` and ``gatesim`` pass
 
 The random run (``+test=random +seeds=1-3``) mixes every
 operation in a small address window with random L2 delays, errors and resets.
