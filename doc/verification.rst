@@ -212,24 +212,25 @@ Coverage
 --------
 
 All runs together reach 98.9% of the RTL's lines (538 of 544) and 98.4% of its
-branches (250 of 254) on the frozen RTL. No exclusion is used. The branches
-not reached are the ``default`` arms of the AHB and miss-unit state machines,
-which no legal state code reaches, a pending command with neither CTRL bit
-set, which the CSR never starts, and the miss unit waiting in ``DONE_WAIT``
-for the command flag to fall, which it already has when that state is
-entered. When the random seeds were merged into one run, a combined CLEAN_ALL
-and INVALIDATE_ALL whose last set holds a dirty line was no longer reached
-(98.5% and 98.0% in the sign-off run of the frozen RTL). ``test=ahb`` now
-runs that case directly, in three variants.
+branches (250 of 254) on the frozen RTL, in the ``coverage`` check of run 14's
+sign-off. No exclusion is used. The branches not reached are the ``default``
+arms of the AHB and miss-unit state machines, which no legal state code
+reaches, a pending command with neither CTRL bit set, which the CSR never
+starts, and the miss unit waiting in ``DONE_WAIT`` for the command flag to
+fall, which it already has when that state is entered. When the random seeds
+were merged into one run, a combined CLEAN_ALL and INVALIDATE_ALL whose last
+set holds a dirty line was no longer reached (98.5% and 98.0% in run 11's
+sign-off of the frozen RTL). ``test=ahb`` now runs that case directly, in
+three variants.
 
 Mutants
 -------
 
-With the default draw, the bench catches 30 of 30 mutants over all modules
-(one more was set aside by the tool as an address bit inverted at every
-access of the tag RAM) and 19 of 20 in control logic (four more were proved
-equivalent). Two control mutants survived earlier versions of the bench and
-are now caught in ``test=l2``:
+In run 14's sign-off, with the default draw, the bench catches 30 of 30
+mutants over all modules (one more was set aside by the tool as an address bit
+inverted at every access of the tag RAM) and 19 of 20 in control logic (four
+more were proved equivalent). Two control mutants survived earlier versions of
+the bench and are now caught in ``test=l2``:
 
 - a missing lookup that moves the LRU bit of its set (``tc_hit`` stuck at 1
   in ``hit_here``) shows once the refill fails, because the next miss in that
@@ -334,19 +335,20 @@ later.
      - Time (one process)
    * - ``formal/mutant_92/mutant_92.sed``
      - PASS, property proved
-     - 108 to 198 s in four runs
+     - 108 to 198 s in four runs when the script was written (commit
+       46d17b6), 105 s in run 14's own checks
    * - ``tests/cases/ag_index_constant.sed``
      - FAIL, counterexample at step 4 (``resp_data``)
-     - 84 and 122 s in two runs
+     - 84 and 122 s in two runs when the script was written
 
-The times were taken while a place-and-route run used 12 of the machine's 15
-cores. Signal correspondence takes most of the time, and PDR about 12 s. CI
-does not run the proof. Plain PDR gave no result in two earlier attempts. On
-a first version, which modelled the clock gates as latches on a free clock
-(9,470 latches), it ran for 15 minutes, and on the final miter it was stopped
-undecided after about four minutes. The sign-off command still counts the
-mutant as a survivor, because its own proof stays undecided, and the bars
-allow for it (19 of 20 control mutants caught).
+The times at commit 46d17b6 were taken while a place-and-route run used 12 of
+the machine's 15 cores. Signal correspondence takes most of the time, and PDR
+about 12 s. CI does not run the proof. Plain PDR gave no result in two earlier
+attempts. On a first version, which modelled the clock gates as latches on a
+free clock (9,470 latches), it ran for 15 minutes, and on the final miter it
+was stopped undecided after about four minutes. The sign-off command still
+counts the mutant as a survivor, because its own proof stays undecided, and
+the bars allow for it (19 of 20 control mutants caught).
 
 Netlists
 --------
@@ -360,18 +362,18 @@ passed. ``equiv`` proved the final netlist equal to the synthesized one, and
 18,968 compare points (``u_ahb.csr_word`` bits), which rest on 20,000 random
 cycles.
 
-Two checks of the project's own cover what the bench cannot see, and
-``scripts/README`` says how each was shown to fail:
+Two checks of the project's own cover what the bench cannot see, and the
+note "Own sign-off scripts" says how each was shown to fail:
 
 - ``scripts/four_state_sim.sh`` runs a short four-state simulation in Icarus
   and fails if a control output is unknown after reset. It failed on the first
   placed netlist, because the miss unit's victim way register had no reset and
   synthesis had merged its two uses into one gate. The register now has a
-  synchronous reset, and the final netlist of the frozen RTL passes.
+  synchronous reset, and the final netlist of run 14 passes.
 - ``scripts/scan_shift_sim.sh`` traces the nine scan chains in a database and
-  shifts a pattern through all of them at once. It passes on the final
-  database of the frozen RTL, with 737 or 738 flops on each ``clk`` chain and
-  84 on the ``hclk`` chain.
+  shifts a pattern through all of them at once. It passes on run 14's final
+  database, with 737 or 738 flops on each ``clk`` chain and 84 on the ``hclk``
+  chain, and leaves the 40 spare flops off the chains.
 
 Cell models
 ~~~~~~~~~~~
@@ -431,9 +433,9 @@ behavioural model nor a CDL netlist at any Vt. A netlist that uses them fails
 the check. The flow does not read those libraries, which belong to the
 platform's flop clustering, and that is off.
 
-With these models both scripts were run on the flow of commit 4c12999 before
-its routing. The results are below, and the final database has not been run
-with them.
+With these models both scripts were first run on the flow of commit 4c12999
+before its routing. ``make own-checks`` now runs both on the final database,
+and the last row is from the own checks of run 14's ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +449,10 @@ with them.
      - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown
    * - Placed database
      - 11,248 and 4,230 of 68 masters
+     - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown.
+       ``scan_shift_sim.sh`` PASS, nine chains, no wrong bit
+   * - Final database, run 14
+     - 12,049 and 4,491 of 136 masters
      - ``four_state_sim.sh`` PASS, 3,062 samples, none unknown.
        ``scan_shift_sim.sh`` PASS, nine chains, no wrong bit
 
