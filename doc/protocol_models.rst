@@ -43,6 +43,10 @@ the count.
    * - run time
      - 9 s on 4 threads
 
+The states and run time were measured when the model was written (commit
+adfa617). The L2-side reset rule was added later (commit e71a26a), and they
+were not measured again.
+
 The model checks the following:
 
 .. list-table::
@@ -164,6 +168,9 @@ a reference memory at first acceptance, in program order.
      - 12,760,806
    * - run time
      - 180 s to 184 s on 4 threads
+
+The states and run time were measured when the model was written (commit
+1e69226), and the model has not changed since.
 
 The model checks the following. The checks run in every cycle.
 
