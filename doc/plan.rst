@@ -440,6 +440,14 @@ BUFx6f (386 um2 more). The floorplan script, with ``SYNTH_NETLIST`` pointing
 at the edited copy, ended with "utilization 48.42% is above the 48.0% ceiling
 of the fixed core".
 
+The floorplan and scan check also holds each band to 60% of its rows, the
+target density of global placement: the south and north bands, the two ends
+beside the macro row and the four bank channels. Cells and taps count where
+their centre lies. In run 14 the fullest were bank 1's channel (42.9% after
+global placement, 47.7% in the final database) and the north band (40.1% and
+43.4%). A band above the limit no longer holds its logic at the density that
+the floorplan was planned for, even while the total stays under the ceiling.
+
 Macro row
 ~~~~~~~~~
 

@@ -312,6 +312,52 @@ foreach {group kits} $spare_plan {
 }
 verdict spare_kits [expr {![llength $spare_faults]}] "$spare_total cells, [llength $spare_faults] faults [lrange $spare_faults 0 4]"
 
+# Check each band's fill. The bands are sized at 47%, and global placement packs to 60%: a band above that no longer
+# holds its logic at the density that the floorplan was planned for, even while the total stays under the ceiling.
+set band_limit 60.0
+set bands [list south [list [$core xMin] [$core yMin] [$core xMax] $row_y0] north [list [$core xMin] $row_y1 [$core xMax] [$core yMax]] \
+    west [list [$core xMin] $row_y0 $row_x0 $row_y1] east [list $row_x1 $row_y0 [$core xMax] $row_y1]]
+for {set bank 0} {$bank < 4} {incr bank} {
+    lappend bands channel$bank [list [$bank_box($bank,lo) xMax] $row_y0 [$bank_box($bank,hi) xMin] $row_y1]
+}
+proc overlap {low0 high0 low1 high1} { expr {max(0, min($high0, $high1) - max($low0, $low1))} }
+set band_cells [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name band} $bands {
+        lassign $band x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            dict incr band_cells $name [expr {[$master getWidth] * [$master getHeight]}]
+            break
+        }
+    }
+}
+foreach {name band} $bands {
+    lassign $band x0 y0 x1 y1
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set height [overlap [$box yMin] [$box yMax] $y0 $y1]
+        if {!$height} continue
+        set area [expr {double([overlap [$box xMin] [$box xMax] $x0 $x1]) * $height}]
+        foreach inst $macros {
+            set macro [$inst getBBox]
+            set area [expr {$area - double([overlap [$box xMin] [$box xMax] [expr {max($x0, [$macro xMin])}] \
+                [expr {min($x1, [$macro xMax])}]]) * [overlap [$box yMin] [$box yMax] [expr {max($y0, [$macro yMin])}] \
+                [expr {min($y1, [$macro yMax])}]]}]
+        }
+        set rows [expr {$rows + $area}]
+    }
+    set cells [expr {[dict exists $band_cells $name] ? double([dict get $band_cells $name]) : 0.0}]
+    set fill [expr {$rows > 0 ? 100.0 * $cells / $rows : 100.0}]
+    verdict band_$name [expr {$rows > 0 && $fill <= $band_limit}] [format "%.1f%% of %.1f um2 of rows (at most %.0f%%)" \
+        $fill [expr {$rows / $dbu / $dbu}] $band_limit]
+}
+
 if {$misses} {
     puts "check: $misses misses"
     exit 1

@@ -83,6 +83,31 @@ switch $fault {
         puts "case: $removed spare cells of channel2 deleted"
         write_db $output
     }
+    band_overfill {
+        # Move 1,500 cells of the east end into bank 0's channel, which holds about 250 um2 of rows
+        set lo_box ""
+        set hi_box ""
+        foreach inst [$block getInsts] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {[regexp {g_bank\[0\]\.u_lo\.u_macro$} $name]} { set lo_box [$inst getBBox] }
+            if {[regexp {g_bank\[0\]\.u_hi\.u_macro$} $name]} { set hi_box [$inst getBBox] }
+        }
+        if {$lo_box eq "" || $hi_box eq ""} { error "case: bank 0's RAMs not found" }
+        set x [expr {([$lo_box xMax] + [$hi_box xMin]) / 2}]
+        set y [expr {([$lo_box yMin] + [$lo_box yMax]) / 2}]
+        set east [expr {[[$block getCoreArea] xMax] - 60000}]
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {$moved >= 1500} break
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match spare_* [$inst getName]]} continue
+            if {[[$inst getBBox] xMin] < $east} continue
+            $inst setLocation $x $y
+            incr moved
+        }
+        puts "case: $moved cells of the east end moved into bank 0's channel"
+        write_db $output
+    }
     default {
         error "case: unknown fault '$fault'"
     }
