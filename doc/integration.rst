@@ -138,9 +138,11 @@ Power
 The supply pins are on M9. The static IR drop inside the block is held to 3%
 of the supply on each rail, measured from those pins. The chip grid's own drop
 down to the M9 pins adds to it, so leave room for both in the chip budget. The
-block's power is estimated at 50 mW, of which the SRAMs take 35 mW (4 mW for
-each 256x64 RAM and 3 mW for the tag RAM). The power check on the final
-netlist gives the measured figure.
+block's power was planned at 50 mW, of which the SRAMs take 35 mW (4 mW for
+each 256x64 RAM and 3 mW for the tag RAM). The power check of run 17 on the
+final netlist, with the sustained workload's activity at the typical corner,
+measured 70.7 mW and 1.56% (10.9 mV) of static drop. The RAMs' share
+(58.1 mW) comes from their typical-only views and is an estimate.
 
 Hand-off views
 --------------
@@ -238,10 +240,10 @@ own file, setup and hold alike: ``andijan_lsu_func_ss.sdc`` at SS and
 ``andijan_lsu_func_ff.sdc`` at FF, and the shift files in the same way. A file
 read at the other corner is off by the difference in arrival.
 
-The arrivals below were measured on run 14's final database, each mode and
-corner in its own session.
+The arrivals below were measured in run 17, each mode and corner in its own
+session, and are the same as on run 14's equal database.
 
-.. list-table:: Clock arrival written into the constraints (ps, run 14)
+.. list-table:: Clock arrival written into the constraints (ps, run 17)
    :header-rows: 1
 
    * - Mode
@@ -296,12 +298,12 @@ sides.
 ``scripts/compare_handoff_sdc.sh`` times the routed block on its extracted
 parasitics with the block's own constraints and with the hand-off file of
 the same mode and corner, one session each. It compares the setup and the
-hold slack of every port, 1,551 figures for each mode and corner in run 14,
+hold slack of every port, 1,551 figures for each mode and corner in run 17,
 and fails when a hand-off figure is better than the block's own by more than
-0.001 ps or differs by more than 0.5 ps. Run 14's sign-off ran it on the
-final database, and it passed in every mode and corner.
+0.001 ps or differs by more than 0.5 ps. Run 17's ``make signoff`` ran it on
+the final database, and it passed in every mode and corner.
 
-.. list-table:: Worst slack of the routed block with its own constraints (ps, run 14)
+.. list-table:: Worst slack of the routed block with its own constraints (ps, run 17)
    :header-rows: 1
 
    * - Mode
@@ -337,32 +339,34 @@ final database, and it passed in every mode and corner.
    * - shift
      - SS
      - setup
-     - 650.90
-     - 6,387.84
+     - 657.08
+     - 6,381.65
      - 3,634.40
    * - shift
      - SS
      - hold
-     - 48.37
+     - 43.54
      - 102.91
      - 153.30
    * - shift
      - FF
      - setup
-     - 837.67
-     - 6,622.45
+     - 842.42
+     - 6,617.70
      - 3,797.64
    * - shift
      - FF
      - hold
-     - 12.91
-     - 48.26
+     - 8.99
+     - 48.35
      - 71.43
 
-In run 14, with the hand-off files, the setup and hold slack of every port,
-and so each figure above, lies at most 0.001007 ps below the block's own in
-every mode and corner (the hold of ``ahb_hreadyout`` at FF), and none is
-better.
+In run 17, with the hand-off files, the setup and hold slack of every port,
+and so each figure above, lies at most 0.001 ps below the block's own in
+every mode and corner (the hold of ``ahb_hreadyout`` at FF among them), and
+none is better. The shift rows are timed with the freed clock gates; with the
+kit's own Liberty, run 14 read the shift inputs and outputs up to 6 ps
+differently, since the registers behind the gates were left out.
 
 On run 14's final database each file was read in a fresh OpenROAD session
 that held only the kit's cell and RAM Liberty of its corner and the hand-off

@@ -20,7 +20,10 @@ What changed
 - Hand-off constraints. Each mode has a file for each corner
   (``andijan_lsu_func_ss.sdc``, ``andijan_lsu_func_ff.sdc`` and the two shift
   files), with the clock arrival of that corner written out. The comparison
-  with the sign-off constraints judges setup and hold at both corners.
+  with the sign-off constraints judges setup and hold at both corners. The
+  arrival and the comparison read the clock gates without the enable
+  condition on their fall arc, as the sign-off command does, so the shift
+  files count the 2,177 registers behind the gates as well.
 - Outline. The die (334.80 x 83.70 um), the core, the nine RAM positions and
   orientations and the pin spans are fixed numbers in the floorplan script,
   and the floorplan stops when the netlist exceeds 48% of the core. The
@@ -43,20 +46,18 @@ What changed
 Sign-off
 ~~~~~~~~
 
-The release database is run 14's (run record "Release 1.1 database" under
-``runs/``). ``make signoff SIGNOFF_FLAGS=--record`` at commit 62da68b gave
-SIGNOFF PASS, with the project's own checks and the hand-off checks passing,
-and ``signoff run --release`` on the same build gave SIGNOFF PASS. Run 15, a
-clean clone with an empty build folder, rebuilt every database of run 14
-byte for byte. The release database was built in stages in the main build
-folder, not by one ``make signoff`` from a clean checkout, because the
-clock-slew stage was added after its first sign-off failed ``clocks`` on one
-pin.
+The release run is run 17 (run record "Release 1.1 from a clean checkout"
+under ``runs/``). A clean clone of commit 3609315 with an empty build folder
+ran one ``make signoff SIGNOFF_FLAGS=--record``, which gave SIGNOFF PASS,
+passed the project's own checks and the hand-off checks and exited 0 after
+2 hours 29 minutes, and ``signoff run --release`` on that build gave SIGNOFF
+PASS. Every database equals that of run 14, which first built the release
+stage by stage in the main build folder, byte for byte.
 
 Figures
 ~~~~~~~
 
-From run 14, the sign-off command on the release database: setup +30.3 ps
+From run 17, the sign-off command on the release database: setup +30.3 ps
 at SS, hold +8.4 ps at FF, port registers within 25.9 ps of their mean clock
 arrival, clock-pin slew 56.3 ps at typical, 70.7 mW with 1.56% static IR
 drop, 0 router markers and 0 drc violations, 52,047 instances (47,634
@@ -69,8 +70,6 @@ release 1.0.
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-- No run has gone from a clean checkout to SIGNOFF PASS in one ``make
-  signoff`` since the clock-slew stage was added.
 - Each timing model carries one side (SS setup, FF hold), and the shift mode
   has no model: time those on the netlist and SPEF (:doc:`integration`).
 - Two RAM clock pins can share one clock leaf; the clock-slew stage mends the

@@ -319,7 +319,12 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` on run 14's final database at commit
-62da68b ran the command with 8 jobs in 20 minutes. Its verdict, with the notes
+62da68b ran the command with 8 jobs in 20 minutes. The checkout also held
+edits that commit 91794a9 recorded afterwards, among them the ``timing_model``
+row taken out of ``signoff/pending`` and the renewed ``runs/signoff.csv``;
+this record cannot say more exactly which files had changed when the command
+ran. Run 17 (run record "Release 1.1 from a clean checkout") repeated the
+whole sign-off from a clean clone of one commit. Its verdict, with the notes
 and times taken out:
 
 .. code-block:: text

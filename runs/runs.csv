@@ -4,9 +4,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 03_scan_enable,c45f9a6,global placement,-3670,-8333241,,,,,,scan_en single-cycle in the flow SDC; stopped before repair
 04_placement,6ef7d9b,detailed placement,1.06,0,-6.62,0.100,,12456,48322,ideal clocks; hold at FF before hold repair; SLVT 7.9%
 05_clock_tree,d1762e2,clock tree,1.84,0,7.91,,,12761,50490,BUFx12 LVT tree; RAM clocks on register leaves; 1002 hold buffers (1001 HB); on the placement copy
-07_placement_victim_reset,7bd012a,detailed placement,-2.94,-14.65,-7.17,,,12365,48076,victim way reset; scan_out ties removed; gatesim equiv rtl pass on this database
 06_global_route,77813e4,global route,0.38,0,10.01,0,,12772,50580,platform's 25% on every layer; 85 hold buffers; on the placement copy
 06_detailed_route,6de412d,detailed route (stopped),,,,,2933,,,stopped by a 6000 s shell limit at 90% of repair iteration 2; no database written
+07_placement_victim_reset,7bd012a,detailed placement,-2.94,-14.65,-7.17,,,12365,48076,victim way reset; scan_out ties removed; gatesim equiv rtl pass on this database
 08_clock_tree_global_route,f9d6fb8,global route,1.67,0,10.01,0,,,,current RTL; 939 + 77 hold buffers; l2 port-register skew 36 ps against 30
 09_first_routed_database,47837f8,final (sign-off layout and timing),26.0,0,2.8,0,0,12673,46412,RTL before l2_rst_n; route 2 h 7 min at 8 threads; slew over on one 66-fanout net; figures from signoff
 10_route_oom,1c446f2,detailed route (killed),,,,,,,,RTL with l2_rst_n; killed by the out-of-memory handler in iteration 2 beside two other routers
@@ -14,4 +14,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 12_release_database,1350ad1,sign-off (whole run),11.9,0,8.9,0,0,12775,47608,from an empty build folder at the pinned thread counts (12; synthesis 1); route 52 min; ECO to hold 8 ps and setup 20 ps margins (21 cells); SIGNOFF PASS; own checks pass; IR 1.56%; 70.6 mW
 13_release_rebuild,a035776,sign-off (whole run and --release),11.9,0,8.9,0,0,12775,47608,clean clone of the release commit from an empty build folder in one go; databases from placement on equal to run 12 byte for byte; SIGNOFF PASS and --release SIGNOFF PASS; own checks pass; hand-off checks fail on the timing model
 14_release_1_1,62da68b,sign-off (whole run and --release),30.3,0,8.4,0,0,12729,48194,main build rebuilt by content: fixed floorplan (equal to run 13's); 40 spare kits; one-corner ECO; first sign-off FAIL on clocks (60.69 ps at one pin at TT); clock-slew stage; then make signoff --record SIGNOFF PASS with own and hand-off checks PASS (exit 0) and --release SIGNOFF PASS
-15_clean_rebuild,91794a9,flow to GDS (no sign-off),30.3,0,8.4,0,0,12729,48194,clean clone and empty build; make gds at cdb9004 in 2 h 18 min then at 10aed9b and 91794a9; every database from the floorplan to 6_final equal to run 14's byte for byte; final reports agree with the command within 0.01 ps
+15_clean_rebuild,91794a9,flow to GDS (no sign-off),30.3,0,8.4,0,,12729,48194,clean clone and empty build; make gds at cdb9004 in 2 h 18 min then at 10aed9b and 91794a9; every database from the floorplan to 6_final equal to run 14's byte for byte; final reports agree with the command within 0.01 ps; no drc run (0 router markers)
+16_clean_start,d79939b,global route (stopped),,,,,,,,clean clone and empty build; stopped by hand during global route once the shift hand-off SDCs were found to take their clock arrival from the kit's clock-gate libraries (fixed in dc6fea2; run 17 followed); databases to 5_cts not compared
+17_release_1_1_clean,3609315,sign-off (whole run and --release),30.3,0,8.4,0,0,12729,48194,clean clone and empty build; one make signoff --record in 2 h 29 min (flow to GDS 1 h 41 min); SIGNOFF PASS (29) with own and hand-off checks PASS (exit 0); --release SIGNOFF PASS (30); every database equal to run 14's byte for byte; shift hand-off SDCs from the freed clock-gate libraries

@@ -13,37 +13,36 @@ in a 4:1 strip.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed release 1.1 database (run 14, `runs/14_release_1_1.rst`): the five macro
-columns (bank 0, bank 1, tag RAM, bank 2, bank 3) in one row, the L2 port and
-miss unit on the south band, the pipeline above the row, the AHB slave and
-CSRs at the west end and the gather buffer at the east end.
+The picture is the routed release 1.1 database (run 17, run record "Release
+1.1 from a clean checkout"): the five macro columns (bank 0, bank 1, tag RAM,
+bank 2, bank 3) in one row, the L2 port and miss unit on the south band, the
+pipeline above the row, the AHB slave and CSRs at the west end and the gather
+buffer at the east end.
 
 ## Release 1.1
 
 Release 1.1 is the tape-out database. The RTL is frozen at commit 1c446f2,
-and the targets and locked limits are those of release 1.0. On the release database
-(run 14, commit 62da68b), `make signoff SIGNOFF_FLAGS=--record` gave
-**SIGNOFF PASS** (29 checks passed, rebuilt among them; frozen, antenna,
-levels, faults and record had nothing to judge), and the project's own checks
-and the hand-off checks passed, so it exited 0. `signoff run --release` on the same build
-then gave **SIGNOFF PASS** with 30 checks, the record compared.
+and the targets and locked limits are those of release 1.0. Run 17 cloned
+commit 3609315 into a fresh checkout with an empty build folder, and one
+`make signoff SIGNOFF_FLAGS=--record` there built the design from synthesis
+to GDS and the hand-off views, gave **SIGNOFF PASS** (29 checks passed,
+`rebuilt` among them; frozen, antenna, levels, faults and record had nothing
+to judge), and passed the project's own checks and the hand-off checks, so it
+exited 0 after 2 hours 29 minutes. `signoff run --release` on the same build
+then gave **SIGNOFF PASS** with 30 checks, the record compared. Every
+database from the floorplan to the final one equals run 14's byte for byte
+(run 14 first built release 1.1 stage by stage), and the seven small views
+rebuilt equal to the committed ones.
 
-The release database is run 14's. It was built in the main checkout's build
-folder, stage by stage as the content of each stage's inputs changed, at the
-pinned thread counts, and not by one `make signoff` from a clean checkout:
-its first sign-off failed `clocks` on one clock pin (60.69 ps against 60 at
-the typical corner), and the clock-slew stage that fixes it was added after
-the ECO. Run 15, a clean clone with an empty build folder, rebuilt the same
-databases byte for byte (`2_floorplan.odb` through `6_final.odb`), so the
-committed flow makes this database, but no run has gone from a clean checkout
-to SIGNOFF PASS in one invocation since the fix.
-
-What changed since release 1.0 (`doc/release_notes.rst`):
+What changed since release 1.0 (release notes, "Release 1.1"):
 
 - The timing models are written by the project's own generator from the
   routed block at each corner, and each mode has a hand-off SDC for each
   corner. `scripts/check_timing_model.sh` and `scripts/compare_handoff_sdc.sh`
   pass, and `signoff/pending` holds no row.
+- The hand-off views and their checks read the clock gates without the
+  enable condition on their fall arc, as the sign-off command does, so the
+  shift-mode constraints count the registers behind the gates too.
 - The die, core, RAM positions and pin spans are fixed numbers, and the
   floorplan stops above 48% utilization. The committed LEF is unchanged.
 - The ECO stage and the final reports time one corner to a session, so the
@@ -60,30 +59,30 @@ the windows that the command samples (62 of the die's 306).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps); aim +10 ps | +30.3 ps WNS (func, the TC path); shift +437 ps | 62da68b, run 14, signoff |
-| Hold at FF, 10 ps uncertainty, extracted | met; aim +5 ps | +8.4 ps (func and shift) | 62da68b, run 14, signoff |
-| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | 62da68b, run 14, signoff |
-| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 25.9 ps (`clk` at SS) | 62da68b, run 14, signoff |
-| Clock-pin slew at typical | ASAP7: at most 60 ps | 56.3 ps | 62da68b, run 14, signoff |
-| Hit load latency | at most 6 cycles | 6 (aligned 6, unaligned within a line 6, line-crossing 7) | 62da68b, run 14, signoff bench |
-| Gather latency | at most 4 cycles | 4 (index 4, stride 4) | 62da68b, run 14, signoff bench |
-| Load bandwidth | 14.4 GB/s | 14.4 GB/s | 62da68b, run 14, signoff bench |
-| Gathers per cycle | 1.0 | 1.0 | 62da68b, run 14, signoff bench |
-| Store issue cycles | 2 | 2 (line-crossing store 3) | 62da68b, run 14, signoff bench |
-| Crossing load issue cycles | 2 | 2 | 62da68b, run 14, signoff bench |
-| Placed instances | about 48,000 | 52,047: 47,634 standard cells, 480 spare cells and 80 spare ties, 3,844 taps, 9 macros (fill aside) | 62da68b, run 14, signoff placement |
-| Utilization | 47% at the start | 46.9% at the floorplan (ceiling 48%), 48.5% routed (cells and macros over the core; 48.9% with taps) | 62da68b, run 14 |
-| Outline | 4:1, die at most 28,023 um2 | 334.80 x 83.70 um (4.000:1), 28,022.76 um2, fixed in the floorplan script | 62da68b, run 14, signoff goals |
-| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 538,015 um of wire | 62da68b, run 14, signoff |
-| Static IR drop | within 3% per rail | 1.56% (10.9 mV) at 70.7 mW | 62da68b, run 14, signoff |
-| SLVT share | at most 25% of cells | 9.32% (4,491 of 48,194) | 62da68b, run 14, `scripts/check_vt_mix.tcl` |
-| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | 62da68b, run 14, `scripts/check_macro_shapes.tcl` |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | 62da68b, run 14, signoff |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor proved equivalent by `scripts/prove_mutant_92.sh` | 62da68b, run 14, signoff and own checks |
-| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | 62da68b, run 14, signoff |
-| Hand-off views | rebuilt equal to the committed ones | LEF, Liberty SS and FF, SDC func and shift at SS and FF: 7 of 7 equal | 62da68b, run 14, signoff rebuilt |
-| Timing models against the block | never optimistic, within 11 ps at every port | SS model: 776 ports, none better, largest difference 0.338 ps; FF model: 775 ports, none better, largest 0.001 ps; hand-off SDCs: 1,551 port slacks per mode and corner within 0.001 ps | 62da68b, run 14, `scripts/check_timing_model.sh` |
-| Spare cells | about 1% of the standard cells, every group present | 480 cells in 40 kits, 8 groups | 62da68b, run 14, `scripts/check_floorplan.tcl` |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty, extracted | 900 MHz (1111 ps); aim +10 ps | +30.3 ps WNS (func, the TC path); shift +437 ps | 3609315, run 17, signoff |
+| Hold at FF, 10 ps uncertainty, extracted | met; aim +5 ps | +8.4 ps (func and shift) | 3609315, run 17, signoff |
+| Fabric clock | 300 MHz, asynchronous | included in the setup and hold figures above | 3609315, run 17, signoff |
+| Port registers from their mean clock arrival | ASAP7: within 5% of the period or 30 ps | 25.9 ps (`clk` at SS) | 3609315, run 17, signoff |
+| Clock-pin slew at typical | ASAP7: at most 60 ps | 56.3 ps | 3609315, run 17, signoff |
+| Hit load latency | at most 6 cycles | 6 (aligned 6, unaligned within a line 6, line-crossing 7) | 3609315, run 17, signoff bench |
+| Gather latency | at most 4 cycles | 4 (index 4, stride 4) | 3609315, run 17, signoff bench |
+| Load bandwidth | 14.4 GB/s | 14.4 GB/s | 3609315, run 17, signoff bench |
+| Gathers per cycle | 1.0 | 1.0 | 3609315, run 17, signoff bench |
+| Store issue cycles | 2 | 2 (line-crossing store 3) | 3609315, run 17, signoff bench |
+| Crossing load issue cycles | 2 | 2 | 3609315, run 17, signoff bench |
+| Placed instances | about 48,000 | 52,047: 47,634 standard cells, 480 spare cells and 80 spare ties, 3,844 taps, 9 macros (fill aside) | 3609315, run 17, signoff placement |
+| Utilization | 47% at the start | 46.9% at the floorplan (ceiling 48%), 48.5% routed (cells and macros over the core; 48.9% with taps) | 3609315, run 17 |
+| Outline | 4:1, die at most 28,023 um2 | 334.80 x 83.70 um (4.000:1), 28,022.76 um2, fixed in the floorplan script | 3609315, run 17, signoff goals |
+| Routing | M1 to M7 for signals, M8 and M9 for power | 0 router markers, 0 drc violations, 538,015 um of wire | 3609315, run 17, signoff |
+| Static IR drop | within 3% per rail | 1.56% (10.9 mV) at 70.7 mW | 3609315, run 17, signoff |
+| SLVT share | at most 25% of cells | 9.32% (4,491 of 48,194) | 3609315, run 17, `scripts/check_vt_mix.tcl` |
+| Only shapes of the new release | yes | eight fakeram_256x64 and one fakeram7_128x64 | 3609315, run 17, `scripts/check_macro_shapes.tcl` |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.4% branches | 3609315, run 17, signoff |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor proved equivalent by `scripts/prove_mutant_92.sh` | 3609315, run 17, signoff and own checks |
+| Gate-level simulation | every run passes | 24 of 24 items, synthesized and final netlists | 3609315, run 17, signoff |
+| Hand-off views | rebuilt equal to the committed ones | LEF, Liberty SS and FF, SDC func and shift at SS and FF: 7 of 7 equal | 3609315, run 17, signoff rebuilt |
+| Timing models against the block | never optimistic, within 11 ps at every port | SS model: 776 ports, none better, largest difference 0.338 ps; FF model: 775 ports, none better, largest 0.001 ps; hand-off SDCs: 1,551 port slacks per mode and corner within 0.001 ps | 3609315, run 17, `scripts/check_timing_model.sh` |
+| Spare cells | about 1% of the standard cells, every group present | 480 cells in 40 kits, 8 groups | 3609315, run 17, `scripts/check_floorplan.tcl` |
 
 Runs are the records under `runs/`, and `runs/runs.csv` holds the table of
 all runs. `runs/signoff.csv` holds the figures that the sign-off command
@@ -91,16 +90,20 @@ compares each later run with.
 
 Open, and known weaknesses:
 
-- Release 1.1 was not signed off by one `make signoff` from a clean checkout
-  (above).
 - Each timing model carries one side: the SS model setup and the longest
   paths, the FF model hold and the shortest paths. Hold at SS and setup at FF
   must be timed on the netlist and SPEF. The shift mode has no model. Input
   checks were measured with a BUFx2 driver, and the clock slew at the model's
-  pin is not modelled (`doc/integration.rst`).
-- The flow's shift-mode sessions use the kit's Liberty, in which a clock gate
-  with SE held at 1 passes no clock edge, so registers behind such gates go
-  untimed there; the command times them. The figures agree in run 14.
+  pin is not modelled (integration notes, "Timing models").
+- The ECO's shift-mode hold session still reads the kit's clock-gate
+  Liberty, in which a gate with SE held at 1 passes no clock, so it does not
+  see the registers behind the gates. Its hold repair with `scan_en` free
+  covers those paths, and the final reports, the hand-off views and the
+  command all time them (shift hold +8.4 ps at FF).
+- Two RAM clock pins can land on one clock leaf, since the tree script hangs
+  each on the nearest leaf. In the release database both bank-3 RAMs share
+  one, and the clock-slew stage mends its slew by a Vt swap. The tree itself
+  is unchanged.
 - The ECO repairs to its margins on the routed wires' parasitics, and new nets
   have none until they are routed; after the route it judges but does not
   repair again. Its DRT-1231 retry, its full-route fallback, its three-round
@@ -109,11 +112,10 @@ Open, and known weaknesses:
 - Clock tree and global route still load both corners in one session, which
   makes their port-path timing a few ps kinder than the command's; the ECO
   repairs what that leaves.
-- The floorplan checks the total utilization against its ceiling, but no
-  band's own fill.
 - The kit has no 2:1 mux cell, so a spare kit's mux is an AO22 with one of
   its inverters. The spare flops are clocked, so they add a little clock load
-  and power.
+  and power. No simulation uses the spare cells; the logic checks show only
+  that they change nothing.
 - The equivalence and RTL checks compare only with `scan_en` = 0, and the RTL
   check rests 9 of its 18,968 compare points (`u_ahb.csr_word` bits) on 20,000
   random cycles instead of a proof.
@@ -125,9 +127,12 @@ Open, and known weaknesses:
   netlist simulations use LVT and SLVT copies renamed from them, after a check
   that each cell matches its RVT twin in Liberty and CDL, so they are
   timing-free and say nothing about the Vt itself.
+- The band-fill check of the floorplan and scan check came after commit
+  3609315. It passes on run 17's placed and final databases, which equal run
+  14's (bank 1's channel fullest, 42.9% placed and 47.7% final, against 60%).
 
-Release 1.0 (commit a035776, runs 12 and 13) is described in
-`doc/release_notes.rst`.
+Release 1.0 (commit a035776, runs 12 and 13) is described in the release
+notes.
 
 `make ci` took 16 minutes from a clean clone of commit de23059 with an empty
 HOME, coverage and mutants included, while other runs shared the machine.
