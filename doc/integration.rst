@@ -530,6 +530,8 @@ check fails.
 Status
 ------
 
-The block is not signed off until the README says so. The README's table holds
-the current status of every target, with the measured figure of each, and
-signoff/pending lists what is still open.
+Release 1.1 is signed off: run 17 gave SIGNOFF PASS from a clean checkout,
+with ``--release`` as well (release notes, "Release 1.1"). The table of
+targets at the front of the repository holds the measured figure of every
+target and the run that made it, and signoff/pending, empty at this release,
+lists whatever is open.
