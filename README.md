@@ -134,8 +134,9 @@ Open, and known weaknesses:
 Release 1.0 (commit a035776, runs 12 and 13) is described in the release
 notes.
 
-`make ci` took 16 minutes from a clean clone of commit de23059 with an empty
-HOME, coverage and mutants included, while other runs shared the machine.
+`make ci` took 15 minutes from a clean clone of commit 451c5ef with an empty
+HOME, coverage and mutants included, the band-fill check among the floorplan
+checks. Later commits change documents only.
 
 ## Using it
 
