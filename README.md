@@ -13,8 +13,8 @@ in a 4:1 strip.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed release 1.1 database (run 17, run record "Release
-1.1 from a clean checkout"): the five macro columns (bank 0, bank 1, tag RAM,
+The picture is the routed release 1.1 database, drawn by `make routed-image`
+from run 14's final database, which run 17 rebuilt equal: the five macro columns (bank 0, bank 1, tag RAM,
 bank 2, bank 3) in one row, the L2 port and miss unit on the south band, the
 pipeline above the row, the AHB slave and CSRs at the west end and the gather
 buffer at the east end.
