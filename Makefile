@@ -7,17 +7,12 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
-include eco/eco.mk
 
-.PHONY: ci ci-function ci-eco ci-flow-checks ci-early model
+.PHONY: ci ci-function ci-flow-checks ci-early model
 
 # Sign-off checks that need only the sources
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_function
-
-# Release 1.2's bench on the patched copy of the sources
-ci-eco: eco-src
-	signoff run signoff/andijan_lsu_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_eco
 
 # Flow through global placement with its own checks, then the early sign-off on that database
 ci-flow-checks: ci-flow
@@ -26,9 +21,9 @@ ci-flow-checks: ci-flow
 ci-early: ci-flow-checks
 	signoff run $(SIGNOFF_CONFIG) --early build/andijan_lsu/4_gpl.odb -j $(SIGNOFF_CORES)
 
-# Continuous integration: the function checks, release 1.2's bench and the flow side by side
+# Continuous integration: the function checks and the flow side by side
 ci:
-	$(MAKE) -j 3 ci-function ci-eco ci-early
+	$(MAKE) -j 2 ci-function ci-early
 
 # Protocol models, outside CI
 model:
@@ -36,33 +31,23 @@ model:
 
 .PHONY: signoff own-checks
 
-# Full sign-off from a clean checkout: release 1.1 from synthesis to GDS, the release 1.2 ECO on it, both
-# configurations' checks, then the project's own and hand-off checks of both. It exits 0 only when both
-# configurations give SIGNOFF PASS and every own check passes.
-# SIGNOFF_FLAGS and ECO_SIGNOFF_FLAGS (--record) renew a configuration's rows of runs/signoff.csv after a change
-# that moves its figures.
+# Full sign-off from a clean checkout: synthesis to GDS, the hand-off views, the command, then the project's own
+# and hand-off checks. It exits 0 only when the command gives SIGNOFF PASS and every own check passes.
+# SIGNOFF_FLAGS (--record) renews runs/signoff.csv after a change that moves the figures.
+# Releases 1.1 and 1.2 rebuild from their release commits (README, "Earlier releases").
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG := signoff/andijan_lsu_eco1.toml
 FINAL_DB := build/andijan_lsu/6_final.odb
 
 # The committed hand-off views are compared with those rebuilt here, so they are built before the command runs.
-# The two configurations run side by side, each with its log beside its report; record one at a time.
-signoff: gds handoff-views eco-synth eco-gds eco-views
+signoff: gds handoff-views
 	@status=0; mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff/andijan_lsu.log 2>&1 & \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 7 $(ECO_SIGNOFF_FLAGS) > build/signoff/andijan_lsu_eco1.log 2>&1 & \
-	wait; \
-	for name in andijan_lsu andijan_lsu_eco1; do \
-		cat build/signoff/$$name.log; \
-		verdict=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$$name/report.json 2>/dev/null); \
-		echo "signoff: $$name $${verdict:-no report}"; \
-		[ "$$verdict" = PASS ] || status=1; \
-	done; \
+	signoff run $(SIGNOFF_CONFIG) -j 12 $(SIGNOFF_FLAGS) > build/signoff/andijan_lsu.log 2>&1; \
+	cat build/signoff/andijan_lsu.log; \
+	verdict=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/andijan_lsu/report.json 2>/dev/null); \
+	echo "signoff: andijan_lsu $${verdict:-no report}"; \
+	[ "$$verdict" = PASS ] || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff-checks && echo "handoff checks: PASS" || { echo "handoff checks: FAIL"; status=1; }; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) eco-handoff-checks && echo "eco handoff checks: PASS" || { echo "eco handoff checks: FAIL"; status=1; }; \
 	exit $$status
 
 own-checks: gds

@@ -72,10 +72,10 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=random +seeds=1-3",
-      "+test=victim_error",
+      "+test=victim_error,crossing_error",
       "+test=reset_overlap",
-      "+test=crossing_error",
-      "+test=fabric_reset_csr"
+      "+test=fabric_reset_csr",
+      "+test=release_1_2"
     ]
   },
   "spec": "doc/interface.rst",

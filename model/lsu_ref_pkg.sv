@@ -23,7 +23,7 @@ package lsu_ref_pkg;
   localparam int CNT_WRITEBACKS = 6;
   localparam int CNT_STALL_CYCLES = 7;
 
-  localparam bit [31:0] ID_VALUE = {16'h4C53, 8'h01, 8'(ENTRIES)};
+  localparam bit [31:0] ID_VALUE = {16'h4C53, 8'h02, 8'(ENTRIES)};
 
   // Fill unwritten L2 memory with a hash of the block address
   function automatic bit [127:0] mem_default(bit [27:0] block);
@@ -167,6 +167,7 @@ package lsu_ref_pkg;
     endfunction
 
     // Clear what a core reset clears
+    // A fabric reset alone changes none of this state, so the model has no step for it.
     function void core_reset();
       for (int set = 0; set < SETS; set++) begin
         lru[set] = 0;
@@ -286,7 +287,16 @@ package lsu_ref_pkg;
       dirty[line[6:0]][way] = 1;
     endfunction
 
+    // Record an L2 error, keeping the address of the first one since L2_ERR last read 0
     function void fail(bit [31:0] addr);
+      if (!l2_err)
+        error_addr = addr;
+      l2_err = 1;
+    endfunction
+
+    // An L2 error in the clk cycle of the STATUS write that clears L2_ERR. The set wins, and the error is the
+    // first after the clear, so its address is loaded.
+    function void clear_meets_error(bit [31:0] addr);
       l2_err = 1;
       error_addr = addr;
     endfunction

@@ -28,6 +28,6 @@ package lsu_pkg;
 
   // ID register fields
   parameter logic [15:0] ID_MAGIC = 16'h4C53;
-  parameter logic [7:0] ID_VERSION = 8'h01;
+  parameter logic [7:0] ID_VERSION = 8'h02;
 
 endpackage

@@ -157,6 +157,14 @@ proc spare_create {group index x y clock_net} {
         set row [expr {[lsearch -exact $cells $inst] < $half ? 0 : 1}]
         lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
     }
+
+    # Keep both rows inside the group's band or end, since an anchor register can sit at its edge
+    set half_width [expr {max([lindex $widths 0], [lindex $widths 1]) / 2}]
+    switch $group {
+        south { set y [expr {min($y, $::row_y0 - 2 * $::spare_row_height)}] }
+        west { set x [expr {min($x, $::row_x0 - $half_width)}] }
+        east { set x [expr {max($x, $::row_x1 + $half_width)}] }
+    }
     set offsets [list [expr {$x - [lindex $widths 0] / 2}] [expr {$x - [lindex $widths 1] / 2}]]
     set position 0
     foreach inst $cells {
