@@ -6,6 +6,7 @@
     "rtl/lsu_agen.sv",
     "rtl/lsu_ahb.sv",
     "rtl/lsu_clock_gate.sv",
+    "rtl/lsu_ram_clock_gate.sv",
     "rtl/lsu_csr.sv",
     "rtl/lsu_data.sv",
     "rtl/lsu_gather_buf.sv",

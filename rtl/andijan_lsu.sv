@@ -88,6 +88,7 @@ module andijan_lsu import lsu_pkg::*; (
   logic [1:0][CACHE_TAG_BITS-1:0] tc_way_tag;
 
   // DR, RO and RS stages
+  logic dr_store_valid;
   logic dr_store;
   logic [1:0] dr_bank;
   logic dr_gather;
@@ -214,6 +215,7 @@ module andijan_lsu import lsu_pkg::*; (
     .tc_op          (tc_op),
     .tc_read        (tc_read),
     .tc_gather      (tc_gather),
+    .dr_store_valid (dr_store_valid),
     .dr_store       (dr_store),
     .dr_bank        (dr_bank),
     .dr_gather      (dr_gather),
@@ -259,6 +261,7 @@ module andijan_lsu import lsu_pkg::*; (
   lsu_tags u_tags (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .lookup_en      (ag_lookup),
     .lookup_set     (lookup_set),
     .tc_lookup      (tc_lookup),
@@ -284,21 +287,25 @@ module andijan_lsu import lsu_pkg::*; (
 
   // Data banks
   lsu_data u_data (
-    .clk         (clk),
-    .rst         (rst),
-    .tc_read     (tc_read),
-    .tc_set      (tc_set),
-    .tc_way      (tc_hit_way),
-    .dr_write    (dr_store),
-    .dr_bank     (dr_bank),
-    .store_data  (store_data),
-    .store_mask  (store_mask),
-    .line_access (line_access),
-    .line_write  (line_write),
-    .line_set    (line_set),
-    .line_way    (line_way),
-    .line_wdata  (line_wdata),
-    .bank_rdata  (bank_rdata)
+    .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .tc_lookup      (tc_lookup),
+    .tc_banks       (tc_banks),
+    .tc_read        (tc_read),
+    .tc_set         (tc_set),
+    .tc_way         (tc_hit_way),
+    .dr_store_valid (dr_store_valid),
+    .dr_write       (dr_store),
+    .dr_bank        (dr_bank),
+    .store_data     (store_data),
+    .store_mask     (store_mask),
+    .line_access    (line_access),
+    .line_write     (line_write),
+    .line_set       (line_set),
+    .line_way       (line_way),
+    .line_wdata     (line_wdata),
+    .bank_rdata     (bank_rdata)
   );
 
   // Line-crossing buffer

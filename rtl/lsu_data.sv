@@ -3,13 +3,17 @@
 module lsu_data import lsu_pkg::*; (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
-  // TC read of the hit way
+  // TC lookup, and read of the hit way
+  input  logic                  tc_lookup,
+  input  logic [3:0]            tc_banks,
   input  logic [3:0]            tc_read,
   input  logic [SET_BITS-1:0]   tc_set,
   input  logic                  tc_way,
 
   // DR store merge and write
+  input  logic                  dr_store_valid,
   input  logic                  dr_write,
   input  logic [1:0]            dr_bank,
   input  logic [255:0]          store_data,
@@ -40,6 +44,7 @@ module lsu_data import lsu_pkg::*; (
     logic [127:0] half_data;
     logic [15:0] half_mask;
     logic [127:0] merged;
+    logic clock_enable;
     logic enable;
     logic write;
     logic [BANK_ADDR_BITS-1:0] addr;
@@ -76,22 +81,33 @@ module lsu_data import lsu_pkg::*; (
       end
     end
 
+    // Open the pair's clocks for a TC lookup of the bank, a store held in DR
+    // and a miss unit line access. Each term comes from registers, because
+    // the store write and the TC read wait for the tag compare, which ends
+    // the worst path. A lookup that misses or a cancelled store clocks the
+    // bank once.
+    assign clock_enable = line_access | (dr_store_valid & dr_banks[k]) | (tc_lookup & tc_banks[k]);
+
     lsu_sram_256x64 u_lo (
-      .clk    (clk),
-      .enable (enable),
-      .write  (write),
-      .addr   (addr),
-      .wdata  (wdata[63:0]),
-      .rdata  (bank_rdata[k][63:0])
+      .clk          (clk),
+      .clock_enable (clock_enable),
+      .scan_en      (scan_en),
+      .enable       (enable),
+      .write        (write),
+      .addr         (addr),
+      .wdata        (wdata[63:0]),
+      .rdata        (bank_rdata[k][63:0])
     );
 
     lsu_sram_256x64 u_hi (
-      .clk    (clk),
-      .enable (enable),
-      .write  (write),
-      .addr   (addr),
-      .wdata  (wdata[127:64]),
-      .rdata  (bank_rdata[k][127:64])
+      .clk          (clk),
+      .clock_enable (clock_enable),
+      .scan_en      (scan_en),
+      .enable       (enable),
+      .write        (write),
+      .addr         (addr),
+      .wdata        (wdata[127:64]),
+      .rdata        (bank_rdata[k][127:64])
     );
 
     // A store write never meets a TC read or a miss unit access of its bank

@@ -39,6 +39,7 @@ module lsu_issue import lsu_pkg::*; (
   output logic            tc_gather,
 
   // DR stage
+  output logic            dr_store_valid,
   output logic            dr_store,
   output logic [1:0]      dr_bank,
   output logic            dr_gather,
@@ -346,7 +347,8 @@ module lsu_issue import lsu_pkg::*; (
 
   // Drop the first pass of a crossing store when its second pass misses, so
   // that a store never writes half its bytes
-  assign dr_store = dr_valid & (dr_op == OP_STORE) & ~dr_fail & ~(tc_miss & dr_cross & ~dr_second);
+  assign dr_store_valid = dr_valid & (dr_op == OP_STORE) & ~dr_fail;
+  assign dr_store = dr_store_valid & ~(tc_miss & dr_cross & ~dr_second);
   assign dr_bank = dr_offset[5:4];
   assign dr_gather = dr_valid & is_gather(dr_op);
 

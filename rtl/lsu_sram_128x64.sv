@@ -2,6 +2,8 @@
 
 module lsu_sram_128x64 (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  addr,
@@ -11,13 +13,23 @@ module lsu_sram_128x64 (
 
   logic [63:0] macro_rdata;
   logic read_valid;
+  logic ram_clk;
+
+  // Gate the macro clock in cycles without an access, because the macro's
+  // view charges every clock edge
+  lsu_ram_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ram_clk)
+  );
 
   fakeram7_128x64 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
     .we_in   (write),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable)
   );
 
@@ -28,5 +40,12 @@ module lsu_sram_128x64 (
   end
 
   assign rdata = read_valid ? macro_rdata : 64'b0;
+
+  // An access never meets a closed gate
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      assert (clock_enable | scan_en);
+    end
+  end
 
 endmodule

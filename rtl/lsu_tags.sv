@@ -3,6 +3,7 @@
 module lsu_tags import lsu_pkg::*; (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // AG lookup
   input  logic                      lookup_en,
@@ -50,13 +51,16 @@ module lsu_tags import lsu_pkg::*; (
   // Tag RAM, one word per set with way 0 in bits 18:0 and way 1 in bits 50:32
   assign ram_wdata = {13'b0, tag_wdata[1], 13'b0, tag_wdata[0]};
 
+  // Clock the tag RAM only when it is enabled, since both enables come from registers
   lsu_sram_128x64 u_tag_ram (
-    .clk    (clk),
-    .enable (tag_access | lookup_en),
-    .write  (tag_access & tag_write),
-    .addr   (tag_access ? tag_set : lookup_set),
-    .wdata  (ram_wdata),
-    .rdata  (ram_rdata)
+    .clk          (clk),
+    .clock_enable (tag_access | lookup_en),
+    .scan_en      (scan_en),
+    .enable       (tag_access | lookup_en),
+    .write        (tag_access & tag_write),
+    .addr         (tag_access ? tag_set : lookup_set),
+    .wdata        (ram_wdata),
+    .rdata        (ram_rdata)
   );
 
   assign tc_way_tag[0] = ram_rdata[18:0];
