@@ -108,7 +108,8 @@ synchronizers are reached only through their wrappers.
      - 500
 
 The wrappers are ``lsu_sram_256x64`` and ``lsu_sram_128x64`` (one macro each,
-instance ``u_macro``), ``lsu_clock_gate`` (ICGx1 with SE on ``scan_en``),
+instance ``u_macro``, behind its own ``lsu_ram_clock_gate`` from release 2.0),
+``lsu_clock_gate`` (ICGx1 with SE on ``scan_en``),
 ``lsu_sync`` (two flip-flops) and ``lsu_reset_sync``. The macros are
 ``u_data/g_bank[k].u_lo/u_macro`` and ``u_data/g_bank[k].u_hi/u_macro``
 (fakeram_256x64, k = 0 to 3) and ``u_tags/u_tag_ram/u_macro``
@@ -333,7 +334,8 @@ enabled, so every use of ``rd_out`` is qualified by a registered read-valid.
 The project's own behavioural models of both RAMs are used in simulation,
 because the kit's models combine writes with an OR or are empty.
 
-The gather-buffer entries are flip-flops, clock-gated in groups of eight.
+The gather-buffer entries are flip-flops, clock-gated in groups of eight. From
+release 2.0 each RAM's clock is gated as well (see "Power").
 
 L2 port
 -------
@@ -934,6 +936,136 @@ They cover only what the ECO's own reading cannot see:
 
 The setup margin (``ECO_SETUP_MARGIN_PS``) is therefore 10 + 2 = 12 ps, and
 the hold margin (``ECO_HOLD_MARGIN_PS``) is 6 + 2 = 8 ps.
+
+Power
+-----
+
+The requirements give the chip's power roll-up 55 mW for each load/store unit
+at the sustained workload (the locked bench's ``workload`` run). The sign-off
+command's power check measured release 1.1 at 70.7 mW (run 19, typical corner,
+the workload's activity on the final netlist). ``scripts/power_table.py``
+splits the command's instance table by group and checks that the groups add up
+to the command's total within 0.1 mW. On run 19's database they add up to
+70.681 mW.
+
+.. list-table:: Release 1.1 by group (run 19, mW)
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Notes
+   * - RAMs, fixed figure of the specification
+     - 35.000
+     - 4 mW for each fakeram_256x64, 3 mW for the tag RAM
+   * - RAMs, clock pins
+     - 21.791
+     - 1.345 pJ on each clock edge with no enable condition, 2.421 mW a RAM
+   * - RAMs, other pins and leakage
+     - 1.318
+     - leakage 1.160 of it
+   * - clock tree
+     - 4.047
+     - ``clk`` 3.997, behind the gather-buffer gates 0.015, ``hclk`` 0.034
+   * - registers
+     - 4.556
+     - clock pins 4.078 of it
+   * - combinational logic
+     - 1.688
+     - gather buffer 0.630, load align 0.280, data banks 0.245
+   * - repair, port and hold buffers
+     - 2.235
+     - 
+   * - spares, ties, clock gates
+     - 0.045
+     - 
+   * - total
+     - 70.681
+     - the command's figure: 70.681
+
+Leakage is 1.237 mW, of which the RAM views take 1.160 mW and the standard
+cells 0.077 mW (SLVT 0.046, LVT 0.028, RVT 0.003). 4,491 of the 48,194
+standard cells (9.32%) are SLVT.
+
+Most of what can be recovered is the clock of RAMs that are idle in a cycle.
+The registers' clock pins come next: ``u_issue.history`` (576 flops, 0.60 mW),
+``u_miss.line_wdata`` (512, 0.53 mW), ``u_tags.valid`` and ``u_tags.dirty``
+(256 each, 0.57 mW together), ``u_csr.counter`` (256, 0.28 mW) and
+``u_store_align.window_data`` (248, 0.26 mW) are clocked every cycle while
+their outputs change in at most 2.5% of the cycles.
+
+Release 2.0 changes and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates were made from the release 1.1 table before the changes were
+built. A RAM's clock-pin power scales with the share of cycles in which its
+gate is open, which ``scripts/gate_duty.sh`` counts on the RTL in the
+workload run: 25.1% for the tag RAM and 13.8% to 14.8% for the bank pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Estimate
+     - Basis
+   * - RAM clock gates
+     - 21.79 to 3.39 mW, saving 18.4 mW
+     - 2.421 mW x (0.251 + 2 x (0.142 + 0.148 + 0.147 + 0.138))
+   * - their nine gates
+     - about +0.05 mW
+     - ICGx8DC clock pin 5.9 fF at 900 MHz, and its internal power
+   * - clock-slew Vt swap no longer needed
+     - none
+     - each RAM has a gate of its own at its pin
+   * - leakage recovery after routing
+     - at most 0.06 mW
+     - the standard cells' 0.077 mW of leakage
+   * - release 2.0
+     - about 52.3 mW
+     - 70.7 - 18.4 + 0.05
+
+The estimate leaves 2.7 mW below the 55 mW target. The register groups above
+would add up to about 2.3 mW at their clock pins, and gating them is the next
+cause if the measured figure falls short.
+
+RAM clock gates
+~~~~~~~~~~~~~~~
+
+Each RAM wrapper gates its macro's clock through ``lsu_ram_clock_gate``, an
+ICGx8DC with SE on ``scan_en``. The wrapper's read-valid register stays on the
+free clock, because it must clear in the cycle after a read whether or not
+the gate is open. One RAM clock pin is 25 fF, past ICGx1's 46 fF maximum load
+with two of them and at 245 ps of slew with one, so each RAM has a gate of
+its own at its clock pin, and every gated RAM clock is a leaf by itself. The
+two RAMs of a bank share their enable.
+
+The gate enables come from registers, because the tag compare ends the worst
+path (tag RAM to bank address) and a gate's clock pin is earlier than its
+RAM's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Gate enable
+   * - tag RAM
+     - its own enable: the AG lookup or the miss unit's tag access
+   * - bank k pair
+     - the TC lookup with bank k among its banks, a store held in DR
+       (before the compare of a crossing store's second pass) with bank k
+       among its banks, or a miss unit line access
+
+A lookup that misses or a cancelled store clocks its banks once. The RAM
+enables are unchanged, so a RAM is never enabled while its gate is closed,
+and an assertion in each wrapper holds this in simulation. Every RAM of a
+bank is read whenever the bank is read, because a store's read-modify-write
+needs the whole bank (design review case 2.1).
+
+Placement puts each gate against its RAM's clock pin. The tree builder does
+not see the gates. After the tree is built, each gate's clock is taken from
+the tree net near it that brings its RAM pin closest to the arrival of the
+registers on the nearest leaf, which the RAM pins had in release 1.1. The
+gate adds about 50 ps at SS, so the tap is one or two levels above the
+leaves. Hold repair then sees the RAM inputs against the RAM's own clock.
 
 Test
 ----
