@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 
-.PHONY: ci ci-function ci-flow-checks ci-early model
+.PHONY: ci ci-function ci-flow-checks ci-early ci-ram-gates model
 
 # Sign-off checks that need only the sources
 ci-function:
@@ -21,9 +21,18 @@ ci-flow-checks: ci-flow
 ci-early: ci-flow-checks
 	signoff run $(SIGNOFF_CONFIG) --early build/andijan_lsu/4_gpl.odb -j $(SIGNOFF_CORES)
 
+# RAM clock gates in scan shift, on the RTL and on a copy whose gates ignore scan_en, which must fail
+ci-ram-gates:
+	scripts/ram_gate_scan.sh
+	@rm -rf build/own_checks/ram_gate_case && mkdir -p build/own_checks/ram_gate_case && cp -r rtl build/own_checks/ram_gate_case/
+	@sed -i -f tests/cases/ram_gate_se_low.sed build/own_checks/ram_gate_case/rtl/lsu_ram_clock_gate.sv
+	@if scripts/ram_gate_scan.sh build/own_checks/ram_gate_case/rtl > build/own_checks/ram_gate_case/run.log 2>&1; then \
+		echo "ram_gate_scan: the case with scan_en cut from the gates passed, so the test misses it"; exit 1; \
+	else echo "ram_gate_scan: the case with scan_en cut from the gates fails, as it must"; fi
+
 # Continuous integration: the function checks and the flow side by side
 ci:
-	$(MAKE) -j 2 ci-function ci-early
+	$(MAKE) -j 3 ci-function ci-early ci-ram-gates
 
 # Protocol models, outside CI
 model:
@@ -60,4 +69,5 @@ own-checks: gds
 	FLOW_DB=$(abspath $(FINAL_DB)) $(FLOW_ENV) FLOW_THREADS=4 $(OPENROAD_RUN) scripts/check_floorplan.tcl || status=1; \
 	scripts/test_withdrawn_macro.sh || status=1; \
 	scripts/prove_mutant_92.sh || status=1; \
+	$(MAKE) ci-ram-gates || status=1; \
 	echo "own checks: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )"; exit $$status

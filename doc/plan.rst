@@ -1079,8 +1079,9 @@ flops are stitched by placement into eight chains on ``clk`` and one on
 flops stay off the chains, and no chain ends on the first stage of a
 synchronizer.
 
-Every clock gate is an ICGx1 whose SE pin is tied to ``scan_en``, so all
-gated flops shift. The scan ports stand in the RTL with ``scan_out`` tied low
+Every clock gate has its SE pin on ``scan_en`` (ICGx1 in the gather buffer,
+ICGx8DC at the RAMs), so all gated flops shift and the RAMs are clocked in
+shift. ``scripts/ram_gate_scan.sh`` checks the RAM gates in simulation. The scan ports stand in the RTL with ``scan_out`` tied low
 until the chains are stitched. A scan shift simulation through every chain is
 run on the stitched netlist.
 
