@@ -19,7 +19,7 @@ BACKEND_ENV = $(FLOW_ENV) CTS_BUFFERS="$(CTS_BUFFERS)" HOLD_MARGIN_PS=$(HOLD_MAR
 	ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS)
 BACKEND_SCRIPTS := $(FLOW_ROOT)/flow/scripts
 
-.PHONY: cts grt route eco clock-slew final gds netlist routed-image
+.PHONY: cts grt route eco clock-slew leakage final gds netlist routed-image
 
 # Clock tree, with setup and hold repair on the propagated clocks
 $(FLOW_STAMPS)/cts.sha: FORCE $(FLOW_BUILD)/4_place.odb
@@ -90,11 +90,33 @@ $(FLOW_BUILD)/5_4_clock.odb: $(FLOW_STAMPS)/clock_slew.sha
 
 clock-slew: $(FLOW_BUILD)/5_4_clock.odb
 
+# Leakage recovery: cells with slack above the margins take their slower Vt twin, which has the same footprint and
+# needs no new wires, in batches of LEAKAGE_BATCH from the highest slack down. The result is verified at SS, FF and
+# the typical corner, and the stage writes no database when a margin is broken. The search keeps 20 ps of setup at
+# SS, 8 ps above the ECO's margin, so that a later metal ECO still has room above the closure target; a database
+# that starts below it keeps its start's worst slack. The verification holds the ECO's margins.
+LEAKAGE_BATCH ?= 1000
+LEAKAGE_SETUP_MARGIN_PS ?= 20
+LEAKAGE_SCRIPTS := $(BACKEND_SCRIPTS)/leakage.sh $(BACKEND_SCRIPTS)/leakage.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl \
+	$(BACKEND_SCRIPTS)/timing_kit.sh
+
+$(FLOW_STAMPS)/leakage.sha: FORCE $(FLOW_BUILD)/5_4_clock.odb
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_4_clock.odb $(FLOW_BUILD)/5_3_eco_out.spef $(MODE_SDC_FILES) $(LEAKAGE_SCRIPTS),$(LEAKAGE_SETUP_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(CLOCK_SLEW_LIMIT_PS) $(LEAKAGE_BATCH) threads $(ECO_THREADS))
+
+$(FLOW_BUILD)/5_5_leakage.odb: $(FLOW_STAMPS)/leakage.sha
+	$(BACKEND_ENV) FLOW_THREADS=$(ECO_THREADS) CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) LEAKAGE_BATCH=$(LEAKAGE_BATCH) \
+		LEAKAGE_SETUP_MARGIN_PS=$(LEAKAGE_SETUP_MARGIN_PS) \
+		$(BACKEND_SCRIPTS)/leakage.sh > $(FLOW_LOGS)/5_5_leakage.log 2>&1 \
+		|| { tail -20 $(FLOW_LOGS)/5_5_leakage.log; rm -f $@; exit 1; }
+	@grep -E "^leakage:" $(FLOW_LOGS)/5_5_leakage.log
+
+leakage: $(FLOW_BUILD)/5_5_leakage.odb
+
 # Fill, supply ties, final database, DEF, netlist and extracted parasitics, then the timing of each corner and mode
 FINAL_CHECKS := ss:func ss:shift ff:func ff:shift
 
-$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_4_clock.odb
-	$(call content_stamp,$@,$(FLOW_BUILD)/5_4_clock.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl \
+$(FLOW_STAMPS)/final.sha: FORCE $(FLOW_BUILD)/5_5_leakage.odb
+	$(call content_stamp,$@,$(FLOW_BUILD)/5_5_leakage.odb $(MODE_SDC_FILES) $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS)/final.tcl \
 		$(BACKEND_SCRIPTS)/final_timing.tcl $(BACKEND_SCRIPTS)/corner_timing.tcl $(BACKEND_SCRIPTS)/timing_kit.sh,threads $(FINAL_THREADS))
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_STAMPS)/final.sha

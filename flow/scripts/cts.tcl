@@ -11,16 +11,23 @@ set buffers $::env(CTS_BUFFERS)
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-M7
 
-# Take the RAM clock pins off the port net. The tree builder would give them a macro tree of their own, balanced
-# apart from the registers, so they are hung on the register tree below instead.
-set ram_clock_pins {}
+# Take the RAM clock gates off the port net. The tree builder would cluster them with the registers, and each RAM
+# pin would then arrive a gate delay after the registers beside it, so the gates are tapped by hand below.
+set ram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    lappend ram_clock_pins $iterm
-    $iterm disconnect
+    set ram_pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$ram_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] has no gate"
+    }
+    lappend ram_gates [list $gate $ram_pin]
+    [$gate findITerm CLK] disconnect
 }
-puts "cts: [llength $ram_clock_pins] RAM clock pins taken off the port net"
+puts "cts: [llength $ram_gates] RAM clock gates taken off the port net"
 
 # Build the trees of clk and hclk
 repair_clock_inverters
@@ -42,8 +49,8 @@ proc ungated_port {net} {
     return ""
 }
 
-# List the ungated clk leaf nets, each with the centre of its driving buffer
-set leaves {}
+# List the ungated clk nets, each with the centre of its driver and the number of registers it clocks
+set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
     set flops 0
@@ -54,21 +61,35 @@ foreach net [$block getNets] {
             incr flops
         }
     }
-    if {$flops == 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     if {[ungated_port $net] ne "clk"} continue
     set box [$driver getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend clock_nets [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $flops]
 }
-puts "cts: [llength $leaves] ungated clk leaf nets"
+set leaves [lsearch -all -inline -not -index 3 $clock_nets 0]
+puts "cts: [llength $leaves] ungated clk leaf nets, [llength $clock_nets] ungated clk nets"
 
-# Hang each RAM clock pin on the nearest ungated leaf net, so it arrives with the registers beside it
-foreach iterm $ram_clock_pins {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {iterm} {
+    foreach pin [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]]] {
+        if {[sta::sta_to_db_pin $pin] eq $iterm} { return $pin }
     }
+    error "cts: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+# Hang each gate first on the nearest ungated leaf net, whose registers give the arrival that its RAM must match
+set targets {}
+foreach entry $ram_gates {
+    lassign $entry gate ram_pin
+    lassign [centre $gate] x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -79,15 +100,95 @@ foreach iterm $ram_clock_pins {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "cts: no clk leaf net for [[$iterm getInst] getName]" }
-    $iterm connect $best
-    puts [format "cts: %s/clk on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDefUnits])}]]
+    if {$best eq ""} { error "cts: no clk leaf net for [$gate getName]" }
+    [$gate findITerm CLK] connect $best
+    lappend targets $best
 }
 
-# Read the constraints again with the tree built, so that port delays follow the mean register arrival
+# Time the tree with the gates on the leaves
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Move each gate's clock to the tree net that brings its RAM pin closest to the registers' arrival. A net is tried
+# when its driver lies within 40 um of the gate; the six whose own arrival plus the gate's delay lies nearest the
+# target are tried for every gate at once, a round each, since the gates do not share a path.
+set reach [expr {40 * [$block getDefUnits]}]
+set trials {}
+foreach entry $ram_gates leaf $targets {
+    lassign $entry gate ram_pin
+    set sum 0.0
+    set count 0
+    foreach iterm [$leaf getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        set arrival [late_arrival $iterm]
+        if {![string is double -strict $arrival] || $arrival <= 0 || $arrival > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} { error "cts: no timed register on [$leaf getName]" }
+    set target [expr {$sum / $count}]
+    set gate_delay [expr {[late_arrival $ram_pin] - [late_arrival [$gate findITerm CLK]]}]
+    lassign [centre $gate] x y
+    set ranked {}
+    foreach candidate $clock_nets {
+        lassign $candidate net net_x net_y
+        if {abs($net_x - $x) + abs($net_y - $y) > $reach} continue
+        set driver_pin ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver_pin $iterm }
+        }
+        set guess [expr {[late_arrival $driver_pin] + $gate_delay}]
+        lappend ranked [list [expr {abs($guess - $target)}] $net]
+    }
+    set choices [lmap choice [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $choice 1}]
+    lappend trials [dict create target $target gate_delay $gate_delay in_reach [llength $ranked] choices $choices \
+        best $leaf best_error ""]
+}
+for {set round 0} {$round < 6} {incr round} {
+    foreach entry $ram_gates trial $trials {
+        set net [lindex [dict get $trial choices] $round]
+        if {$net eq ""} continue
+        set gate_clock [[lindex $entry 0] findITerm CLK]
+        $gate_clock disconnect
+        $gate_clock connect $net
+    }
+    estimate_parasitics -placement
+    set updated {}
+    foreach entry $ram_gates trial $trials {
+        set net [lindex [dict get $trial choices] $round]
+        if {$net ne ""} {
+            set error_ps [expr {abs([late_arrival [lindex $entry 1]] - [dict get $trial target])}]
+            if {[dict get $trial best_error] eq "" || $error_ps < [dict get $trial best_error]} {
+                dict set trial best $net
+                dict set trial best_error $error_ps
+            }
+        }
+        lappend updated $trial
+    }
+    set trials $updated
+}
+
+# Keep each gate on its best net and report the RAM pins against their targets
+foreach entry $ram_gates trial $trials {
+    set gate_clock [[lindex $entry 0] findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect [dict get $trial best]
+}
+estimate_parasitics -placement
+set report [open $report_dir/cts_ram_gates.txt w]
+foreach entry $ram_gates trial $trials {
+    lassign $entry gate ram_pin
+    set line [format "cts: %s on %s, RAM pin %.1f ps against the registers' %.1f ps (gate %.1f ps, %d nets in reach)" \
+        [$gate getName] [[dict get $trial best] getName] [late_arrival $ram_pin] [dict get $trial target] \
+        [dict get $trial gate_delay] [dict get $trial in_reach]]
+    puts $line
+    puts $report $line
+}
+close $report
+
+# Read the constraints again with the gates tapped, so that port delays follow the mean register arrival
 estimate_parasitics -placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

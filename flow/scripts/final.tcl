@@ -1,7 +1,7 @@
 # Andijan-LSU final database, netlist and extracted timing
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(RESULT_DIR)/5_4_clock.odb
+read_db $::env(RESULT_DIR)/5_5_leakage.odb
 set report_dir $::env(REPORT_DIR)
 
 # Put back the planned signal layers, which the router's stages narrowed to M2-M7 for pin access, since the

@@ -9,6 +9,30 @@ set report_dir $::env(REPORT_DIR)
 # Place globally, driven by timing and routability
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Put each RAM clock gate against its RAM's clock pin, so that every gated RAM clock is a short leaf of its own.
+# The legalizer later moves it out of the halo to the nearest free site.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "place: the clock of [$inst getName] has no gate"
+    }
+    lassign [$pin getAvgXY] found x y
+    if {!$found} { error "place: no clock pin shape on [$inst getName]" }
+    set macro_box [$inst getBBox]
+    set width [[$gate getMaster] getWidth]
+    if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} { set x [expr {$x - $width}] }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gates
+}
+puts "place: $gates RAM clock gates put at their clock pins"
+
 # Stitch the scan chains by location, then keep the global placement
 if {[info exists ::env(SCAN_PLACEHOLDER)] && $::env(SCAN_PLACEHOLDER)} {
     puts "scan: chains left unstitched, each SI tied to its own QN"
