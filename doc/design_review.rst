@@ -262,3 +262,77 @@ It meets many of the cases above by chance, but no finding relies on it.
 
 A later change to the architecture gets the same kind of review, and its
 findings are added to this table.
+
+Release 2.0 power recovery
+--------------------------
+
+The plan's power changes for release 2.0 (:doc:`plan`, "Power") were reviewed
+the same way, by a reviewer who read the requirements, the plan and, for
+facts, the RTL and the RAM views. Each case below fixed the plan before the
+RTL changed. The tests named here were run on the release 2.0 RTL. Run 21 is
+the first layout of release 2.0 (run record "Release 2.0, first layout").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 26 20 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - 2.1
+     - Reading only the 64-bit RAMs that a load window needs corrupts
+       read-modify-write stores. A 16-byte store at line offset 0x08 reads
+       bank 0 ``hi`` and bank 1 ``lo`` only, and each bank then writes 128
+       bits whose unmasked bytes come from a RAM that was not read.
+     - serious
+     - Every RAM of a bank is read whenever the bank is read. The two RAMs of
+       a pair share one gate enable.
+     - The locked bench's stores: ``+test=random +seeds=1-3`` stores at all 64
+       line offsets (at least 11 times each) with partial byte enables, and
+       ``+test=workload`` sweeps the crossing offsets 49 to 63. A fault run
+       that gave each half its own gate fails 8 of 12 runs by data alone.
+     - run 21: ``bench`` on the RTL, ``gatesim`` on the synthesized and final
+       netlists
+   * - 2.2
+     - A CTRL clean-all reads a set's tag word in the miss unit's clean state
+       with no lookup, store or line access. A gate opened only by those
+       stays closed, the old word of another set is taken as the victim's
+       tag, and the write-back goes to the wrong L2 line.
+     - serious
+     - The tag RAM's gate enable is its own enable (the AG lookup or the miss
+       unit's tag access), which comes from registers.
+     - ``+test=l2``, ``+test=ahb``, ``+test=fabric_reset``,
+       ``+test=fabric_reset_csr`` and ``+test=random`` clean and invalidate
+       with dirty lines in several sets after unrelated lookups. With the
+       clean's tag read left out of the gate they fail by data alone (5 of
+       12 runs), and the wrappers' assertion that no RAM is enabled while
+       its gate is closed fails 7 of 12.
+     - run 21: ``bench``, ``gatesim``
+   * - 2.3
+     - The store write of DR waits for the tag compare of a crossing store's
+       second pass. As a gate enable it would be captured at the gate's
+       earlier clock and fail.
+     - moderate
+     - The bank gate uses the registered store in DR (``dr_store_valid``), so
+       a cancelled store clocks its bank once.
+     - Placed and routed timing at SS with the gate enable paths listed.
+     - run 21: the gate enable paths in the SS timing report
+   * - 2.4
+     - ICGx1 cannot drive RAM clock pins: two pins of 25 fF each exceed its
+       46 fF limit, and one gives about 245 ps of slew at typical against the
+       60 ps clock-pin limit.
+     - moderate
+     - Each RAM has its own ICGx8DC at its clock pin, tapped from the tree so
+       that the RAM clock arrives near the registers beside it.
+     - Clock-pin slew and electrical checks of the sign-off run, and the
+       clock skew report with the RAM pins listed.
+     - run 21: ``clocks``, ``electrical``, ``scripts/report_clock_skew.tcl``
+
+No check in the project caught a gate whose SE pin had lost ``scan_en``, since
+the bench holds ``scan_en`` low and the RAMs are in no scan chain.
+``scripts/ram_gate_scan.sh`` now counts the RAM clock edges with ``scan_en``
+alone and writes a RAM during shift. It runs in CI and in the own checks, with
+a copy of the RTL whose gates ignore ``scan_en``, which must fail.

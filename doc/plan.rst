@@ -723,8 +723,10 @@ and every cell lies inside its group's band, end or channel.
 Release 1.2 metal ECO
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 (ERROR_ADDR keeps the first L2 error, ID version 0x02) is made
-on the release 1.1 final database in metal only, with six cells of two west
+Release 1.2 (ERROR_ADDR keeps the first L2 error, ID version 0x02) was made
+on the release 1.1 final database in metal only. Its ECO scripts, patches and
+configuration stand at commit 9881fd1, from which it rebuilds; release 2.0
+folds its RTL change into ``rtl/``. The ECO was made with six cells of two west
 kits. The 32 ERROR_ADDR muxes take their load enable from two buffers on the
 error event register (``u_miss.ev_l2_error``, whose QN gives the event
 inverted). The hold term of L2_ERR (L2_ERR and no clearing write) already

@@ -86,7 +86,7 @@ Release 1.2 bench
 ~~~~~~~~~~~~~~~~~
 
 Release 1.2 changes ERROR_ADDR and ID, and its bench and reference model are
-a patch on the frozen ones (``eco/release_1_2_bench.patch``), applied with the
+a patch on the frozen ones (``eco/release_1_2_bench.patch`` at commit 9881fd1), applied with the
 RTL patch to a copy under ``build/eco1/src`` by ``make eco-src``. The model
 loads ERROR_ADDR only while L2_ERR is clear, and takes the address of an error
 that meets the clearing write. ``+test`` takes a comma-separated list, so the

@@ -219,18 +219,17 @@ with ABC.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the function checks (lock, design, bench, mutants, coverage), release 1.2's lock, design and bench on the patched copy, then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
+| `make ci` | the test command: the function checks (lock, design, bench, mutants, coverage), the RAM gate scan test with its failing case, then synthesis through global placement with the constraint, floorplan and scan checks, the withdrawn-macro test and `signoff run --early` |
 | `make synth`, `floorplan`, `pdn`, `place` | one stage each, redone when the content of its inputs changes |
-| `make cts`, `grt`, `route`, `eco`, `final`, `gds` | the back end, stage by stage (`eco` repairs every endpoint below its margin on the extracted routed database, setup 12 ps with SS alone and hold 8 ps with FF alone; `final` reports each corner and mode in a session of its own) |
+| `make cts`, `grt`, `route`, `eco`, `clock-slew`, `leakage`, `final`, `gds` | the back end, stage by stage (`cts` taps each RAM clock gate from the tree; `eco` repairs every endpoint below its margin on the extracted routed database, setup 12 ps with SS alone and hold 8 ps with FF alone; `leakage` swaps cells with slack to a slower Vt and verifies every corner; `final` reports each corner and mode in a session of its own) |
 | `make routed-image` | `runs/routed.png`, which also needs ImageMagick's `convert` |
 | `make handoff` | the hand-off views in `build/handoff/` (GDS, LEF, Liberty and SPEF per corner, netlists, plain SDC per mode and corner) |
 | `make handoff-views` | the small views (LEF, Liberty, SDC), staged in `build/handoff_stage/` and compared with those committed in `handoff/` |
 | `make handoff-checks` | the hand-off SDCs against the sign-off SDCs at both corners, and the timing models against the routed block |
 | `make handoff-model-case` | the timing-model check on a copy of the views with one wrong arc, which must fail |
-| `make eco-src`, `eco-synth` | release 1.2's patched copy of the sources in `build/eco1/src`, and its synthesis with the frozen settings |
-| `make eco-patch`, `eco-route`, `eco-final`, `eco-gds` | the release 1.2 ECO on the release 1.1 final database, stage by stage, into `build/eco1/` |
-| `make eco-views`, `eco-handoff-checks`, `eco-own-checks` | release 1.2's hand-off views, their checks, and the own checks on the ECO database (`eco-spare-case` among them) |
-| `make signoff` | release 1.1 to GDS and its views, the release 1.2 ECO and its views, both configurations of the sign-off command side by side, then the own and hand-off checks of both; it exits 0 only on two SIGNOFF PASS and every check passing (`ECO_SIGNOFF_FLAGS=--record` renews release 1.2's record) |
+| `make signoff` | synthesis to GDS, the hand-off views, the sign-off command, then the own and hand-off checks; it exits 0 only on SIGNOFF PASS and every check passing (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `scripts/power_table.py` | the sign-off command's power by group (RAMs, clock tree, registers and logic by unit, buffers, leakage by Vt) from its instance table, checked against its total |
+| `scripts/gate_duty.sh` | the share of cycles in which each RAM clock gate is open in the workload run, on the RTL |
 | `make model` | the two Murphi models (outside CI) |
 
 Build results go to `build/`, which you can make a link to a cache folder.
@@ -242,12 +241,11 @@ Build results go to `build/`, which you can make a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `andijan_lsu` |
-| `tb/`, `model/` | top-level testbench, L2 model, RAM models, reference model, Murphi models |
+| `tb/`, `model/` | top-level testbench, L2 model, RAM models and reference model (locked, release 1.2's), Murphi models |
 | `flow/` | constraints by mode, synthesis settings, the project's OpenROAD stages |
 | `scripts/` | kit set-up and the project's own checks |
-| `signoff/` | sign-off configurations of release 1.1 and release 1.2, and the locked limits |
-| `eco/` | release 1.2: the RTL and bench patches, its design description, the ECO stages and their make rules |
+| `signoff/` | the sign-off configuration, the locked limits (release 1.2's ECO level keeps its locked limits file, though main no longer builds it) and the pending list |
 | `doc/` | plan, interface, design review, protocol models, verification, integration notes |
-| `handoff/` | the small hand-off views of the release 1.1 database (abstract, timing models, constraints), as `make handoff-views` writes them, and those of release 1.2 under `handoff/release_1_2/` |
+| `handoff/` | the small hand-off views (abstract, timing models, constraints), as `make handoff-views` writes them; they are still release 1.1's until release 2.0's are committed |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | inputs that the project's own checks are shown failing on |
+| `tests/` | the RAM gate scan testbench, and under `tests/cases/` the inputs that the project's own checks are shown failing on |
