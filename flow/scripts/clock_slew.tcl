@@ -31,7 +31,10 @@ set block [ord::get_db_block]
 set limit $::env(CLOCK_SLEW_LIMIT_PS)
 set target $::env(CLOCK_SLEW_TARGET_PS)
 
-# List the clock sink pins over a slew, with the instance that drives each
+# List the clock pins of registers, clock gates and RAMs over a slew, with the instance that drives each. These are
+# the pins that the command holds to the limit; the inputs of the tree's own buffers are not among them.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
 set clock_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} { lappend clock_nets [$net getName] }
@@ -46,7 +49,7 @@ proc slow_sinks {slew} {
         }
         if {$driver eq ""} continue
         foreach pin $pins {
-            if {[get_property $pin direction] ne "input"} continue
+            if {![dict exists $::clock_pins [get_full_name $pin]]} continue
             set value [get_property $pin slew_max]
             if {$value > $slew} { lappend found [list [get_full_name $pin] $value [$::block findInst $driver]] }
         }

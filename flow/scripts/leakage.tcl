@@ -124,10 +124,12 @@ if {$corner eq "tt"} {
     set limit $::env(CLOCK_SLEW_LIMIT_PS)
     set worst 0.0
     set over {}
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
         foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
-            if {[get_property $pin direction] ne "input"} continue
+            if {![dict exists $clock_pins [get_full_name $pin]]} continue
             set slew [get_property $pin slew_max]
             set worst [expr {max($worst, $slew)}]
             if {$slew > $limit} { lappend over [format "%s %.2f ps" [get_full_name $pin] $slew] }
