@@ -6,6 +6,11 @@ cluster. It gives the macro placement, the measured latency of each access
 class, the sign-off figures and the views that you receive. :doc:`integration`
 has the pin, clock, reset and L2 rules, and :doc:`interface` the protocol.
 
+The figures and views below are those of release 1.1 and its metal ECO,
+release 1.2 (commits 3609315 and 9881fd1). Release 2.0 keeps the macro row,
+pins and latencies, and adds a clock gate at each RAM's clock pin. Its
+hand-off figures follow its release run.
+
 Macro placement
 ---------------
 

@@ -138,11 +138,19 @@ Power
 The supply pins are on M9. The static IR drop inside the block is held to 3%
 of the supply on each rail, measured from those pins. The chip grid's own drop
 down to the M9 pins adds to it, so leave room for both in the chip budget. The
-block's power was planned at 50 mW, of which the SRAMs take 35 mW (4 mW for
-each 256x64 RAM and 3 mW for the tag RAM). The power check of run 17 on the
-final netlist, with the sustained workload's activity at the typical corner,
-measured 70.7 mW and 1.56% (10.9 mV) of static drop. The RAMs' share
-(58.1 mW) comes from their typical-only views and is an estimate.
+chip's power roll-up allows 55 mW for each load/store unit at the sustained
+workload, of which the specification gives the RAMs a fixed 35 mW (4 mW for
+each 256x64 RAM and 3 mW for the tag RAM).
+
+Release 1.1 measured 70.7 mW (run 17 and run 19, the sign-off command's power
+check on the final netlist with the workload's activity at the typical
+corner), because the RAM views charge 1.345 pJ on every clock edge, so every
+RAM cost about 2.4 mW whether or not it was accessed. Release 2.0 gates each
+RAM's clock, and its first layout measured 51.9 mW (run 21) and 1.07% (7.5 mV) of
+static drop. The saving rests on the kit's typical-only RAM views, which
+charge every clock edge. A compiled RAM whose internal clock stops while it
+is disabled would show a smaller saving, since its own figure already leaves
+out the idle cycles.
 
 Hand-off views
 --------------
@@ -529,6 +537,11 @@ check fails.
 
 Status
 ------
+
+Release 2.0 is not signed off yet. Its first layout (run 21) gave SIGNOFF PASS
+in the main build at 51.9 mW, with the port-register target of 30 ps missed
+by 0.7 ps in the l2 group, and the release run from a clean checkout is still
+to come. Release 1.2 rebuilt from one command in run 20.
 
 Release 1.1 is signed off: run 17 gave SIGNOFF PASS from a clean checkout,
 with ``--release`` as well (release notes, "Release 1.1"). The table of

@@ -1,8 +1,72 @@
 Release notes
 =============
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is a new base-layer release that recovers power, with the
+function of release 1.2 and the same outline, pins, clocks, latencies and
+margins. It is not signed off yet: run 21 is its first layout, built stage by
+stage, and the release run from a clean checkout is still to come.
+
+What changes
+~~~~~~~~~~~~
+
+- Release 1.2's RTL change is folded into ``rtl/``, and release 1.2's bench,
+  L2 model and reference model are locked. ID reads version 0x02. The ECO
+  level leaves main's ``make`` and CI. Release 1.1 rebuilds from commit
+  3609315 and release 1.2 from commit 9881fd1 (run 20).
+- Each RAM's clock passes its own ICGx8DC at its clock pin. A bank pair opens
+  for a TC lookup of the bank, a store held in DR or a miss unit line access,
+  and the tag RAM on its own enable. ``scan_en`` opens every gate. The RAM
+  enables are unchanged. :doc:`plan` ("Power") gives the reasons and the
+  estimates, and :doc:`design_review` the four review cases.
+- Placement puts each gate at its RAM pin, and the clock-tree stage taps it
+  from the tree net that brings its RAM pin nearest the registers beside it.
+- A leakage-recovery stage after routing swaps cells with slack above the
+  margins to a slower Vt of the same footprint (run 21: 13,509 swaps, SLVT
+  from 8.45% to 1.02% of the cells).
+- The clock-slew stage and the leakage verification judge the registers'
+  clock pins, as the sign-off command does.
+- The spare kits stay in the new base, placed by the same script, which now
+  keeps a kit inside its band when its anchor register sits at the band's
+  edge.
+
+Figures of run 21
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 19)
+     - Release 2.0 (run 21)
+   * - power at the workload, typical corner
+     - 70.68 mW
+     - 51.87 mW (goal at most 55.0 mW)
+   * - leakage, SLVT share
+     - 1.237 mW, 9.32%
+     - 1.177 mW, 1.02%
+   * - setup at SS, hold at FF
+     - +30.3 ps, +8.4 ps
+     - +20.0 ps, +13.0 ps
+   * - static IR drop, clock-pin slew
+     - 1.56%, 56.3 ps
+     - 1.07%, 30.7 ps
+   * - port registers from their mean
+     - 25.9 ps
+     - 42.2 ps by the command (limit 55.5 ps); the l2 group 30.7 ps against
+       the targets' 30 ps, a listed miss
+
+Run 21 gave SIGNOFF PASS in the main build. The port-register target is
+missed, and the release run from a clean checkout is still to come.
+
 Release 1.2
 -----------
+
+Release 1.2 rebuilds from commit 9881fd1, whose ``make signoff`` builds release
+1.1 and the ECO on it (run 20). The text below describes the repository at
+that commit.
 
 Release 1.2 is the first change after tape-out, made in metal only on the
 release 1.1 database. ERROR_ADDR now keeps the first L2 error: it loads the

@@ -131,6 +131,50 @@ the twelve release 1.1 runs, and it and five other hand-made wrong enables
 and clears in ``lsu_csr`` failed ``test=release_1_2``. Write-backs
 carry no error on the L2 port, so an error on a write-back can't be tested.
 
+Release 2.0 RAM clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs release 1.2's bench, which is locked, unchanged on the RTL
+with the RAM clock gates. Each RAM wrapper asserts that its RAM is never
+enabled while its gate is closed. The bench was run on copies of the RTL with
+a faulty gate enable, once with the assertion and once without it, to see
+whether its own data checks catch each fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - With the assertion
+     - Without it
+   * - tag RAM gate opened by the AG lookup only
+     - 12 of 12 runs fail
+     - 12 of 12 fail
+   * - bank gate without the miss unit's line access
+     - 12 of 12
+     - 12 of 12
+   * - bank gate without the store held in DR
+     - 11 of 12
+     - 11 of 12
+   * - hi RAM gate opened by TC lookups only
+     - 12 of 12
+     - 12 of 12
+   * - tag RAM gate without the clean-all's tag read
+     - 7 of 12
+     - 5 of 12
+   * - each half of a pair gated by its own need (review case 2.1)
+     - 11 of 12
+     - 8 of 12
+   * - gates whose SE pin ignores ``scan_en``
+     - 0 of 12
+     - 0 of 12
+
+The bench holds ``scan_en`` low, so the last fault passes it.
+``scripts/ram_gate_scan.sh`` (``tests/ram_gate_scan_tb.sv``) covers it: it
+counts the RAM clock edges with the gate enable low and high and with
+``scan_en`` alone, and writes and reads a word during shift. ``make
+ci-ram-gates`` runs it on the RTL and on a copy with the fault, which must
+fail.
+
 Figures
 -------
 

@@ -64,3 +64,12 @@ if {$corner eq "ss" && $mode eq "func"} {
     report_checks -path_delay max -from $tag_ram -to $banks -format end
     report_checks -path_delay max -from $tag_ram -to $banks -fields {fanout cap slew} -digits 1
 }
+
+# Report the RAM clock gates' enable paths at SS, which are captured at the gates' earlier clock
+if {$corner eq "ss" && $mode eq "func"} {
+    set enables [get_pins -quiet {*.u_gate.u_icg/ENA}]
+    if {[llength $enables] != 9} { fail "found [llength $enables] RAM clock gate enables, expected 9" }
+    puts "worst_paths: RAM clock gate enables"
+    report_checks -path_delay max -to $enables -group_path_count 9 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -to $enables -fields {fanout cap slew} -digits 1
+}

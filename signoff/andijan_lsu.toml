@@ -96,3 +96,13 @@ built = "build/handoff/andijan_lsu_shift_ss.sdc"
 [[rebuilt]]
 committed = "handoff/andijan_lsu_shift_ff.sdc"
 built = "build/handoff/andijan_lsu_shift_ff.sdc"
+
+# release 2.0: the chip's power roll-up allows each load/store unit 55 mW at the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+# release 2.0: leakage not above release 1.1's, which the command measured as 1.2373 mW in run 19
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.2373

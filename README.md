@@ -13,14 +13,94 @@ in a 4:1 strip.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed release 1.1 database, drawn by `make routed-image`
-from run 14's final database, which run 17 rebuilt equal: the five macro columns (bank 0, bank 1, tag RAM,
-bank 2, bank 3) in one row, the L2 port and miss unit on the south band, the
-pipeline above the row, the AHB slave and CSRs at the west end and the gather
-buffer at the east end. Release 1.2 differs from it only in the wires of 16
-nets at the west end and along the north band.
+The picture is release 2.0's first routed database (run 21), drawn by `make
+routed-image`: the five macro columns (bank 0, bank 1, tag RAM, bank 2, bank
+3) in one row, the L2 port and miss unit on the south band, the pipeline above
+the row, the AHB slave and CSRs at the west end and the gather buffer at the
+east end.
 
-## Release 1.2
+## Release 2.0 (in progress)
+
+Release 2.0 is a new base-layer release that brings the block from release
+1.1's 70.7 mW to at most 55 mW at the sustained workload, with release 1.2's
+function (ERROR_ADDR keeps the first L2 error, ID version 0x02). Release 1.2's
+RTL change is folded into `rtl/`, and its bench, L2 model and reference model
+are locked. Each RAM's clock now passes a gate of its own at its clock pin,
+opened only in cycles in which the RAM is read or written, because the RAM
+views charge 1.345 pJ on every clock edge whether or not the RAM is enabled
+(implementation plan, "Power"). A leakage-recovery stage after routing swaps
+cells with slack to a slower Vt.
+
+Release 2.0 is not signed off yet. Run 21 built it stage by stage in the main
+build folder, and the figures below are that run's. The release run, one
+`make signoff --record` from a clean checkout and `signoff run --release`, has
+not been made.
+
+| Target | Bound | Measured | Commit, run |
+|---|---|---|---|
+| Power at the locked workload, typical corner | at most 55.0 mW (goal) | **51.87 mW** (release 1.1: 70.68 mW); RAMs 39.64 mW, clock tree 4.02, registers 4.45, logic 3.77 | 5b582d8, run 21, signoff power |
+| Leakage and SLVT share | not above release 1.1's (1.237 mW, 9.32%) | 1.177 mW; SLVT 1.02% (486 of 47,711 cells) | 5b582d8, run 21, signoff power and `scripts/check_vt_mix.tcl` |
+| Setup at SS, both modes | at least +10 ps | +20.0 ps (func), +261.4 ps (shift) | 5b582d8, run 21, signoff slack |
+| Hold at FF, both modes | at least +5 ps | +13.0 ps (func and shift) | 5b582d8, run 21, signoff slack |
+| Latencies, throughput, function | the locked bench | hit 6, gather 4, 14.4 GB/s; bench 16 of 16, gatesim 24 of 24 | 5b582d8, run 21, signoff bench and gatesim |
+| Outline, pins, supply pins | release 1.1's | 334.80 x 83.70 um; LEF equal to release 1.1's byte for byte | 5b582d8, run 21, `make handoff-views` |
+| Floorplan utilization | at most 48% | 46.9% at the floorplan, 48.9% routed | 5b582d8, run 21 |
+| Static IR drop | within 3% | 1.07% (7.5 mV) | 5b582d8, run 21, signoff ir |
+| Clock-pin slew at TT | at most 60 ps | 30.7 ps | 5b582d8, run 21, signoff clocks |
+| Port registers from their mean arrival | 30 ps | **missed**: l2 group 30.7 ps at SS (`scripts/report_clock_skew.tcl`); 42.2 ps over all `clk` port registers by the command, whose own limit of 55.5 ps passes | 5b582d8, run 21 |
+| Routing and DRC | no marker | 0 router violations, 0 drc violations (sampled windows) | 5b582d8, run 21, signoff |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 in control | 98.9% lines, 98.4% branches; 100% and 95% | 5b582d8, run 21, signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record renewed with `--record`); own checks FAIL on the port-register skew above; hand-off checks PASS | 5b582d8, run 21, `make signoff SIGNOFF_FLAGS=--record` |
+
+`.ci/run`, which calls `make ci`, passed in 18 minutes 22 seconds from a clean
+clone of commit 5b582d8 with an empty HOME. Release 1.2's `ci-eco` has left
+it, and the RAM gate scan test with its failing case has joined it.
+
+Open for release 2.0:
+
+- The release run from a clean checkout, and the hand-off views rebuilt
+  equal by it.
+- The port-register target (30 ps) is missed by the l2 group: its south-band
+  registers sit on leaves behind two level-5 clock nets that cross the macro
+  row, which arrive late with the slow slew of the long route. It stands in
+  `signoff/pending` with its figure. The next run gives those leaves a tree of
+  their own on the south side, judged at global route.
+- Those two nets' buffer inputs read 62.9 to 69.4 ps at TT after routing.
+  The command holds only the registers' clock pins to 60 ps (30.7 ps here)
+  and the buffers' inputs to Liberty's maximum transition, both met. The
+  clock-tree stage's estimate did not see the long routes (run record 21).
+- Registers clocked without work are not gated yet. The power table shows
+  about 2.3 mW at the clock pins of `u_issue.history`, `u_miss.line_wdata`,
+  `u_tags.valid`, `u_tags.dirty`, `u_csr.counter` and
+  `u_store_align.window_data`, whose outputs change in at most 2.5% of the
+  cycles.
+- The RAM clocks arrive 17 to 30 ps after the mean of the `clk` registers at
+  SS (`scripts/report_clock_skew.tcl`), as in release 1.1 (16 to 29 ps). The
+  tap search found no tree net within 40 um of a gate that brings its RAM
+  closer to the registers beside it, given the gate's 50 ps at SS.
+- The leakage stage uses setup down to 20 ps at SS by design, so later
+  metal changes have 10 ps of room above the target.
+- The gate assertion exists only in the RTL, so the netlist simulations rely
+  on the bench's data checks, which caught every gate-enable fault tried
+  (verification notes, "Release 2.0 RAM clock gates"). Behind a closed gate
+  the locked RAM models hold their last output, so a lost read can return
+  stale data that happens to be right. Stores at line offsets 0 to 48 are
+  reached only by the random run's draws (at least 11 times each).
+- The power saving rests on the kit's typical-only RAM views, which charge
+  every clock edge. A compiled RAM whose internal clock stops while it is
+  disabled would show a smaller saving.
+
+## Earlier releases
+
+Releases 1.1 and 1.2 rebuild from their release commits: clone the repository,
+check out 3609315 (release 1.1) or 9881fd1 (release 1.2, which also builds
+1.1), and run `make signoff` there. Run 20 did this for 9881fd1 from a clean
+checkout with no step by hand and gave SIGNOFF PASS for both releases, with
+the own and hand-off checks passing and every database equal to run 19's
+(run record 20). The sections below describe the repository as it stood at
+those commits.
+
+## Release 1.2 (commit 9881fd1)
 
 Release 1.2 is the first change after tape-out, a metal-only ECO on the
 release 1.1 database. ERROR_ADDR keeps the first L2 error since L2_ERR last
@@ -88,7 +168,7 @@ Open for release 1.2, and known weaknesses:
 - The equivalence and RTL checks compare with `scan_en` = 0 only.
 - Write-backs carry no error on the L2 port, so no test can make one fail.
 
-## Release 1.1
+## Release 1.1 (commit 3609315)
 
 Release 1.1 is the tape-out database. The RTL is frozen at commit 1c446f2,
 and the targets and locked limits are those of release 1.0. Run 17 cloned
