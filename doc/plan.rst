@@ -1025,7 +1025,8 @@ workload run: 25.1% for the tag RAM and 13.8% to 14.8% for the bank pairs.
      - about 52.3 mW
      - 70.7 - 18.4 + 0.05
 
-The estimate leaves 2.7 mW below the 55 mW target. The register groups above
+The estimate leaves 2.7 mW below the 55 mW target. Release 2.0's first
+layout measured 51.87 mW (run 21), with the RAMs at 39.64 mW. The register groups above
 would add up to about 2.3 mW at their clock pins, and gating them is the next
 cause if the measured figure falls short.
 
