@@ -52,8 +52,8 @@ not been made.
 | Coverage, mutants | 90%; 85% of 30 and 70% of 20 in control | 98.9% lines, 98.4% branches; 100% and 95% | 5b582d8, run 21, signoff |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record renewed with `--record`); own checks FAIL on the port-register skew above; hand-off checks PASS | 5b582d8, run 21, `make signoff SIGNOFF_FLAGS=--record` |
 
-`.ci/run`, which calls `make ci`, passed in 18 minutes 22 seconds from a clean
-clone of commit 5b582d8 with an empty HOME. Release 1.2's `ci-eco` has left
+`.ci/run`, which calls `make ci`, passed in 15 minutes 10 seconds from a clean
+clone of commit d4ac8bb with an empty HOME. Release 1.2's `ci-eco` has left
 it, and the RAM gate scan test with its failing case has joined it.
 
 Open for release 2.0:
