@@ -174,7 +174,10 @@ module lsu_miss import lsu_pkg::*; (
           state <= DONE;
         end
         DONE: begin
-          state <= DONE_WAIT;
+          // The command ends once the L2 has accepted its last write
+          if (send_free) begin
+            state <= DONE_WAIT;
+          end
         end
         DONE_WAIT: begin
           if (!cmd_pending) begin
@@ -279,7 +282,7 @@ module lsu_miss import lsu_pkg::*; (
   // Replay after the refill, with the failing operation marked
   assign replay_start = (state == FILL);
   assign replay_fail = refill_error;
-  assign cmd_done = (state == DONE);
+  assign cmd_done = (state == DONE) && send_free;
 
   // Events, registered
   always_ff @(posedge clk) begin

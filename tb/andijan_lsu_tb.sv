@@ -2198,6 +2198,9 @@ module andijan_lsu_tb;
     $display("phase: both command bits with dirty lines in the last set");
     test_clean_invalidate_last_set();
 
+    $display("phase: a command whose last write-back the L2 holds off");
+    test_command_last_write_held();
+
     $display("phase: R8 core reset during an AHB write");
     for (int round = 0; round < 6; round++) begin
       write_register(12'h01C, 32'h0000_0000);
@@ -2229,6 +2232,69 @@ module andijan_lsu_tb;
     wait_core_out_of_reset();
     check_registers("after a long core reset");
     ahb_write(12'h004, 32'h0000_0000);
+  endtask
+
+  // A command is complete only when the L2 has accepted its last write
+  // The L2 holds off the command's last write-back. STATUS.BUSY must read 1 and req_ready must stay low until the
+  // write is accepted, so that software that polls BUSY never hands the line to another agent before it is written.
+  bit held_ready_seen;
+
+  task automatic test_command_last_write_held();
+    bit [31:0] line;
+    bit [31:0] value;
+    bit [1:0] bits;
+    int writes_before;
+    int held;
+
+    for (int round = 0; round < 2; round++) begin
+      bits = round == 0 ? 2'b10 : 2'b11;
+      start_subcase($sformatf("CTRL = %0d with the last write-back held by the L2", bits));
+
+      // dirty one line
+      line = line_address(580 + round, pick(0, 127));
+      store(line + 32'(16 * pick(0, 3)), 16'hFFFF);
+      drain();
+      writes_before = u_l2.writes_accepted;
+
+      // hold the L2 request channel from the cycle after the third write is accepted
+      command_window = 1;
+      held_ready_seen = 0;
+      fork
+        begin
+          while (u_l2.writes_accepted - writes_before != 3)
+            @(negedge clk);
+          u_l2.hold_ready_low = 1;
+          for (int i = 0; i < 300; i++) begin
+            @(negedge clk);
+            if (req_ready)
+              held_ready_seen = 1;
+          end
+          u_l2.hold_ready_low = 0;
+        end
+      join_none
+      write_register(12'h004, {30'd0, bits});
+
+      // poll BUSY while the write waits
+      held = 0;
+      while (u_l2.writes_accepted - writes_before < 4) begin
+        ahb_read(12'h008, value);
+        if (u_l2.writes_accepted - writes_before < 4 && !value[0])
+          fail("STATUS.BUSY reads 0 while the command's last write-back still waits for the L2");
+        held++;
+        if (held > 400)
+          fail("the command's last write-back was never accepted");
+      end
+      if (held_ready_seen)
+        fail("req_ready rose while the command's last write-back still waited for the L2");
+      wait_not_busy();
+      if (u_l2.writes_accepted - writes_before != 4)
+        fail($sformatf("%0d L2 writes for one dirty line, expected 4", u_l2.writes_accepted - writes_before));
+      drain();
+      command_window = 0;
+      load(line + 32'(pick(0, 48)));
+      drain();
+      end_subcase();
+    end
   endtask
 
   // L2 writes seen during a command
