@@ -550,8 +550,8 @@ Writing CTRL with bit 0 or bit 1 set starts a command and sets STATUS.BUSY.
 - INVALIDATE_ALL marks every line invalid, discarding dirty data;
 - with both bits set, the clean runs first.
 
-BUSY then clears, and requests are accepted again. A write to STATUS with bit 1
-or 2 set clears that bit.
+BUSY clears once the L2 has accepted the command's last write, and requests
+are accepted again. A write to STATUS with bit 1 or 2 set clears that bit.
 
 ERROR_ADDR keeps the first L2 error. It loads the ``req_addr`` of a failing
 operation while L2_ERR is clear, or in the ``clk`` cycle in which a STATUS
