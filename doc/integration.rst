@@ -120,8 +120,9 @@ The L2 must keep these rules for this port:
   reset. The block accepts and drops them.
 * Drive ``l2_rst_n`` low whenever the L2 side of the port is reset and drops
   the reads it has accepted, always at power-up. Assert it only while the
-  core domain is in reset, which starts two ``clk`` edges after ``rst_n`` is
-  sampled low. While it is low, accept no request and send no beat.
+  core domain is in reset, which starts at the second ``clk`` edge at which
+  ``rst_n`` is sampled low. While it is low, accept no request and send no
+  beat.
 
 The L2 may delay a request or a beat for any number of cycles. ``l2_rsp_ready``
 is ``l2_rst_n`` delayed by one cycle, and at most one read is outstanding. An
@@ -130,7 +131,9 @@ refill.
 
 The L1 cache has no snoop port, so it is not coherent with other caches or
 with DMA. Software must clean or invalidate it through CTRL before another
-agent reads or writes data that the core has cached.
+agent reads or writes data that the core has cached. A command covers only the
+operations accepted before the CTRL write, so write CTRL only after the unit
+has accepted the core's last STORE.
 
 Power
 -----

@@ -356,7 +356,7 @@ Operations take effect in their order of acceptance, with the results below.
      - cannot occur, the GATHER is held (see `Issue cycles`_)
    * - CSR command while operations are in the pipeline
      - acceptance stops, the operations complete, then the command runs
-   * - CTRL write while a command is running
+   * - CTRL write while STATUS.BUSY is set
      - ignored, answered OKAY
    * - AHB access while the core domain is in reset
      - answered ERROR, nothing is changed
@@ -406,9 +406,10 @@ L2 errors
 A read beat with ``l2_rsp_error`` high fails the refill. The four beats are
 still taken. The line is not allocated, because the beats are collected and
 written into the banks only after the fourth one. The victim way keeps its tag,
-data, valid and dirty bits. A dirty victim has already been written back, so
-it will be written back once more when it is next evicted or cleaned. The
-failing operation is then completed without a second miss:
+data, valid and dirty bits, and the set's replacement order is unchanged. A
+dirty victim has already been written back, so it will be written back once
+more when it is next evicted or cleaned. The failing operation still re-enters
+the pipeline as in step 4, and completes there without a second miss:
 
 - a LOAD returns ``resp_error`` = 1 with ``resp_data`` zero, in its place
   among loads;
@@ -608,12 +609,16 @@ at the second rising edge of ``clk`` at which ``rst_n`` is sampled low, and
 leaves it at the second edge at which it is sampled high. The ports close at
 that same edge: ``req_ready``, ``resp_valid`` and ``l2_req_valid`` are low
 from it on. Operations accepted before it, including one accepted in the
-cycle that ends at that edge, are discarded and get no response.
-The cache is invalidated, the poison bits, STATUS, ERROR_ADDR and the counters
-are cleared, and a running CSR command is abandoned.
+cycle that ends at that edge, are discarded and get no response. A GB_WRITE
+or GB_FILL whose gather-buffer write falls at the first ``clk`` edge after
+that one still writes. The cache is invalidated, the poison bits, STATUS and ERROR_ADDR are
+cleared, and a running CSR command is abandoned. The counters are cleared and
+count nothing until the domain leaves reset.
 
 While the core domain is in reset, the AHB slave still answers: every access
-gets an ERROR response and changes nothing. The L2 port still accepts read
+gets an ERROR response and changes nothing. An access that meets the edge at
+which the domain enters or leaves reset gets either response, OKAY when it
+took effect and ERROR when it changed nothing. The L2 port still accepts read
 beats and drops them. A request presented in the first cycle after the core
 domain leaves reset is accepted and served normally.
 
@@ -621,7 +626,7 @@ Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` resets the AHB slave directly, so the transfer whose address phase
-is at the first rising edge of ``hclk`` after ``hresetn`` is sampled high is
+is sampled at the first rising edge of ``hclk`` at which ``hresetn`` is high is
 served. ``ahb_hreadyout`` is high and ``ahb_hresp`` low during the reset. The
 ``clk`` half of the register handshake is reset through a synchronized copy
 of ``hresetn``.

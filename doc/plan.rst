@@ -348,7 +348,8 @@ band next to the pins.
 
 ``u_l2_port`` keeps the count of read beats still owed. It is three bits wide,
 rises by four when a read is accepted and falls by one for each beat accepted.
-It is reset only while both resets are asserted, so it survives a core reset.
+Only ``l2_rst_n`` clears it, so it survives the core and fabric resets, alone
+or together.
 ``u_miss`` sends no read while the count is not zero, so at most one read is
 outstanding. A beat that arrives while no refill is in progress, including
 beats owed to a refill that a core reset abandoned, is accepted and dropped.
