@@ -61,8 +61,9 @@ the findings in :doc:`design_review`.
    * - ``test=ahb``
      - Reset values, W1C and read-only bits, ERROR responses, pipelined
        transfers, counters against traffic and at wrap, both commands against
-       traffic, both commands at once with dirty lines in the last set, and
-       core resets during AHB accesses (R8).
+       traffic, both commands at once with dirty lines in the last set, a
+       command whose last write-back the L2 holds off for 300 cycles while
+       STATUS is polled, and core resets during AHB accesses (R8).
    * - ``test=random +seeds=1-3``
      - Seeds 1 to 3 in turn (each also alone as ``+seed=N``), six phases of
        random operations each, including reserved codes and the top of the
