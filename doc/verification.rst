@@ -343,7 +343,7 @@ Survivor 92, the AG index register loaded in every cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tool describes the mutant as ``u_issue.issue stuck at 1 as the condition
-of 'if (issue) begin', in the logic of u_issue.ag_index`` (line 287 of
+of 'if (issue) begin', in the logic of u_issue.ag_index`` (line 288 of
 ``rtl/lsu_issue.sv``). It makes ``ag_index`` load the issue-port index in
 every cycle instead of only when an operation issues. The register feeds only
 ``lsu_agen``, and there only two things:
