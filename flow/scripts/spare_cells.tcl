@@ -30,6 +30,7 @@ set spare_groups {
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDefUnits]
 set spare_row_height [expr {round(0.27 * $spare_dbu)}]
+set spare_row_origin [lindex [[lindex [$spare_block getRows] 0] getOrigin] 1]
 
 # Find the macro row, which divides the core into the north and south bands and the two ends
 set row_box {}
@@ -158,10 +159,16 @@ proc spare_create {group index x y clock_net} {
         lset widths $row [expr {[lindex $widths $row] + [[$inst getMaster] getWidth]}]
     }
 
-    # Keep both rows inside the group's band or end, since an anchor register can sit at its edge
+    # Keep both rows inside the group's band or end, since an anchor register can sit at its edge. The south
+    # limit is taken down to a row boundary: legalization moves each row to its nearest row, and under the tag RAM
+    # a row straddles the macro row's lower edge.
     set half_width [expr {max([lindex $widths 0], [lindex $widths 1]) / 2}]
     switch $group {
-        south { set y [expr {min($y, $::row_y0 - 2 * $::spare_row_height)}] }
+        south {
+            set top_rows [expr {$::row_y0 - 2 * $::spare_row_height - $::spare_row_origin}]
+            set limit [expr {$::spare_row_origin + ($top_rows / $::spare_row_height) * $::spare_row_height}]
+            set y [expr {min($y, $limit)}]
+        }
         west { set x [expr {min($x, $::row_x0 - $half_width)}] }
         east { set x [expr {max($x, $::row_x1 + $half_width)}] }
     }
