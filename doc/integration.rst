@@ -149,8 +149,8 @@ Release 1.1 measured 70.7 mW (run 17 and run 19, the sign-off command's power
 check on the final netlist with the workload's activity at the typical
 corner), because the RAM views charge 1.345 pJ on every clock edge, so every
 RAM cost about 2.4 mW whether or not it was accessed. Release 2.0 gates each
-RAM's clock, and its first layout measured 51.9 mW (run 21) and 1.07% (7.5 mV) of
-static drop. The saving rests on the kit's typical-only RAM views, which
+RAM's clock, and its layout of run 22 measured 51.98 mW and 1.07% (7.5 mV)
+of static drop. The saving rests on the kit's typical-only RAM views, which
 charge every clock edge. A compiled RAM whose internal clock stops while it
 is disabled would show a smaller saving, since its own figure already leaves
 out the idle cycles.
@@ -541,10 +541,10 @@ check fails.
 Status
 ------
 
-Release 2.0 is not signed off yet. Its first layout (run 21) gave SIGNOFF PASS
-in the main build at 51.9 mW, with the port-register target of 30 ps missed
-by 0.7 ps in the l2 group, and the release run from a clean checkout is still
-to come. Release 1.2 rebuilt from one command in run 20.
+Release 2.0 is not signed off yet. Its layout of run 22, from a clean
+checkout, gave SIGNOFF PASS at 51.98 mW, and the own checks failed on one
+spare kit, which the spare script now keeps inside its band. The release run
+is still to come. Release 1.2 rebuilt from one command in run 20.
 
 Release 1.1 is signed off: run 17 gave SIGNOFF PASS from a clean checkout,
 with ``--release`` as well (release notes, "Release 1.1"). The table of

@@ -1027,9 +1027,10 @@ workload run: 25.1% for the tag RAM and 13.8% to 14.8% for the bank pairs.
      - 70.7 - 18.4 + 0.05
 
 The estimate leaves 2.7 mW below the 55 mW target. Release 2.0's first
-layout measured 51.87 mW (run 21), with the RAMs at 39.64 mW. The register groups above
-would add up to about 2.3 mW at their clock pins, and gating them is the next
-cause if the measured figure falls short.
+layout measured 51.87 mW (run 21) and its rebuild 51.98 mW (run 22), with the
+RAMs at 39.64 mW in both. The register groups above would add up to about 2.3
+mW at their clock pins, and gating them is the next cause if the measured
+figure falls short.
 
 RAM clock gates
 ~~~~~~~~~~~~~~~

@@ -6,8 +6,9 @@ Release 2.0 (in progress)
 
 Release 2.0 is a new base-layer release that recovers power, with the
 function of release 1.2 and the same outline, pins, clocks, latencies and
-margins. It is not signed off yet: run 21 is its first layout, built stage by
-stage, and the release run from a clean checkout is still to come.
+margins. It is not signed off yet: run 22 rebuilt it from a clean checkout
+and gave SIGNOFF PASS, its own checks failed on one spare kit, and the
+release run is still to come.
 
 What changes
 ~~~~~~~~~~~~
@@ -16,6 +17,9 @@ What changes
   L2 model and reference model are locked. ID reads version 0x02. The ECO
   level leaves main's ``make`` and CI. Release 1.1 rebuilds from commit
   3609315 and release 1.2 from commit 9881fd1 (run 20).
+- A CSR command ends only once the L2 has accepted its last write-back.
+  STATUS.BUSY reads 1 and ``req_ready`` stays low until then, so software
+  that polls BUSY never hands a line to another agent before it is written.
 - Each RAM's clock passes its own ICGx8DC at its clock pin. A bank pair opens
   for a TC lookup of the bank, a store held in DR or a miss unit line access,
   and the tag RAM on its own enable. ``scan_en`` opens every gate. The RAM
@@ -24,15 +28,15 @@ What changes
 - Placement puts each gate at its RAM pin, and the clock-tree stage taps it
   from the tree net that brings its RAM pin nearest the registers beside it.
 - A leakage-recovery stage after routing swaps cells with slack above the
-  margins to a slower Vt of the same footprint (run 21: 13,509 swaps, SLVT
-  from 8.45% to 1.02% of the cells).
+  margins to a slower Vt of the same footprint (run 22: 8,293 swaps, SLVT
+  from 8.48% to 3.46% of the cells).
 - The clock-slew stage and the leakage verification judge the registers'
   clock pins, as the sign-off command does.
-- The spare kits stay in the new base, placed by the same script, which now
-  keeps a kit inside its band when its anchor register sits at the band's
-  edge.
+- The spare kits stay in the new base, placed by the same script, which
+  keeps a kit's rows inside its band, on whole rows, when its anchor register
+  sits at the band's edge.
 
-Figures of run 21
+Figures of run 22
 ~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -40,26 +44,27 @@ Figures of run 21
 
    * - Figure
      - Release 1.1 (run 19)
-     - Release 2.0 (run 21)
+     - Release 2.0 (run 22)
    * - power at the workload, typical corner
      - 70.68 mW
-     - 51.87 mW (goal at most 55.0 mW)
+     - 51.98 mW (goal at most 55.0 mW)
    * - leakage, SLVT share
      - 1.237 mW, 9.32%
-     - 1.177 mW, 1.02%
+     - 1.197 mW, 3.46%
    * - setup at SS, hold at FF
      - +30.3 ps, +8.4 ps
-     - +20.0 ps, +13.0 ps
+     - +19.3 ps, +12.1 ps
    * - static IR drop, clock-pin slew
      - 1.56%, 56.3 ps
-     - 1.07%, 30.7 ps
+     - 1.07%, 32.1 ps
    * - port registers from their mean
      - 25.9 ps
-     - 42.2 ps by the command (limit 55.5 ps); the l2 group 30.7 ps against
-       the targets' 30 ps, a listed miss
+     - 32.6 ps by the command (limit 55.5 ps); the l2 group 20.9 ps against
+       the targets' 30 ps
 
-Run 21 gave SIGNOFF PASS in the main build. The port-register target is
-missed, and the release run from a clean checkout is still to come.
+Run 22 gave SIGNOFF PASS from a clean checkout. Its own checks failed on
+spare kit south 04, six of whose cells lay 0.11 um into the macro row. Commit
+920969d mends the spare script, and the release run is still to come.
 
 Release 1.2
 -----------

@@ -38,54 +38,54 @@ set_propagated_clock [all_clocks]
 # arrival, an output delay its budget less the arrival. Setup and hold at this corner are therefore timed as
 # the block's own constraints time them. The other corner has a file of its own.
 #   clock  corner  registers     mean    early     late  register nearest the mean
-#   clk    FF           5938    220.1    205.8    234.4  u_issue.history[260]$_DFFE_PP_/CLK
-#   hclk   FF             89     55.3     51.2     59.5  u_ahb.ahb_hrdata[0]$_SDFFE_PN0P_/CLK
+#   clk    FF           5938    232.7    217.3    248.0  u_issue.history[191]$_DFFE_PP_/CLK
+#   hclk   FF             89     55.9     51.7     60.1  spare_west_02_flop_0/CLK
 
 # Issue request and register-file response
-set_input_delay -clock clk -max 624.370 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
+set_input_delay -clock clk -max 637.984 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
     req_wdata[*] req_wstrb[*]}]
-set_input_delay -clock clk -min 205.756 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
+set_input_delay -clock clk -min 217.329 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
     req_wdata[*] req_wstrb[*]}]
-set_output_delay -clock clk -max 155.631 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
-set_output_delay -clock clk -min -205.757 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
+set_output_delay -clock clk -max 142.017 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
+set_output_delay -clock clk -min -217.330 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
 
 # Cluster L2 port
-set_input_delay -clock clk -max 789.370 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
-set_input_delay -clock clk -min 205.756 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
-set_output_delay -clock clk -max 320.631 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
+set_input_delay -clock clk -max 802.984 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
+set_input_delay -clock clk -min 217.329 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
+set_output_delay -clock clk -max 307.017 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
     l2_rsp_ready}]
-set_output_delay -clock clk -min -205.757 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
+set_output_delay -clock clk -min -217.330 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
     l2_rsp_ready}]
 
 # AHB-Lite slave
-set_input_delay -clock hclk -max 1559.456 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
+set_input_delay -clock hclk -max 1560.094 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
     ahb_hwdata[*] ahb_hwrite}]
-set_input_delay -clock hclk -min 51.198 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
+set_input_delay -clock hclk -min 51.660 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
     ahb_hwdata[*] ahb_hwrite}]
-set_output_delay -clock hclk -max 1440.545 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock hclk -min -51.199 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock hclk -max 1439.907 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock hclk -min -51.661 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # Resets
-set_input_delay -clock clk -max 624.370 [get_ports {rst_n}]
-set_input_delay -clock clk -min 205.756 [get_ports {rst_n}]
-set_input_delay -clock hclk -max 449.456 [get_ports {hresetn}]
-set_input_delay -clock hclk -min 51.198 [get_ports {hresetn}]
+set_input_delay -clock clk -max 637.984 [get_ports {rst_n}]
+set_input_delay -clock clk -min 217.329 [get_ports {rst_n}]
+set_input_delay -clock hclk -max 450.094 [get_ports {hresetn}]
+set_input_delay -clock hclk -min 51.660 [get_ports {hresetn}]
 
 # Scan ports, chains 0 to 7 on clk and chain 8 on hclk
-set_input_delay -clock clk -max 624.370 [get_ports {scan_en}]
-set_input_delay -clock clk -min 205.756 [get_ports {scan_en}]
-set_input_delay -clock clk -max 624.370 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+set_input_delay -clock clk -max 637.984 [get_ports {scan_en}]
+set_input_delay -clock clk -min 217.329 [get_ports {scan_en}]
+set_input_delay -clock clk -max 637.984 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 205.756 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+set_input_delay -clock clk -min 217.329 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max 155.631 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
+set_output_delay -clock clk -max 142.017 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -205.757 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
+set_output_delay -clock clk -min -217.330 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock hclk -max 449.456 [get_ports {scan_in[8]}]
-set_input_delay -clock hclk -min 51.198 [get_ports {scan_in[8]}]
-set_output_delay -clock hclk -max 330.545 [get_ports {scan_out[8]}]
-set_output_delay -clock hclk -min -51.199 [get_ports {scan_out[8]}]
+set_input_delay -clock hclk -max 450.094 [get_ports {scan_in[8]}]
+set_input_delay -clock hclk -min 51.660 [get_ports {scan_in[8]}]
+set_output_delay -clock hclk -max 329.907 [get_ports {scan_out[8]}]
+set_output_delay -clock hclk -min -51.661 [get_ports {scan_out[8]}]
 
 # rst_n may change at any time and enters only through its two-flop synchronizer. Bound its wire to one core period
 # instead of timing it as data, and drop its hold check.

@@ -38,54 +38,54 @@ set_propagated_clock [all_clocks]
 # arrival, an output delay its budget less the arrival. Setup and hold at this corner are therefore timed as
 # the block's own constraints time them. The other corner has a file of its own.
 #   clock  corner  registers     mean    early     late  register nearest the mean
-#   clk    SS           5938    360.8    337.2    384.4  u_load_align.rotate_in[206]$_DFF_P_/CLK
-#   hclk   SS             89     97.5     89.7    105.2  u_ahb.csr_write$_DFFE_PP_/CLK
+#   clk    SS           5938    366.2    341.4    391.1  u_load_align.window_low[55]$_DFF_P_/CLK
+#   hclk   SS             89     97.7     90.0    105.5  u_ahb.csr_wdata[31]$_DFFE_PP_/CLK
 
 # Issue request and register-file response
-set_input_delay -clock clk -max 774.395 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
+set_input_delay -clock clk -max 781.100 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
     req_wdata[*] req_wstrb[*]}]
-set_input_delay -clock clk -min 337.222 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
+set_input_delay -clock clk -min 341.363 [get_ports {req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid \
     req_wdata[*] req_wstrb[*]}]
-set_output_delay -clock clk -max 5.606 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
-set_output_delay -clock clk -min -337.223 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
+set_output_delay -clock clk -max -1.099 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
+set_output_delay -clock clk -min -341.364 [get_ports {req_ready resp_data[*] resp_error resp_tag[*] resp_valid}]
 
 # Cluster L2 port
-set_input_delay -clock clk -max 939.395 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
-set_input_delay -clock clk -min 337.222 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
-set_output_delay -clock clk -max 170.606 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
+set_input_delay -clock clk -max 946.100 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
+set_input_delay -clock clk -min 341.363 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n}]
+set_output_delay -clock clk -max 163.901 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
     l2_rsp_ready}]
-set_output_delay -clock clk -min -337.223 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
+set_output_delay -clock clk -min -341.364 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
     l2_rsp_ready}]
 
 # AHB-Lite slave
-set_input_delay -clock hclk -max 1605.181 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
+set_input_delay -clock hclk -max 1605.456 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
     ahb_hwdata[*] ahb_hwrite}]
-set_input_delay -clock hclk -min 89.718 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
+set_input_delay -clock hclk -min 90.003 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
     ahb_hwdata[*] ahb_hwrite}]
-set_output_delay -clock hclk -max 1394.820 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock hclk -min -89.719 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock hclk -max 1394.545 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock hclk -min -90.004 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # Resets
-set_input_delay -clock clk -max 774.395 [get_ports {rst_n}]
-set_input_delay -clock clk -min 337.222 [get_ports {rst_n}]
-set_input_delay -clock hclk -max 495.181 [get_ports {hresetn}]
-set_input_delay -clock hclk -min 89.718 [get_ports {hresetn}]
+set_input_delay -clock clk -max 781.100 [get_ports {rst_n}]
+set_input_delay -clock clk -min 341.363 [get_ports {rst_n}]
+set_input_delay -clock hclk -max 495.456 [get_ports {hresetn}]
+set_input_delay -clock hclk -min 90.003 [get_ports {hresetn}]
 
 # Scan ports, chains 0 to 7 on clk and chain 8 on hclk
-set_input_delay -clock clk -max 774.395 [get_ports {scan_en}]
-set_input_delay -clock clk -min 337.222 [get_ports {scan_en}]
-set_input_delay -clock clk -max 774.395 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+set_input_delay -clock clk -max 781.100 [get_ports {scan_en}]
+set_input_delay -clock clk -min 341.363 [get_ports {scan_en}]
+set_input_delay -clock clk -max 781.100 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 337.222 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+set_input_delay -clock clk -min 341.363 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
     scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max 5.606 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
+set_output_delay -clock clk -max -1.099 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -337.223 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
+set_output_delay -clock clk -min -341.364 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
     scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock hclk -max 495.181 [get_ports {scan_in[8]}]
-set_input_delay -clock hclk -min 89.718 [get_ports {scan_in[8]}]
-set_output_delay -clock hclk -max 284.820 [get_ports {scan_out[8]}]
-set_output_delay -clock hclk -min -89.719 [get_ports {scan_out[8]}]
+set_input_delay -clock hclk -max 495.456 [get_ports {scan_in[8]}]
+set_input_delay -clock hclk -min 90.003 [get_ports {scan_in[8]}]
+set_output_delay -clock hclk -max 284.545 [get_ports {scan_out[8]}]
+set_output_delay -clock hclk -min -90.004 [get_ports {scan_out[8]}]
 
 # rst_n may change at any time and enters only through its two-flop synchronizer. Bound its wire to one core period
 # instead of timing it as data, and drop its hold check.

@@ -36,36 +36,36 @@ set_propagated_clock [all_clocks]
 # arrival, an output delay its budget less the arrival. Setup and hold at this corner are therefore timed as
 # the block's own constraints time them. The other corner has a file of its own.
 #   clock  corner  registers     mean    early     late  register nearest the mean
-#   clk    FF           5938    220.1    205.8    234.4  u_issue.history[260]$_DFFE_PP_/CLK
-#   hclk   FF             89     55.3     51.2     59.5  u_ahb.ahb_hrdata[0]$_SDFFE_PN0P_/CLK
+#   clk    FF           5938    232.7    217.3    248.0  u_issue.history[191]$_DFFE_PP_/CLK
+#   hclk   FF             89     55.9     51.7     60.1  spare_west_02_flop_0/CLK
 
 # Ports on the core clock
-set_input_delay -clock clk -max 3234.370 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n \
+set_input_delay -clock clk -max 3247.984 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n \
     req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid req_wdata[*] req_wstrb[*] scan_en scan_in[0] scan_in[1] \
     scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 205.756 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n \
+set_input_delay -clock clk -min 217.329 [get_ports {l2_req_ready l2_rsp_data[*] l2_rsp_error l2_rsp_valid l2_rst_n \
     req_addr[*] req_index[*] req_op[*] req_tag[*] req_valid req_wdata[*] req_wstrb[*] scan_en scan_in[0] scan_in[1] \
     scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max 2765.631 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
+set_output_delay -clock clk -max 2752.017 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
     l2_rsp_ready req_ready resp_data[*] resp_error resp_tag[*] resp_valid scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -205.757 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
+set_output_delay -clock clk -min -217.330 [get_ports {l2_req_addr[*] l2_req_data[*] l2_req_valid l2_req_write \
     l2_rsp_ready req_ready resp_data[*] resp_error resp_tag[*] resp_valid scan_out[0] scan_out[1] scan_out[2] \
     scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # Ports on the fabric clock
-set_input_delay -clock hclk -max 3059.456 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
+set_input_delay -clock hclk -max 3060.094 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
     ahb_hwdata[*] ahb_hwrite hresetn scan_in[8]}]
-set_input_delay -clock hclk -min 51.198 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
+set_input_delay -clock hclk -min 51.660 [get_ports {ahb_haddr[*] ahb_hready ahb_hsel ahb_hsize[*] ahb_htrans[*] \
     ahb_hwdata[*] ahb_hwrite hresetn scan_in[8]}]
-set_output_delay -clock hclk -max 2940.545 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]
-set_output_delay -clock hclk -min -51.199 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]
+set_output_delay -clock hclk -max 2939.907 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]
+set_output_delay -clock hclk -min -51.661 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[8]}]
 
 # rst_n may change at any time and enters only through its two-flop synchronizer. Bound its wire to one core period
 # from the pin instead of timing it as data, and drop its hold check. Its input delay is zero because the shift
 # budget alone would exceed that bound.
-set_input_delay -clock clk -max 234.370 [get_ports {rst_n}]
-set_input_delay -clock clk -min 205.756 [get_ports {rst_n}]
+set_input_delay -clock clk -max 247.984 [get_ports {rst_n}]
+set_input_delay -clock clk -min 217.329 [get_ports {rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n}]
 set_false_path -hold -from [get_ports {rst_n}]
 

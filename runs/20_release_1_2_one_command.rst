@@ -4,7 +4,7 @@ Release 1.2 from one command
 Run 20 is the clean run that commit 10a82d0's fix had not had. Commit 9881fd1,
 the last commit of release 1.2, was cloned into a fresh checkout under the
 cache folder, with its ``build`` folder linked to an empty folder and no
-``../shared`` beside it (``ls -d ../shared`` found none). One ``make signoff``
+copy of the lead's lock folder beside it. One ``make signoff``
 was started there at 12:55:59 UTC, with no step by hand. It built release 1.1
 from synthesis to GDS and its views, release 1.2's patched sources and
 reference netlist (``eco-synth``, now a dependency of the target), the ECO on
@@ -13,7 +13,8 @@ the sign-off command side by side, then the own and hand-off checks of both.
 ``signoff run --release`` then ran on both configurations in the same build.
 
 The lock now holds release 2.0's bench, so the lock check had nothing to
-compare there (``N/A lock: there is no ../shared/lock``), as in run 13.
+compare there (the command reported ``lock`` as not applicable, since no lock
+folder lay beside the clone), as in run 13.
 
 Results
 -------

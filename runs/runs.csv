@@ -19,5 +19,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17_release_1_1_clean,3609315,sign-off (whole run and --release),30.3,0,8.4,0,0,12729,48194,clean clone and empty build; one make signoff --record in 2 h 29 min (flow to GDS 1 h 41 min); SIGNOFF PASS (29) with own and hand-off checks PASS (exit 0); --release SIGNOFF PASS (30); every database equal to run 14's byte for byte; shift hand-off SDCs from the freed clock-gate libraries
 18_release_1_2_eco,dd05473,ECO sign-off (dev build),30.3,0,8.4,0,0,12729,48194,metal ECO on the release 1.1 final database: 6 west spare cells; 16 nets routed in a scratch design with every other net held as special wiring; 4 routing blockages after the corner guard found 8 new corner markers; M1 to M4 and V1 to V3 changed; signoff on the ECO configuration passed all but rebuilt (views not yet committed) and record (no rows); own checks PASS
 19_release_1_2_clean,63ccc82,sign-off of both releases (whole run and --release),30.3,0,8.4,0,0,12729,48194,clean clone and empty build; one make signoff ECO_SIGNOFF_FLAGS=--record in 2 h 51 min with make eco-synth run by hand before the command (the target missed it; fixed in 10a82d0); release 1.1 SIGNOFF PASS (30) and release 1.2 SIGNOFF PASS (30) with own and hand-off checks of both PASS (exit 0); --release SIGNOFF PASS (30 and 31; record 33/33); release 1.1 databases equal to runs 14 and 17 and release 1.2 equal to run 18 by md5
-20_release_1_2_one_command,9881fd1,sign-off of both releases (whole run and --release),30.3,0,8.4,0,0,12729,48194,clean clone with no ../shared and an empty build; one make signoff with no step by hand in 3 h 34 min on a shared machine; release 1.1 SIGNOFF PASS (29) and release 1.2 SIGNOFF PASS (30) with own and hand-off checks of both PASS (exit 0); --release SIGNOFF PASS for both; every database equal to run 19's by md5; 1451 against 1323 excepted endpoints are the 32 ERROR_ADDR registers under the two hclk-to-clk exceptions in both modes
+20_release_1_2_one_command,9881fd1,sign-off of both releases (whole run and --release),30.3,0,8.4,0,0,12729,48194,clean clone with no lock folder beside it and an empty build; one make signoff with no step by hand in 3 h 34 min on a shared machine; release 1.1 SIGNOFF PASS (29) and release 1.2 SIGNOFF PASS (30) with own and hand-off checks of both PASS (exit 0); --release SIGNOFF PASS for both; every database equal to run 19's by md5; 1451 against 1323 excepted endpoints are the 32 ERROR_ADDR registers under the two hclk-to-clk exceptions in both modes
 21_release_2_0_first_layout,5b582d8,sign-off (dev build),20.0,0,13.0,0,0,12708,47711,release 2.0 stage by stage in the main build: RAM clock gates tapped from the tree and a leakage stage; SIGNOFF PASS (29) with --record; power 51.87 mW (70.68 at release 1.1); leakage 1.177 mW; SLVT 1.02%; IR 1.07%; own checks FAIL on the l2 port registers 30.7 ps from their mean (limit 30 ps)
+22_release_2_0_command_end,02679ed,sign-off (clean clone; command run again by hand with the rebuilt views),19.3,0,12.1,0,0,12830,48290,CSR command ends only once the L2 has accepted its last write-back; SIGNOFF PASS (28; lock not applicable) with --record; power 51.98 mW; leakage 1.197 mW; SLVT 3.46%; IR 1.07%; l2 port registers 20.9 ps from their mean; own checks FAIL on spare kit south 04 (six cells 0.11 um into the macro row; fixed in 920969d)

@@ -17,19 +17,19 @@ andijan_lsu,bench_stride_gather_latency_cycles,4
 andijan_lsu,bench_stride_gather_latency_min_cycles,4
 andijan_lsu,bench_unaligned_hit_latency_cycles,6
 andijan_lsu,bench_unaligned_hit_latency_min_cycles,6
-andijan_lsu,cell_area_um2,6728.87
+andijan_lsu,cell_area_um2,6850.41
 andijan_lsu,core_area_um2,26233.5
 andijan_lsu,die_area_um2,28022.8
 andijan_lsu,excepted_endpoints,1451
 andijan_lsu,exceptions,14
-andijan_lsu,hold_slack_ns,0.012972
+andijan_lsu,hold_slack_ns,0.012134
 andijan_lsu,max_delays_ns,1.111
 andijan_lsu,period_ns,1.111
-andijan_lsu,power_mw,51.8719
-andijan_lsu,setup_slack_ns,0.02002
-andijan_lsu,synth_cells,46190
+andijan_lsu,power_mw,51.9818
+andijan_lsu,setup_slack_ns,0.019332
+andijan_lsu,synth_cells,46348
 andijan_lsu,timed_endpoints,25948
-andijan_lsu,wire_length_um,537205
+andijan_lsu,wire_length_um,543891
 andijan_lsu_eco1,bench_aligned_hit_latency_cycles,6
 andijan_lsu_eco1,bench_aligned_hit_latency_min_cycles,6
 andijan_lsu_eco1,bench_crossing_load_cycles,2

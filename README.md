@@ -13,7 +13,7 @@ in a 4:1 strip.
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 2.0's first routed database (run 21), drawn by `make
+The picture is release 2.0's routed database of run 22, drawn by `make
 routed-image`: the five macro columns (bank 0, bank 1, tag RAM, bank 2, bank
 3) in one row, the L2 port and miss unit on the south band, the pipeline above
 the row, the AHB slave and CSRs at the west end and the gather buffer at the
@@ -29,57 +29,59 @@ are locked. Each RAM's clock now passes a gate of its own at its clock pin,
 opened only in cycles in which the RAM is read or written, because the RAM
 views charge 1.345 pJ on every clock edge whether or not the RAM is enabled
 (implementation plan, "Power"). A leakage-recovery stage after routing swaps
-cells with slack to a slower Vt.
+cells with slack to a slower Vt. A CSR command ends only once the L2 has
+accepted its last write-back, so STATUS.BUSY reads 1 until then (interface
+specification, "Control and status registers").
 
-Release 2.0 is not signed off yet. Run 21 built it stage by stage in the main
-build folder, and the figures below are that run's. The release run, one
-`make signoff --record` from a clean checkout and `signoff run --release`, has
-not been made.
+Release 2.0 is not signed off yet. Run 22 rebuilt it from a clean clone of
+commit 02679ed with an empty build folder, and the figures below are that
+run's. The command gave SIGNOFF PASS, and the own checks failed on one spare
+kit, which commit 920969d mends. `signoff run --release` has not been run.
 
 | Target | Bound | Measured | Commit, run |
 |---|---|---|---|
-| Power at the locked workload, typical corner | at most 55.0 mW (goal) | **51.87 mW** (release 1.1: 70.68 mW); RAMs 39.64 mW, clock tree 4.02, registers 4.45, logic 3.77 | 5b582d8, run 21, signoff power |
-| Leakage and SLVT share | not above release 1.1's (1.237 mW, 9.32%) | 1.177 mW; SLVT 1.02% (486 of 47,711 cells) | 5b582d8, run 21, signoff power and `scripts/check_vt_mix.tcl` |
-| Setup at SS, both modes | at least +10 ps | +20.0 ps (func), +261.4 ps (shift) | 5b582d8, run 21, signoff slack |
-| Hold at FF, both modes | at least +5 ps | +13.0 ps (func and shift) | 5b582d8, run 21, signoff slack |
-| Latencies, throughput, function | the locked bench | hit 6, gather 4, 14.4 GB/s; bench 16 of 16, gatesim 24 of 24 | 5b582d8, run 21, signoff bench and gatesim |
-| Outline, pins, supply pins | release 1.1's | 334.80 x 83.70 um; LEF equal to release 1.1's byte for byte | 5b582d8, run 21, `make handoff-views` |
-| Floorplan utilization | at most 48% | 46.9% at the floorplan, 48.9% routed | 5b582d8, run 21 |
-| Static IR drop | within 3% | 1.07% (7.5 mV) | 5b582d8, run 21, signoff ir |
-| Clock-pin slew at TT | at most 60 ps | 30.7 ps | 5b582d8, run 21, signoff clocks |
-| Port registers from their mean arrival | 30 ps | **missed**: l2 group 30.7 ps at SS (`scripts/report_clock_skew.tcl`); 42.2 ps over all `clk` port registers by the command, whose own limit of 55.5 ps passes | 5b582d8, run 21 |
-| Routing and DRC | no marker | 0 router violations, 0 drc violations (sampled windows) | 5b582d8, run 21, signoff |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 in control | 98.9% lines, 98.4% branches; 100% and 95% | 5b582d8, run 21, signoff |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (record renewed with `--record`); own checks FAIL on the port-register skew above; hand-off checks PASS | 5b582d8, run 21, `make signoff SIGNOFF_FLAGS=--record` |
+| Power at the locked workload, typical corner | at most 55.0 mW (goal) | **51.98 mW** (release 1.1: 70.68 mW); RAMs 39.64 mW, clock tree 3.95, registers 4.48 | 02679ed, run 22, signoff power |
+| Leakage and SLVT share | not above release 1.1's (1.237 mW, 9.32%) | 1.197 mW; SLVT 3.46% (1,671 of 48,290 cells) | 02679ed, run 22, signoff power and `scripts/check_vt_mix.tcl` |
+| Setup at SS, both modes | at least +10 ps | +19.3 ps (func), +445.7 ps (shift) | 02679ed, run 22, signoff slack |
+| Hold at FF, both modes | at least +5 ps | +12.1 ps (func and shift) | 02679ed, run 22, signoff slack |
+| Latencies, throughput, function | the locked bench | hit 6, gather 4, 14.4 GB/s; bench 16 of 16, gatesim 24 of 24 | 02679ed, run 22, signoff bench and gatesim |
+| Outline, pins, supply pins | release 1.1's | 334.80 x 83.70 um; LEF equal to release 1.1's byte for byte | 02679ed, run 22, `make handoff-views` |
+| Floorplan utilization | at most 48% | 46.9% at the floorplan | 02679ed, run 22 |
+| Static IR drop | within 3% | 1.07% (7.5 mV) | 02679ed, run 22, signoff ir |
+| Clock-pin slew at TT | at most 60 ps | 32.1 ps | 02679ed, run 22, signoff clocks |
+| Port registers from their mean arrival | 30 ps | l2 group 20.9 ps at SS (`scripts/report_clock_skew.tcl`); 32.6 ps over all `clk` port registers by the command, within its 55.5 ps | 02679ed, run 22 |
+| Routing and DRC | no marker | 0 router violations, 0 drc violations (sampled windows) | 02679ed, run 22, signoff |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 in control | passed; survivor 92 proved equivalent by `scripts/prove_mutant_92.sh` | 02679ed, run 22, signoff and own checks |
+| Spare kits | 40 kits inside their groups | **missed**: six cells of kit south 04 lie 0.11 um into the macro row; mended in 920969d, whose placement has all 112 south spare cells below the row (run 23) | 02679ed, run 22, `scripts/check_floorplan.tcl` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` not applicable in the clone; record renewed with `--record`); own checks FAIL on the spare kit above; hand-off checks PASS | 02679ed, run 22 (run record 22) |
 
-`.ci/run`, which calls `make ci`, passed in 15 minutes 10 seconds from a clean
-clone of commit d4ac8bb with an empty HOME. Release 1.2's `ci-eco` has left
-it, and the RAM gate scan test with its failing case has joined it.
+`.ci/run`, which calls `make ci`, passed in 26 minutes 39 seconds from a
+clean clone of commit 19df5d8 with an empty HOME, beside run 22's layout on
+the same machine. Commit 920969d, which changes the spare script, has not had
+a CI run yet.
 
 Open for release 2.0:
 
-- The release run from a clean checkout, and the hand-off views rebuilt
-  equal by it.
-- The port-register target (30 ps) is missed by the l2 group: its south-band
-  registers sit on leaves behind two level-5 clock nets that cross the macro
-  row, which arrive late with the slow slew of the long route. It stands in
-  `signoff/pending` with its figure. The next run gives those leaves a tree of
-  their own on the south side, judged at global route.
-- Those two nets' buffer inputs read 62.9 to 69.4 ps at TT after routing.
-  The command holds only the registers' clock pins to 60 ps (30.7 ps here)
-  and the buffers' inputs to Liberty's maximum transition, both met. The
-  clock-tree stage's estimate did not see the long routes (run record 21).
+- A layout of commit 920969d through sign-off (run 23), and then the release
+  run with `signoff run --release`.
+- The l2 port registers met the 30 ps target in run 22 (20.9 ps) but missed
+  it in run 21 (30.7 ps), with the same flow. There, south-band registers sat
+  on leaves behind two level-5 clock nets that cross the macro row and arrive
+  late with the slow slew of the long route. The flow has no step that keeps
+  level nets off the macro row, so the miss can return with another
+  placement.
 - Registers clocked without work are not gated yet. The power table shows
-  about 2.3 mW at the clock pins of `u_issue.history`, `u_miss.line_wdata`,
+  about 2.2 mW at the clock pins of `u_issue.history`, `u_miss.line_wdata`,
   `u_tags.valid`, `u_tags.dirty`, `u_csr.counter` and
   `u_store_align.window_data`, whose outputs change in at most 2.5% of the
   cycles.
-- The RAM clocks arrive 17 to 30 ps after the mean of the `clk` registers at
-  SS (`scripts/report_clock_skew.tcl`), as in release 1.1 (16 to 29 ps). The
-  tap search found no tree net within 40 um of a gate that brings its RAM
-  closer to the registers beside it, given the gate's 50 ps at SS.
-- The leakage stage uses setup down to 20 ps at SS by design, so later
-  metal changes have 10 ps of room above the target.
+- The RAM clocks arrive 21 to 33 ps after the mean of the `clk` registers at
+  SS (`scripts/report_clock_skew.tcl`, run 22), as in release 1.1 (16 to 29
+  ps). The tap search found no tree net within 40 um of a gate that brings its
+  RAM closer to the registers beside it, given the gate's 50 ps at SS.
+- The leakage stage uses setup down to 20 ps at SS by design, or down to the
+  routed slack when that is lower (19.3 ps in run 22), so later metal changes
+  have about 9 ps of room above the target.
 - The gate assertion exists only in the RTL, so the netlist simulations rely
   on the bench's data checks, which caught every gate-enable fault tried
   (verification notes, "Release 2.0 RAM clock gates"). Behind a closed gate
