@@ -281,7 +281,9 @@ whole, and its two lines are always in different sets, so the second refill
 cannot evict the first.
 
 The same path serves INVALIDATE_ALL and CLEAN_ALL. The command waits until the
-pipeline has drained, holds ``req_ready`` low, and runs in ``u_miss``.
+pipeline has drained, holds ``req_ready`` low, and runs in ``u_miss``. It ends
+only when the L2 port's request register is empty, so that the L2 has
+accepted its last write-back before BUSY clears.
 
 Memories
 --------
