@@ -55,10 +55,9 @@ kit, which commit 920969d mends. `signoff run --release` has not been run.
 | Spare kits | 40 kits inside their groups | **missed**: six cells of kit south 04 lie 0.11 um into the macro row; mended in 920969d, whose placement has all 112 south spare cells below the row (run 23) | 02679ed, run 22, `scripts/check_floorplan.tcl` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`lock` not applicable in the clone; record renewed with `--record`); own checks FAIL on the spare kit above; hand-off checks PASS | 02679ed, run 22 (run record 22) |
 
-`.ci/run`, which calls `make ci`, passed in 26 minutes 39 seconds from a
-clean clone of commit 19df5d8 with an empty HOME, beside run 22's layout on
-the same machine. Commit 920969d, which changes the spare script, has not had
-a CI run yet.
+`.ci/run`, which calls `make ci`, passed in 27 minutes 53 seconds from a
+clean clone of commit 2faf2f8 with an empty HOME, beside run 23's detailed
+routing on the same machine.
 
 Open for release 2.0:
 
