@@ -22,3 +22,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20_release_1_2_one_command,9881fd1,sign-off of both releases (whole run and --release),30.3,0,8.4,0,0,12729,48194,clean clone with no lock folder beside it and an empty build; one make signoff with no step by hand in 3 h 34 min on a shared machine; release 1.1 SIGNOFF PASS (29) and release 1.2 SIGNOFF PASS (30) with own and hand-off checks of both PASS (exit 0); --release SIGNOFF PASS for both; every database equal to run 19's by md5; 1451 against 1323 excepted endpoints are the 32 ERROR_ADDR registers under the two hclk-to-clk exceptions in both modes
 21_release_2_0_first_layout,5b582d8,sign-off (dev build),20.0,0,13.0,0,0,12708,47711,release 2.0 stage by stage in the main build: RAM clock gates tapped from the tree and a leakage stage; SIGNOFF PASS (29) with --record; power 51.87 mW (70.68 at release 1.1); leakage 1.177 mW; SLVT 1.02%; IR 1.07%; own checks FAIL on the l2 port registers 30.7 ps from their mean (limit 30 ps)
 22_release_2_0_command_end,02679ed,sign-off (clean clone; command run again by hand with the rebuilt views),19.3,0,12.1,0,0,12830,48290,CSR command ends only once the L2 has accepted its last write-back; SIGNOFF PASS (28; lock not applicable) with --record; power 51.98 mW; leakage 1.197 mW; SLVT 3.46%; IR 1.07%; l2 port registers 20.9 ps from their mean; own checks FAIL on spare kit south 04 (six cells 0.11 um into the macro row; fixed in 920969d)
+23_release_2_0_spare_rows,920969d,stopped in the leakage stage,6.0,,6.6,,,,,spare kits on whole rows below the macro row at placement; global route setup -7.23 ps; routed setup +6.0 ps before the ECO; ECO repair of two cells and an ECO route that ended with 69 router markers; stopped with no sign-off

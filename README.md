@@ -61,8 +61,13 @@ routing on the same machine.
 
 Open for release 2.0:
 
-- A layout of commit 920969d through sign-off (run 23), and then the release
-  run with `signoff run --release`.
+- A layout of commit 920969d through sign-off, and then the release run with
+  `signoff run --release`. Run 23 was that layout and was stopped: its placement
+  had every south spare cell below the macro row, but its routed setup at SS
+  came out at +6.0 ps, and the ECO route after a two-cell repair ended with 69
+  router markers across the block (run record 23).
+- The route and ECO stages count the router's markers but do not stop on
+  them, so a database with markers can go on to the later stages.
 - The l2 port registers met the 30 ps target in run 22 (20.9 ps) but missed
   it in run 21 (30.7 ps), with the same flow. There, south-band registers sat
   on leaves behind two level-5 clock nets that cross the macro row and arrive
